@@ -1,0 +1,480 @@
+Fedaia-TOF interface
+====================
+
+Fedaia-TOF fits a straight line through the hit times of four RPC stations
+for every candidate road that the sector coincidence logic sends it, and
+reports the best fit with a pass or fail decision. This document gives what
+you see at the ports and in the registers, fully enough to build a model
+of the block and verify it. Times are in ``clk_core`` cycles unless a unit
+is given. The fine-time unit (LSB) is 25/256 ns.
+
+Ports
+-----
+
+Every port except ``pclk``, ``presetn`` and the ``apb_*`` ports belongs to
+``clk_core``. The APB ports belong to ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - Core clock, 120.24 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - Core reset, active low, asserted asynchronously, released through a synchronizer
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 50 MHz, asynchronous to ``clk_core``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, same scheme in the ``pclk`` domain
+   * - ``hitN_valid``, ``hitN_data``
+     - in
+     - 1, 32
+     - Hit link of station N (0 to 3). Valid only, no back-pressure
+   * - ``cand_valid``, ``cand_data``
+     - in
+     - 1, 16
+     - Candidate from the coincidence logic
+   * - ``cand_ready``
+     - out
+     - 1
+     - A candidate is accepted in a cycle with ``cand_valid`` and ``cand_ready`` both high
+   * - ``res_valid``, ``res_data``
+     - out
+     - 1, 32
+     - Result, valid only, one word for every accepted candidate
+   * - ``apb_*``
+     - 
+     - 
+     - APB3 slave: ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+   * - ``bist_en``
+     - in
+     - 1
+     - Hands all five memories to the chip's BIST controller
+   * - ``bist_st_*``
+     - in/out
+     - 
+     - Station memory BIST bus, shared by the four station memories
+   * - ``bist_rt_*``
+     - in/out
+     - 
+     - Road table BIST bus
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - Scan shift enable and test mode. Both are held at 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - Scan chains. Seven ``clk_core`` chains (0 to 6) and one ``pclk`` chain (7)
+
+Hit word
+--------
+
+A hit link carries one word a cycle while ``hitN_valid`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 9:0
+     - ``fine``
+     - Arrival time from the start of the hit's crossing, in LSB (0 to 1023)
+   * - 12:10
+     - ``strip``
+     - Strip offset inside the group
+   * - 19:13
+     - ``group``
+     - Eight-strip group, 0 to 127
+   * - 23:20
+     - ``tag``
+     - Crossing tag, the low four bits of the bunch-crossing number
+   * - 31:24
+     - 
+     - Ignored
+
+A hit in cycle *t* is written to its station memory in cycle *t* + 1 at
+address ``{tag[1:0], group}``. The stored word holds ``fine`` in bits 9:0,
+``strip`` in 12:10, ``tag`` in 16:13, a 14-bit write stamp in 30:17 and a
+valid bit in 31. The stamp is the value of a free-running 14-bit cycle
+counter in the write cycle. The counter is cleared by the core reset.
+
+A later hit in the same group and crossing overwrites the earlier one.
+Two hits on one link in the same group and crossing keep the second.
+
+Hits are dropped, and counted in ``HIT_DROPS``, in every cycle in which the
+block cannot write them: while the core is in reset or clearing its station
+memories (see `Resets`_), and from the cycle in which ``bist_en`` is first
+seen high until clearing after BIST ends.
+
+Candidate and window
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cand_data`` bits
+     - Field
+   * - 3:0
+     - Crossing tag *c*
+   * - 9:4
+     - Road *r*, 0 to 63
+   * - 15:10
+     - Ignored
+
+The window of a candidate is the groups 2r-1, 2r and 2r+1 (group -1 does
+not exist, so road 0 has two) of each station, in crossings *c*, *c* + 1 and
+*c* + 2. Crossing offsets *k* are 0, 1 and 2.
+
+A candidate accepted in cycle *a* reads its window in cycles *a* + 2 to
+*a* + 10, all four stations in parallel, in this order: offset 0 groups
+2r-1, 2r, 2r+1, then offset 1, then offset 2. Read *j* (0 to 8) is at
+cycle *a* + 2 + *j*. A read of group -1 returns no hit.
+
+A word read in cycle *t* is a hit of offset *k* when all of these hold:
+
+* its valid bit is 1,
+* its tag equals (c + k) mod 16,
+* its age, (counter in cycle *t* - stamp) mod 2^14, is at most ``AGE_LIMIT``.
+
+When a hit is written to the address being read in the same cycle, the
+read returns the new word, whose age is 0.
+
+The window time of a hit is 256 k + fine (0 to 1535). Each station keeps up
+to three hits, ordered by window time, and by read index *j* between equal
+times. Hits past the third are discarded.
+
+Candidate timing
+^^^^^^^^^^^^^^^^
+
+Let cycle 0 be the first link cycle of crossing *c*, so that its hits are
+at the ports in cycles 0 to 2, those of *c* + 1 in 3 to 5 and those of
+*c* + 2 in 6 to 8. The coincidence logic must have its candidate accepted
+in a cycle from 1 to 8. Then every hit of the window is written before its
+read, and no page of the window is reused (by crossing *c* + 4 from cycle
+13 on) before its read, so the candidate sees every hit of its window.
+
+A candidate accepted later still never sees a hit of another crossing, but
+it loses the hits of any group in which crossing *c* + 4 (for offset 0),
+*c* + 5 or *c* + 6 has written before the read. A candidate waits for
+acceptance while the reads of the one before it are under way, so with
+several candidates in one crossing only the first is sure to see all its
+hits.
+
+``AGE_LIMIT`` rejects a word that was left 16 crossings (48 cycles) earlier
+with the same tag in a quiet group. Such a word is at least 48 - 2 = 46
+cycles old at the earliest read (offset 0 read in cycle 3, written in
+cycle -45 at the latest), and a hit of the window read on time is at most
+11 cycles old (written in cycle 1, read by cycle 12). The reset value 40
+lies between, and accepts hits of a candidate read up to 29 cycles late.
+The limit must be below 46.
+
+``cand_ready`` is low while the core is in reset, while the station
+memories are being cleared, while ``bist_en`` or BIST is active, while the
+reads of the previous candidate are under way, while a scrub visit is
+under way or due, and while the candidate queue is full.
+
+Road table
+----------
+
+The road table holds four 64-bit words a road, one a station, at word
+address ``{road, station}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+     - Meaning
+   * - 11:0
+     - ``delay``
+     - unsigned 12
+     - Expected path delay *D* of the station, in LSB
+   * - 23:12
+     - ``slope_coeff``
+     - signed 12, 11 fraction bits
+     - Slope coefficient *s*, scaled by 128 (see below)
+   * - 35:24
+     - ``icpt_coeff``
+     - signed 12, 11 fraction bits
+     - Intercept coefficient *i*
+   * - 45:36
+     - ``abscissa``
+     - signed 10
+     - Centred abscissa *x* = D - D_ref, in LSB
+   * - 48:46
+     - ``weight``
+     - unsigned 3
+     - Chi-square weight 2^-weight
+   * - 60:49
+     - ``ref_delay``
+     - unsigned 12
+     - Reference delay D_ref of the road, in LSB. Read from the station 0 word only
+   * - 63:61
+     - 
+     - 
+     - Not used
+
+For a weighted straight-line fit y = t + b x with weights w_n, the host
+writes i_n = w_n / sum(w) and s_n = 128 w_n x_n / sum(w x^2), with x
+centred so that sum(w x) = 0. The slope *b* is then 1/beta - 1, in units of
+1/128, and the inverse velocity is 1 + b/128. The factor 128 keeps *s*
+within its format for stations 20 to 90 LSB from the reference.
+
+Fit arithmetic
+--------------
+
+All values are two's complement. ``floor`` is an arithmetic shift right.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+     - Width
+   * - Aligned time
+     - y = window time - D
+     - signed 13
+   * - Products, per kept hit
+     - p_s = s y, p_i = i y, full width, 11 fraction bits
+     - signed 25
+   * - Sums, per combination
+     - S = sum of the four p_s, I = sum of the four p_i
+     - signed 27
+   * - Rounded slope and intercept
+     - b = sat12(rnd(S)), t = sat12(rnd(I))
+     - signed 12
+   * - Residual, per station
+     - e = y - t - floor(b x / 128)
+     - signed 17
+   * - Chi-square
+     - chi2 = sat16(sum of floor(e^2 / 2^weight))
+     - unsigned 16
+   * - Time at the interaction point
+     - t0 = t - floor(b D_ref / 128), for the best combination only
+     - signed 18
+
+``rnd`` divides by 2^11 and rounds to nearest, ties away from zero:
+rnd(v) = (v + 1024) >> 11 for v >= 0 and -((-v + 1024) >> 11) for v < 0.
+``sat12`` limits to -2048 to 2047, ``sat16`` to 65535.
+
+Combinations and decision
+-------------------------
+
+With n_s kept hits in station s, there are n_0 n_1 n_2 n_3 combinations,
+and combination (h_0, h_1, h_2, h_3) has index
+h_0 + n_0 (h_1 + n_1 (h_2 + n_2 h_3)). The block keeps the combination with
+the lowest chi-square, and of equal ones the lowest index, so the result
+does not depend on the number of lanes or the order of issue.
+
+A candidate with no hit in some station is not fitted. Otherwise it is
+accepted when chi2 <= ``CHI2_MAX`` and ``SLOPE_MIN`` <= b <= ``SLOPE_MAX``
+(signed compare).
+
+Result word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - ``accepted``
+     - Fitted and within the chi-square threshold and slope window
+   * - 30
+     - ``fitted``
+     - Every station had a hit
+   * - 29:26
+     - ``tag``
+     - The candidate's crossing tag
+   * - 25:20
+     - ``road``
+     - The candidate's road
+   * - 19:10
+     - ``slope``
+     - b of the best combination, limited to -512 to 511
+   * - 9:0
+     - ``t0``
+     - t0 of the best combination, limited to -512 to 511
+
+When ``fitted`` is 0, ``accepted``, ``slope`` and ``t0`` are 0. Results
+leave in the order in which the candidates were accepted, one a cycle at
+most.
+
+Throughput and latency
+^^^^^^^^^^^^^^^^^^^^^^
+
+The block issues ``NUM_LANES`` combinations a cycle, so a candidate with
+N combinations holds the lanes for ceil(N / ``NUM_LANES``) cycles (41 for
+81 combinations on two lanes). Back-to-back 81-combination candidates give
+one result every 41 cycles. An 81-combination candidate accepted on an idle
+block gives its result at most 72 cycles after acceptance.
+
+Registers
+---------
+
+Registers lie in the ``clk_core`` domain and are reached from APB through
+a request and acknowledge handshake, so every access has wait states.
+Addresses not listed complete with ``apb_pslverr`` high, read as 0 and
+change nothing. Writes to read-only registers are ignored without error.
+The counters wrap at 2^32 and are cleared by a write of any value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x544F4601
+     - Block identifier
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 
+     - 0 clearing, 1 BIST active, 4:2 queued candidates
+   * - 0x008
+     - ``CHI2_MAX``
+     - RW
+     - 0x0400
+     - 15:0 chi-square threshold
+   * - 0x00C
+     - ``SLOPE_MIN``
+     - RW
+     - 0x020
+     - 11:0 lower slope bound, signed
+   * - 0x010
+     - ``SLOPE_MAX``
+     - RW
+     - 0x180
+     - 11:0 upper slope bound, signed
+   * - 0x014
+     - ``AGE_LIMIT``
+     - RW
+     - 40
+     - 5:0 age limit in cycles
+   * - 0x020
+     - ``HIT_DROPS``
+     - RW1C
+     - 0
+     - Hits dropped, all links
+   * - 0x024
+     - ``CANDIDATES``
+     - RW1C
+     - 0
+     - Candidates accepted
+   * - 0x028
+     - ``ACCEPTED``
+     - RW1C
+     - 0
+     - Results with ``accepted`` set
+   * - 0x800 to 0xFFF
+     - ``ROAD``
+     - RW
+     - 
+     - Road table, word w at 0x800 + 8 w, bits 31:0 at +0 and 63:32 at +4
+
+RW1C here means that a write of any value clears the counter. Each write
+to ``ROAD`` changes only its half of the word. Unwritten bits of RW
+registers read as 0.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - A hit write and a window read on one station address in one cycle
+     - The read returns the new word
+   * - A hit write and a scrub read on one address in one cycle
+     - The scrubber sees the new word, which is young, and leaves it
+   * - A hit write to an address between a scrub read and its rewrite, or in the rewrite's cycle
+     - The rewrite is cancelled, so the hit is kept
+   * - Two hits to one group and crossing
+     - The later one is kept. There is one link a station, so no two arrive in one cycle
+   * - APB and the gather on the road table in one cycle
+     - The gather goes first and the APB access waits for a free cycle
+   * - A candidate offered while reads are under way or the queue is full
+     - It waits with ``cand_valid`` high, since ``cand_ready`` is low
+   * - Equal chi-squares
+     - The lower combination index wins
+   * - Hits and candidates around a ``bist_en`` change
+     - See `BIST`_
+
+Scrubbing
+---------
+
+Each station has a scrubber that visits every address at least once in
+8,192 cycles. A visit reads the word on port B and, when it is valid and
+older than ``AGE_LIMIT``, writes it back as empty on port B three cycles
+later. The scrubber uses port B in cycles left idle by window reads, and
+when it falls behind one visit in 15 cycles, ``cand_ready`` goes low until
+it has caught up. A hit whose stamp wraps can therefore never read as
+young.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``clk_core`` side
+     - ``pclk`` side
+   * - ``rst_core_n`` low
+     - Every core register, counter and the cycle counter return to reset values. ``cand_ready`` and ``res_valid`` are low, hits are dropped. A candidate in flight is lost. The road table keeps its contents
+     - Every APB transfer completes at once with ``apb_pslverr`` high. A transfer waiting for the core completes so too
+   * - ``rst_core_n`` released
+     - The scrubber clears all 512 words of each station memory (512 cycles), dropping and counting hits, with ``cand_ready`` low
+     - Transfers complete normally once the core's ready status has crossed into ``pclk``
+   * - ``presetn`` low
+     - A request not yet seen by the core is never performed. One already seen is performed exactly once. The core goes on fitting
+     - ``apb_pready`` is low and the slave is idle
+   * - ``presetn`` released
+     - No effect
+     - The next transfer starts normally
+
+An access in the first cycle after either reset ends completes normally or
+with ``apb_pslverr``, and never returns stale data.
+
+BIST
+----
+
+``bist_en`` is registered in the block and drives the ``BIST_EN`` pins of
+all five macros two cycles later. No memory access, functional or BIST,
+reaches a macro in the cycle before or after a ``BIST_EN`` change, so the
+BIST controller must wait three cycles after raising ``bist_en`` before its
+first access. From the cycle in which ``bist_en`` is high, hits are
+dropped and counted, ``cand_ready`` is low and APB access to the road table
+waits. Station BIST read data appears on ``bist_st_dout`` (station N in
+bits 32N+31 to 32N) and road table data on ``bist_rt_dout`` one cycle after
+the macro's own read latency. After ``bist_en`` falls, the scrubber clears
+the station memories. The road table contents are undefined after BIST and
+must be written again. A candidate accepted before BIST still gives a
+result, but its content is undefined.
+
+The station BIST bus writes port A (``bist_st_men_a``, ``bist_st_wen``,
+``bist_st_addr_a``), reads port B (``bist_st_men_b``, ``bist_st_ren``,
+``bist_st_addr_b``) and writes port B (``bist_st_wen_b``), with
+``bist_st_din`` and ``bist_st_bm`` for both ports. Port A never reads.
