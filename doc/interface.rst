@@ -12,7 +12,8 @@ Ports
 -----
 
 Every port except ``pclk``, ``presetn`` and the ``apb_*`` ports belongs to
-``clk_core``. The APB ports belong to ``pclk``.
+``clk_core``. The APB ports belong to ``pclk``, and so do ``scan_in[7]`` and
+``scan_out[7]`` in scan shift.
 
 .. list-table::
    :header-rows: 1
@@ -174,17 +175,19 @@ several candidates in one crossing only the first is sure to see all its
 hits.
 
 ``AGE_LIMIT`` rejects a word that was left 16 crossings (48 cycles) earlier
-with the same tag in a quiet group. Such a word is at least 48 - 2 = 46
-cycles old at the earliest read (offset 0 read in cycle 3, written in
-cycle -45 at the latest), and a hit of the window read on time is at most
-11 cycles old (written in cycle 1, read by cycle 12). The reset value 40
-lies between, and accepts hits of a candidate read up to 29 cycles late.
-The limit must be below 46.
+with the same tag in a quiet group. Such a word is at least 48 cycles old
+at the earliest read (offset 0 read in cycle 3, written in cycle -45 at the
+latest), and a hit of the window read on time is at most 11 cycles old
+(written in cycle 1, read by cycle 12). The reset value 40 lies between,
+and accepts hits of a candidate read up to 29 cycles late. The limit must
+be below 48. With a larger value a word of crossing *c* - 16 can be fitted
+as a hit of crossing *c*.
 
 ``cand_ready`` is low while the core is in reset, while the station
 memories are being cleared, while ``bist_en`` or BIST is active, while the
-reads of the previous candidate are under way, while a scrub visit is
-under way or due, and while the candidate queue is full.
+reads of the previous candidate are under way, while a scrub visit holds
+port B or the scrubber has fallen behind (see `Scrubbing`_), and while the
+candidate queue is full.
 
 Road table
 ----------
@@ -374,17 +377,17 @@ The counters wrap at 2^32 and are cleared by a write of any value.
      - 5:0 age limit in cycles
    * - 0x020
      - ``HIT_DROPS``
-     - RW1C
+     - WC
      - 0
      - Hits dropped, all links
    * - 0x024
      - ``CANDIDATES``
-     - RW1C
+     - WC
      - 0
      - Candidates accepted
    * - 0x028
      - ``ACCEPTED``
-     - RW1C
+     - WC
      - 0
      - Results with ``accepted`` set
    * - 0x800 to 0xFFF
@@ -393,7 +396,7 @@ The counters wrap at 2^32 and are cleared by a write of any value.
      - 
      - Road table, word w at 0x800 + 8 w, bits 31:0 at +0 and 63:32 at +4
 
-RW1C here means that a write of any value clears the counter. Each write
+WC means that a write of any value clears the counter. Each write
 to ``ROAD`` changes only its half of the word. Unwritten bits of RW
 registers read as 0.
 
@@ -419,6 +422,12 @@ Shared resources
      - It waits with ``cand_valid`` high, since ``cand_ready`` is low
    * - Equal chi-squares
      - The lower combination index wins
+   * - A scrub visit and window reads on port B
+     - Never in one cycle. A visit starts only while no window read is under way, and no candidate is accepted while a visit holds port B
+   * - An APB write to a road word while a queued candidate uses that road
+     - The candidate uses the words as read when it enters its operand bank, which may mix old and new station words. Change a road only while no candidate uses it
+   * - A counter increment and a clearing write in one cycle
+     - The counter reads 0 after the write, and the increment is lost
    * - Hits and candidates around a ``bist_en`` change
      - See `BIST`_
 
@@ -465,7 +474,9 @@ BIST
 all five macros two cycles later. No memory access, functional or BIST,
 reaches a macro in the cycle before or after a ``BIST_EN`` change, so the
 BIST controller must wait three cycles after raising ``bist_en`` before its
-first access. From the cycle in which ``bist_en`` is high, hits are
+first access, and must make its last access at least two cycles before
+it lowers ``bist_en``. Accesses in the blocked cycles do not reach the
+macros. From the cycle in which ``bist_en`` is high, hits are
 dropped and counted, ``cand_ready`` is low and APB access to the road table
 waits. Station BIST read data appears on ``bist_st_dout`` (station N in
 bits 32N+31 to 32N) and road table data on ``bist_rt_dout`` one cycle after

@@ -1,0 +1,584 @@
+Fedaia-TOF design plan
+======================
+
+Fedaia-TOF is the slow-particle time-of-flight trigger of the RPC muon
+sector-logic ASIC. It keeps the hits of four RPC stations for the last four
+bunch crossings. For every candidate road that the sector coincidence logic
+sends, it fits a straight line through each combination of up to three hits
+per station, keeps the combination with the lowest chi-square and decides
+from it whether the candidate is a slow particle. The block is one flat
+level, ``fedaia_tof``, in IHP SG13G2 at 120.24 MHz, with about 32,000 placed
+cells and five SRAM macros. Its fit datapath is placed in bit slices.
+
+What you see at the ports and in the registers is fixed in the interface
+specification (Fedaia-TOF interface). This plan describes how the block
+produces it and derives the sizes and margins of the layout. Where the two
+differ, the specification is right and this plan must be corrected.
+
+Data flow and units
+-------------------
+
+Hits arrive on four station links, one word a cycle each, with no
+back-pressure. Each hit writer registers its link word and writes it in the
+next cycle to its station memory, a two-port 512x32 SRAM that holds four
+crossing pages of 128 groups. Port A writes hits, and port B serves the
+gather and the scrubber.
+
+A candidate is accepted when ``cand_valid`` and ``cand_ready`` are both
+high. The gather reads its window at once, nine reads per station with the
+four stations in parallel, oldest crossing first. It checks each word's
+valid bit, tag and age, and keeps the three earliest hits of each station.
+The candidate and its raw hits then wait in a four-entry queue, so the
+reads never wait for the fit lanes.
+
+When an operand bank is free, the oldest queued candidate moves into it.
+Its four road words are read so that they reach the aligners first. Each
+kept hit is aligned by its station's path delay and multiplied by the
+slope and intercept coefficients of its station. The gather has one
+multiplier pair per station, and each 13x12 multiply has a pipeline stage
+of its own. The gather then issues ``NUM_LANES`` combinations a cycle from
+the bank to the fit lanes, and the next candidate fills the other bank
+meanwhile.
+
+Each fit lane sums the four slope products and the four intercept
+products, rounds both sums, forms the four residuals, squares and weights
+them and adds them into a saturating 16-bit chi-square. A compare-and-keep
+loop at the east end of the lane holds the best chi-square with its
+combination index, slope and intercept. The decision merges the lanes,
+computes t0 at the interaction point from the best slope and the road's
+reference delay, checks the slope window and the chi-square threshold and
+registers the 32-bit result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Function
+   * - Hit writer (4)
+     - ``tof_hit_writer``
+     - Registers a link word and writes it to port A with its stamp
+   * - Station memory (4)
+     - ``tof_station_mem``
+     - Wrapper of ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+   * - Stamp counter
+     - ``tof_stamp_counter``
+     - Free-running 14-bit cycle counter for write stamps and ages
+   * - Scrubber (4)
+     - ``tof_scrubber``
+     - Clears its memory after a core reset and after BIST, and rewrites aged words as empty on port B
+   * - Candidate queue
+     - ``tof_cand_queue``
+     - Four accepted candidates, each with up to three raw hits per station
+   * - Road table
+     - ``tof_road_mem``
+     - Wrapper of ``RM_IHPSG13_1P_256x64_c2_bm_bist``, four words per road
+   * - Gather
+     - ``tof_gather``
+     - Window reads, selection, alignment, coefficient multiplies, two operand banks, combination issue
+   * - Fit lane (``NUM_LANES``)
+     - ``tof_fit_lane``
+     - One combination a cycle, sums to chi-square and the keep loop
+   * - Decision
+     - ``tof_decision``
+     - Lane merge, t0, window and threshold, result register
+   * - APB slave and registers
+     - ``tof_apb_slave``, ``tof_regs``
+     - APB in ``pclk``, registers and road-table access in ``clk_core``
+   * - BIST guard
+     - ``tof_bist_guard``
+     - Registers ``bist_en``, selects the BIST inputs and holds memory enables low around a ``BIST_EN`` change
+   * - Wrappers
+     - ``tof_sync``, ``tof_reset_sync``, ``tof_clock_gate``
+     - Two-flop synchronizer, reset synchronizer with test bypass, clock gate on ``sg13g2_slgcp_1``
+
+The formats of the hit word, the road word and every intermediate value of
+the fit are given in the specification (sections Hit word, Road table and
+Fit arithmetic). The fit's abscissa is each station's path delay minus the
+road's reference delay, so the intercept coefficients are the normalized
+weights and fit their signed 12-bit format. The intercept of the fit is
+then the time at the reference, and the decision moves it to the
+interaction point with the best slope. Without that step a particle at
+beta 0.5 on a road with path delays of 20, 24, 28 and 32 ns would be
+reported at 26 ns instead of 0.
+
+Lane arithmetic
+^^^^^^^^^^^^^^^
+
+The slope, intercept and chi-square sums each have four terms, and each is
+built as a balanced tree of two adder levels, which keeps the depth at
+log2 of the number of terms. This is the reduction of the parallel direct
+form (Selva, section "Parallel direct form (fully parallel direct FIR)"),
+not a chain such as the adder cascade network used in FPGA DSP columns
+(Husein, section 1.2.2, "Implementation of FIR filters in FPGA"). The two
+sums of 25-bit products fit one stage together. The weighted sum
+of the four squares is a second tree of the same shape, with the
+saturation to 16 bits at its root.
+
+The residual multiply (12x10) and the square (17x17) each fill most of a
+cycle, so each has a stage of its own with registered inputs and outputs.
+
+Operand distribution
+^^^^^^^^^^^^^^^^^^^^
+
+The hit products and aligned times of the operand bank reach every lane at
+once, as the input sample of the transposed form reaches every multiplier
+(Selva, section "Transposed pipeline (transposed / systolic form)"; Husein,
+section 1.3.3, "Multiple constant multiplication in FIR filters"). Selva's
+log notes that this fan-out limits the clock unless the distribution is
+segmented or pipelined. The hit-select muxes therefore sit in the gather,
+one set per lane, and each lane registers its selected operands at its
+west end, so the wire to each lane has a full cycle.
+
+The abscissas and weights are constant for a candidate. Each lane holds two
+sets of them, one per operand bank, and every combination carries its bank
+bit down the lane. The gather does not load a bank's constants into the
+lanes until the last combination issued from that bank has passed the
+weighted sum. Without this interlock, consecutive short candidates would
+let a third candidate overwrite a set that the first is still using.
+
+Every lane also receives a first-of-candidate flag for each candidate,
+including a lane that gets no combination of it. The flag restarts the
+keep loop, so a lane that sits out a one-combination candidate does not
+pass an older candidate's best fit to the merge.
+
+Scrubbing and memory clearing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A word left in a quiet group would read as a hit again once its tag and its
+14-bit stamp both repeat. The scrubber prevents this by reading each word
+on port B in cycles that the window reads leave idle, and rewriting it as
+empty on port B three cycles later when it is older than ``AGE_LIMIT``.
+The rewrite is cancelled when a hit has written the same address on port A
+since the scrub read. Because the rewrite no longer needs port A, a link
+that carries a hit every cycle cannot stop the scrubber. When the scrubber
+falls behind, ``cand_ready`` is held low until it has caught up. The rule
+is given in the specification (section Scrubbing).
+
+After a core reset and after BIST, the scrubbers clear all 512 words of
+each station memory. Hits are dropped and counted meanwhile.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Clock
+     - Use
+   * - ``clk_core``
+     - 120.24 MHz (8.316 ns), three times the 40.08 MHz crossing rate. Everything but the APB slave runs on it, including the ``BIST_CLK`` pins of the macros
+   * - ``pclk``
+     - 50 MHz, asynchronous to ``clk_core``. APB slave and the ``pclk`` side of the register handshake
+
+Each reset is asserted asynchronously and released through a reset
+synchronizer in its own domain. The APB slave reaches the registers through
+a request and acknowledge handshake with two-flop synchronizers. Its
+address and data holding flops in ``pclk`` have no reset, so an APB reset
+cannot change them while the core samples them. The core side of the
+handshake is cleared synchronously from ``presetn`` after it has been
+synchronized into ``clk_core``, so an APB reset in the middle of a write
+cannot corrupt a live threshold or road word. The outcome of each reset
+alone is tabulated in the specification (section Resets).
+
+Every path between the two domains has a maximum-delay bound no longer
+than the specification's 8.0 ns, which is less than one ``clk_core``
+period, so a held word has settled before its synchronized request is
+seen.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+25 MHz and ``scan_en`` and ``test_mode`` are 1. ``test_mode`` releases the
+reset synchronizers and puts the clock gates under ``scan_en``. Clock gates
+sit on each lane, the gather and the decision.
+
+Schedule
+--------
+
+Cycle 0 is the cycle in which the candidate is accepted. The table follows
+one 81-combination candidate (three hits in each station) on an idle block
+with two lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14 14
+
+   * - Step
+     - Cycles
+     - Last cycle
+   * - Transport to the read engine
+     - 1
+     - 1
+   * - Window reads, nine per station, stations in parallel
+     - 9
+     - 10
+   * - Read capture, write bypass, validity, selection of the earliest three
+     - 3
+     - 13
+   * - Alignment and coefficient multiplies, three hits per station
+     - 4
+     - 17
+   * - Issue of 81 combinations on two lanes
+     - 41
+     - 58
+   * - Lane: sums, rounding, residual multiply, residual, square, weighted sum, keep
+     - 7
+     - 65
+   * - Lane merge
+     - 1
+     - 66
+   * - t0 product (slope times reference delay), with window and threshold checks
+     - 1
+     - 67
+   * - t0 difference and limit
+     - 1
+     - 68
+   * - Result register
+     - 1
+     - 69
+
+The result is at the port in cycle 70 by this plan, two cycles under the
+latency bound of the specification (section Throughput and latency). The
+t0 step costs one of the three cycles of margin that the block had
+without it, and any stage added later comes out of the remaining two. The
+final figure is to be measured by the testbench, whose workload run
+prints it as ``FIGURE latency_cycles``.
+
+The first read is at cycle 2 and the offset-0 crossing is read first, so a
+candidate accepted in the arrival window of the specification (section
+Candidate timing) sees every hit of its window before its pages are
+reused. That section also derives the age limit, which this plan does not
+repeat.
+
+With two operand banks, the next candidate is aligned and multiplied while
+the lanes work on the previous one, and the swap costs no cycle.
+Back-to-back 81-combination candidates therefore leave the lanes every 41
+cycles. Candidates that come straight from their reads are spaced further
+apart than the bank-reuse interlock needs. Short candidates that have
+waited in the queue behind a long one can be held back by the interlock,
+which the throughput goal, set for 81-combination candidates, does not
+see.
+
+Number of lanes
+^^^^^^^^^^^^^^^
+
+``NUM_LANES`` is 2. Two lanes meet the throughput goal of 41 cycles
+exactly, with no margin, and three lanes would take 27 cycles. Each lane
+is estimated at 9,500 cells, and a third lane would raise the core to about
+2.65 mm² (see below), which at the planned height gives an aspect of 1.64.
+A three-lane block must therefore also grow to about 1,290 um high to stay
+within an aspect of 1.6. The first synthesis of the full design gives
+*[cell count to be filled in after the first synthesis]* cells with two
+lanes, so ``NUM_LANES`` stays at *[2 or 3, to be confirmed from that
+count]*.
+
+Memories and BIST
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Total area (um²)
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 4
+     - 685.49 x 219.77
+     - 602,601
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1
+     - 784.48 x 118.78
+     - 93,180
+
+Every signal pin of these macros lies on one edge, the bottom edge in R0.
+The macros block Metal1 to Metal4, so only Metal5 and the top metals pass
+over them. ``A_DLY`` and ``B_DLY`` are tied to 1. Port A of the station
+memories never reads, and the road table's port is shared by the gather
+and APB with the gather first.
+
+The chip's BIST controller drives all five macros through the ``bist_st_*``
+and ``bist_rt_*`` buses at speed in the ``clk_core`` domain. The block
+registers ``bist_en`` and keeps every memory enable low for a cycle on each
+side of a ``BIST_EN`` change, because the macros forbid an access there.
+The controller's own obligations are in the specification (section BIST).
+
+Floorplan
+---------
+
+Coordinates are in um from the south-west corner of the core, with east and
+north positive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Region
+     - Place
+     - Contents
+   * - Station column
+     - x 0 to 686, full height
+     - S0 at the top in R0 (pins face south), S1 below it mirrored (pins face north), and channel A of about 140 um between them. S2 and S3 the same below, with channel B. Hit writers and hold delay cells in the channels
+   * - BIST corridor
+     - x 686 to about 850
+     - Station BIST pins on the north edge. The station BIST buses run from there down to both channels, over the gather's read logic
+   * - Road table
+     - north edge, x about 850 to 1,635
+     - R0, pins face south toward the gather
+   * - Gather
+     - x about 686 to 1,100, below the road table
+     - Read logic at the mouth of each channel, operand banks and hit-select muxes at the height of the lanes
+   * - Fit lanes
+     - x about 1,100 to 1,700
+     - One band per lane, stacked north to south. In a band each bit slice is a fixed group of rows and each pipeline stage a fixed column, west to east
+   * - East strip
+     - x about 1,700 to 1,850
+     - Candidate queue, decision and result register, beside their pins
+   * - APB and registers
+     - north-east corner
+     - APB slave, handshake, registers and counters
+
+The placement script gives every fit-lane register a site from the lane's
+bit-slice map, and every lane uses the same map shifted by the band pitch.
+The registers are placed before global placement and kept there. After
+legalization and routing repair, each must lie within 2 um of its site in
+every lane, which a script of the project reports.
+
+Core outline
+^^^^^^^^^^^^
+
+The planning figure for the standard cells is 19 um² per cell, with scan
+flops included (``sg13g2_sdfrbp_1`` alone is 69 um²). The area follows from
+the cell count and the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (mm²)
+   * - 32,000 cells at 19 um²
+     - 0.608
+   * - Five macros
+     - 0.696
+   * - Cells and macros
+     - 1.304
+   * - Core at 56% utilization
+     - 2.33
+
+Height is set by the station column, which needs 4 x 219.77 um of macros
+and two channels of 140 um, 1,159 um in all, plus halos. A core of
+1,270.08 um (336 rows of 3.78 um) leaves 111 um for the halos. The width
+for 2.33 mm² is then 1,834 um, rounded up to 1,850.4 um (3,855 sites of
+0.48 um) for a core of 2.35 mm². The aspect is 1.46, under the limit of
+1.6.
+
+The outline is fixed at RTL freeze from the measured cell area and never
+grows afterwards. Each 1 um² of average cell area moves the core by
+0.057 mm² at 56%, so you should recompute the width from the synthesis
+report rather than from the planning figure. The hold delay cells (about
+1,000 cells of 16.3 um²) come after layout and add about 0.7% of
+utilization.
+
+Two lanes of 9,500 cells take 0.36 mm² of cells in a lane region of about
+600 x 1,130 um (below the road table), a local density of 53%.
+
+Pins per edge
+^^^^^^^^^^^^^
+
+Pins on the north edge use Metal2 and Metal4 (0.48 um pitch), and pins on
+the east and west edges use Metal3 and Metal5 (0.42 um pitch). The plan
+allows one pin on every second track of each of the two layers, which is
+2.08 pins per um on the north edge and 2.38 on the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 10 14 12
+
+   * - Edge segment
+     - Pins
+     - Count
+     - Slots
+     - Used
+   * - West, channel A
+     - Hit links 0 and 1
+     - 66
+     - 333
+     - 20%
+   * - West, channel B
+     - Hit links 2 and 3
+     - 66
+     - 333
+     - 20%
+   * - East
+     - Candidates (18) and results (33)
+     - 51
+     - 3,020
+     - 2%
+   * - North, x 686 to 850
+     - ``bist_en`` and the station BIST bus (215)
+     - 216
+     - 341
+     - 63%
+   * - North, x 1,635 to 1,850
+     - APB with ``pclk`` and ``presetn`` (83), road-table BIST bus (203), scan (18), ``clk_core`` and ``rst_core_n``
+     - 306
+     - 447
+     - 68%
+
+The north edge above S0 and above the road table cannot take pins. A pin
+there would need a vertical route across the macro, and Metal5, the only
+signal layer over a macro, runs east to west. This leaves two north
+segments for 522 pins. With the road table at x 800 the corridor would be
+114 um wide, and its 216 pins would fill 91% of the slots, so the road
+table starts at about x 850. Check the two north segments again whenever
+the outline or the road table moves.
+
+Clock period budget
+^^^^^^^^^^^^^^^^^^^
+
+Of the 8.316 ns period, 0.25 ns of setup uncertainty leaves 8.07 ns. A scan
+flop needs about 0.4 ns of setup at the slow corner, and 5% OCV on the
+launch side leaves (8.07 - 0.4) / 1.05 = 7.30 ns for clock-to-output,
+logic and wire. After a clock-to-output of about 0.45 ns, about 6.85 ns
+remain for logic and wire between two flops. The 13x12 multiplies, the
+residual multiply and the square are sized to this figure, and local skew
+comes out of it too.
+
+SRAM read paths
+^^^^^^^^^^^^^^^
+
+The station memories have a clock-to-output of 6.6 ns at the slow corner,
+and the road table 5.2 ns. Their read data is captured by flops placed at
+the ``DOUT`` pins, with nothing else on those nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at the slow corner, with 5% OCV
+     - Station memory (ns)
+     - Road table (ns)
+   * - Clock-to-output x 1.05
+     - 6.93
+     - 5.46
+   * - Wire to the capture flop and its setup
+     - 0.50
+     - 0.50
+   * - Available after uncertainty
+     - 8.07
+     - 8.07
+   * - Slack with no clock skew
+     - 0.64
+     - 2.11
+
+The station read path has no room for the write bypass or the validity
+check, which is why both follow the capture register. The SRAM clock pins
+are clocked early by up to 0.5 ns, which adds that much to both slacks.
+
+SRAM input hold
+^^^^^^^^^^^^^^^
+
+The macro inputs need 0.85 ns (address) to 1.0 ns (data and bit mask) of
+hold at the slow corner, more than a flop's clock-to-output, so hold is
+worst at the slow corner and must be met there with OCV as well as at the
+fast corner. A flop with a clock-to-output of about 0.3 ns that drives a
+data pin misses by 1.0 + 0.05 - 0.95 x 0.3 = 0.77 ns with no skew. The
+early SRAM clock takes up to 0.5 ns off this. The remaining 0.3 ns, and
+part of the skew that the clock tree may not deliver, is covered by one
+delay cell (``sg13g2_dlygate4sd3_1``, about 0.65 ns at the slow corner).
+
+The BIST inputs come straight from ports with a minimum input delay of
+0 ns, so each of those nets needs the SRAM clock's insertion delay plus the
+hold requirement, about 2 ns or three delay cells. The cells are placed
+ahead of the fan-out to the four station memories. Setup from these ports
+still has room for the cells, because the same insertion delay also
+extends the setup window. The margin is smallest on the enables, which
+need 0.3 to 0.6 ns of setup, and must be checked after clock tree
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Nets
+     - Delay cells each
+     - Delay cells
+   * - Station memories, from flops (address, data, enables)
+     - about 220
+     - 1
+     - 220
+   * - Road table, from flops, and the registered ``BIST_EN`` pins
+     - about 150
+     - 1
+     - 150
+   * - BIST buses, from ports
+     - 226
+     - about 3
+     - about 680
+   * - Total
+     -
+     -
+     - about 1,050
+
+Pins driven by constants need no cells. The delay cells sit in the pin
+channels and below the road table.
+
+Power grid
+^^^^^^^^^^
+
+The grid has Metal1 rails, Metal5 straps running east to west and
+TopMetal1 straps running north to south, which are also the block's supply
+pins. The SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run north to
+south on Metal4 and are joined by Metal5 straps across each macro. The
+Metal1 rails connect to the TopMetal1 straps through via stacks where they
+cross, so the TopMetal1 pitch p sets the span of every rail segment.
+
+The block's limit is 3% of the supply on each rail. Let J be the average
+current density over the standard-cell area, P / (V x A), taken from the
+power of the workload run. A supply rail is 0.44 um wide (Metal1,
+0.135 ohm/sq, so 0.307 ohm/um) and feeds two rows, 7.56 um of height. A
+rail segment fed at both ends has its largest drop at the middle::
+
+   dV_rail = J x 7.56 um x 0.307 ohm/um x p^2 / 8 = 0.290 ohm x J x p^2
+
+with J in A/um² and p in um. The TopMetal1 strap of width w, fed by the
+chip where its TopMetal2 straps cross at pitch q, adds::
+
+   dV_strap = J x p x (0.021 ohm / w) x q^2 / 8
+
+Allot the 3% between the two terms and the via stacks, and take the
+largest p that meets the rail term::
+
+   p_max = sqrt(dV_rail / (0.290 ohm x J))
+
+The final pitch and width come from the power grid script and the static
+IR-drop analysis, at *[strap pitch and width to be filled in from the
+layout]*. The chip's share of the drop is described in the integration
+notes (Fedaia-TOF integration notes, section Power).
+
+Clock tree
+^^^^^^^^^^
+
+The ``clk_core`` tree is built from its pin on the north edge. The SRAM
+clock pins are clocked early by up to 0.5 ns, within the skew window
+allowed at macros, which helps the read paths and the input hold above.
+``pclk`` serves only the north-east corner.
+
+Scan
+----
+
+Every flop is a scan flop. There are seven ``clk_core`` chains and one
+``pclk`` chain, stitched by location after the first global placement and
+balanced to within one flop. No chain ends on the first stage of a
+synchronizer, and ``scan_en`` has its own buffer tree.
+
+References
+----------
+
+* B. Selva, FIR filter project log on Hackaday.io, sections "Parallel
+  direct form (fully parallel direct FIR)" and "Transposed pipeline
+  (transposed / systolic form)".
+* Q. S. Husein, *Method of increasing the efficiency of the finite impulse
+  response digital filters*, master's thesis, National Technical University
+  of Ukraine "Igor Sikorsky Kyiv Polytechnic Institute", 2018, sections
+  1.2.2 and 1.3.3.
