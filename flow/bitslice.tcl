@@ -1,0 +1,143 @@
+# Bit-slice placement of the fit lanes
+
+source [file dirname [info script]]/settings.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_db $build_dir/5_scan_swap.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site_width [expr {round($x_pitch * $dbu)}]
+set row_step [expr {round($row_height * $dbu)}]
+
+# Give each base name its column
+set column_of [dict create]
+set order_of [dict create]
+set column 0
+foreach names $lane_columns {
+    foreach base $names {
+        dict set column_of $base $column
+        dict set order_of $base [dict size $order_of]
+    }
+    incr column
+}
+set column_count $column
+
+# Collect lane registers with their lane, column, element and bit
+set registers {}
+set lanes {}
+set widest 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp $lane_pattern $name prefix lane]} {
+        continue
+    }
+    set rest [string range $name [string length $prefix] end]
+    if {![regexp {^([A-Za-z0-9_]+)((?:\[[0-9]+\])*)} $rest -> base indices]} {
+        continue
+    }
+    if {![dict exists $column_of $base]} {
+        continue
+    }
+    set index_list [regexp -all -inline {[0-9]+} $indices]
+    set bit [expr {[llength $index_list] ? [lindex $index_list end] : 0}]
+    set element [join [lrange $index_list 0 end-1] _]
+    lappend registers [list $inst $lane [dict get $column_of $base] [dict get $order_of $base] $element $bit]
+    if {$lane ni $lanes} {
+        lappend lanes $lane
+    }
+    set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
+}
+set lanes [lsort -integer $lanes]
+if {[llength $registers] == 0} {
+    error "bitslice: no lane register matches the map"
+}
+puts "bitslice: [llength $registers] registers in lanes $lanes"
+
+# Number the slots of every bit in every column, the same in each lane
+set slot_of [dict create]
+set slot_count [dict create]
+set bit_count 0
+foreach item [lsort -index 4 [lsort -integer -index 3 $registers]] {
+    lassign $item inst lane column order element bit
+    set key "$column/$order/$element/$bit"
+    if {![dict exists $slot_of $key]} {
+        dict set slot_of $key [expr {[dict exists $slot_count $column/$bit] ? [dict get $slot_count $column/$bit] : 0}]
+        dict incr slot_count $column/$bit
+    }
+    set bit_count [expr {max($bit_count, $bit + 1)}]
+}
+
+# Stack one band a lane below the road table, with a whole number of row pairs a band
+set band_top [$core yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $road_master} {
+        set band_top [expr {[[$inst getBBox] yMin] - round($macro_halo * $dbu)}]
+    }
+}
+set band_top [expr {[$core yMin] + (($band_top - [$core yMin]) / $row_step) * $row_step}]
+set band_rows [expr {(($band_top - [$core yMin]) / $row_step / [llength $lanes]) / 2 * 2}]
+set rows_per_bit [expr {$band_rows / $bit_count}]
+if {$rows_per_bit < 1} {
+    error "bitslice: $bit_count bits do not fit in a band of $band_rows rows"
+}
+puts "bitslice: bands of $band_rows rows, $bit_count bits of $rows_per_bit rows"
+
+# Size each column for its fullest bit, and share the spare width between columns
+set slot_pitch [expr {$widest + $slot_spacing * $site_width}]
+set lane_left [expr {[$core xMin] + round([lindex $lane_x 0] * $dbu)}]
+set lane_width [expr {round(([lindex $lane_x 1] - [lindex $lane_x 0]) * $dbu)}]
+set needed 0
+for {set column 0} {$column < $column_count} {incr column} {
+    set most 0
+    dict for {key count} $slot_count {
+        if {[lindex [split $key /] 0] == $column} {
+            set most [expr {max($most, $count)}]
+        }
+    }
+    set per_row($column) [expr {max(1, ($most + $rows_per_bit - 1) / $rows_per_bit)}]
+    incr needed [expr {$per_row($column) * $slot_pitch}]
+}
+if {$needed > $lane_width} {
+    error "bitslice: columns need [expr {$needed / $dbu}] um, lanes are [expr {$lane_width / $dbu}] um wide"
+}
+set spare [expr {($lane_width - $needed) / $column_count}]
+set x $lane_left
+for {set column 0} {$column < $column_count} {incr column} {
+    set column_x($column) [expr {$x + $spare / 2}]
+    set x [expr {$x + $per_row($column) * $slot_pitch + $spare}]
+}
+
+# Place and fix every lane register on its site, and write the site table
+set rows [dict create]
+foreach row [$block getRows] {
+    dict set rows [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set table [open $build_dir/bitslice_sites.tsv w]
+puts $table "instance\tlane\tx_um\ty_um"
+foreach item $registers {
+    lassign $item inst lane column order element bit
+    set slot [dict get $slot_of "$column/$order/$element/$bit"]
+    set band [lsearch $lanes $lane]
+    set row [expr {$bit * $rows_per_bit + $slot / $per_row($column)}]
+    set y [expr {$band_top - ($band * $band_rows + $row + 1) * $row_step}]
+    set x [expr {$column_x($column) + ($slot % $per_row($column)) * $slot_pitch}]
+    set x [expr {($x / $site_width) * $site_width}]
+    if {![dict exists $rows $y]} {
+        error "bitslice: no row at y [expr {double($y) / $dbu}] for [$inst getName]"
+    }
+    $inst setOrient [dict get $rows $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts $table [format "%s\t%d\t%.3f\t%.3f" [$inst getName] $lane [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $table
+puts "bitslice: fixed [llength $registers] registers"
+
+write_db $build_dir/6_bitslice.odb
+write_def $build_dir/6_bitslice.def

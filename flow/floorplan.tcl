@@ -1,0 +1,82 @@
+# Floorplan
+
+source [file dirname [info script]]/settings.tcl
+
+# Read the netlist
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_verilog $netlist
+link_design $design_name
+read_sdc $sdc_file
+
+# Sum cell and macro area, every flop at its scan twin's area
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[dict exists $scan_twins $name]} {
+        set master [$db findMaster [dict get $scan_twins $name]]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+
+# Size the core for the target utilization
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {sqrt($core_area * $core_aspect)}]
+set core_width [expr {round($core_width / $x_pitch) * $x_pitch}]
+set row_count [expr {int(ceil($core_area / $core_width / $row_height))}]
+set core_height [expr {$row_count * $row_height}]
+set aspect [expr {$core_width / $core_height}]
+puts [format "floorplan: core %.2f x %.2f um, %d rows, aspect %.3f, utilization %.1f%%" \
+    $core_width $core_height $row_count $aspect \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Refuse an outline that breaks the aspect limit or cannot hold the station column
+if {$aspect > $aspect_limit || 1.0 / $aspect > $aspect_limit} {
+    error "floorplan: aspect $aspect beyond $aspect_limit"
+}
+set station [$db findMaster $station_master]
+set road [$db findMaster $road_master]
+set station_height [expr {double([$station getHeight]) / $dbu}]
+set road_width [expr {double([$road getWidth]) / $dbu}]
+set column_height [expr {4 * $station_height + 2 * $pin_channel + $station_column_gap + 2 * $macro_halo}]
+if {$column_height > $core_height} {
+    error [format "floorplan: station column needs %.1f um, core is %.1f um high" $column_height $core_height]
+}
+if {$road_table_x + $road_width + $macro_halo > $core_width} {
+    error "floorplan: road table does not fit at x $road_table_x"
+}
+
+# Make the die, rows and tracks
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y \
+        [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $x_pitch -y_offset 0 -y_pitch $y_pitch
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# Save
+set_dont_use $dont_use
+write_db $build_dir/1_floorplan.odb
+write_def $build_dir/1_floorplan.def

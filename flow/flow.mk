@@ -1,0 +1,57 @@
+# Layout stages
+
+PNR_DIR := build/pnr
+PNR_NETLIST ?= $(SYNTH_NETLIST)
+PNR_SDC ?= $(FUNC_SDC)
+PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
+LAYOUT_SETTINGS := flow/settings.tcl
+
+PLACED_DEF := $(PNR_DIR)/8_scan_stitch.def
+PLACED_NETLIST := $(PNR_DIR)/8_scan_stitch.v
+DETAILED_DEF := $(PNR_DIR)/9_detail.def
+
+.PHONY: floorplan place layout-checks layout-check-cases
+floorplan: $(PNR_DIR)/4_pdn.odb
+place: $(DETAILED_DEF) layout-checks
+
+# Define one stage
+# $(1): stage file name, $(2): script, $(3): extra environment, $(4): previous stage, $(5): extra inputs.
+# A stage's stamp hashes its script, the settings and the previous stamp, so a change anywhere
+# upstream reaches every later stage while dates alone rebuild nothing.
+define layout_stage
+$(PNR_DIR)/$(1).sha256: FORCE $(if $(4),$(PNR_DIR)/$(4).sha256)
+	$$(call content_stamp,$(2) $(LAYOUT_SETTINGS) $(if $(4),$(PNR_DIR)/$(4).sha256) $(5),"$$(PNR_VERSION)")
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256 | $(if $(4),$(PNR_DIR)/$(4).odb)
+	@echo "layout: $(1)"
+	$(PNR_ENV) $(3) $$(PNR_RUN) $(2) > $(PNR_DIR)/$(1).log 2>&1 || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }
+
+$(PNR_DIR)/$(1).def: $(PNR_DIR)/$(1).odb
+endef
+
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,,,$(PNR_NETLIST) $(PNR_SDC)))
+$(eval $(call layout_stage,2_macros,flow/macros.tcl,,1_floorplan))
+$(eval $(call layout_stage,3_pins,flow/pins.tcl,,2_macros))
+$(eval $(call layout_stage,4_pdn,flow/pdn.tcl,,3_pins))
+$(eval $(call layout_stage,5_scan_swap,flow/scan.tcl,SCAN_STEP=swap,4_pdn))
+$(eval $(call layout_stage,6_bitslice,flow/bitslice.tcl,,5_scan_swap))
+$(eval $(call layout_stage,7_global,flow/place.tcl,PLACE_STEP=global,6_bitslice,$(PNR_SDC)))
+$(eval $(call layout_stage,8_scan_stitch,flow/scan.tcl,SCAN_STEP=stitch,7_global))
+$(eval $(call layout_stage,9_detail,flow/place.tcl,PLACE_STEP=detail,8_scan_stitch,$(PNR_SDC)))
+
+$(PLACED_NETLIST): $(PNR_DIR)/8_scan_stitch.odb
+
+# Hold the placed design to the floorplan, scan and bit-slice targets
+layout-checks: $(DETAILED_DEF)
+	python3 scripts/check_floorplan.py --def $(DETAILED_DEF) --settings $(LAYOUT_SETTINGS)
+	python3 scripts/bitslice_report.py --def $(DETAILED_DEF) --sites $(PNR_DIR)/bitslice_sites.tsv --limit 2.0
+
+OWN_CHECKS += layout-checks
+
+# Show that every layout check fails on its bad input
+layout-check-cases: $(DETAILED_DEF)
+	bash scripts/test_layout_checks.sh $(DETAILED_DEF) $(PNR_DIR)/bitslice_sites.tsv
+
+# Draw the placed layout
+$(PNR_DIR)/placed.png: $(DETAILED_DEF) scripts/layout_picture.tcl
+	PICTURE_DEF=$(DETAILED_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl

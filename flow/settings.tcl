@@ -1,0 +1,88 @@
+# Layout settings
+
+# Inputs
+set design_name fedaia_tof
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set station_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set road_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_lefs [list \
+    $kit_dir/sg13g2_sram/lef/$station_master.lef \
+    $kit_dir/sg13g2_sram/lef/$road_master.lef]
+set slow_libs [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_sram/lib/${station_master}_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_sram/lib/${road_master}_slow_1p08V_125C.lib]
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set netlist $::env(PNR_NETLIST)
+set sdc_file $::env(PNR_SDC)
+set build_dir $::env(PNR_DIR)
+
+# Floorplan
+set core_utilization 0.56
+set core_aspect 1.46
+set aspect_limit 1.6
+set core_margin_x 15.36
+set core_margin_y 15.12
+set site_name CoreSite
+set row_height 3.78
+set x_pitch 0.48
+set y_pitch 0.42
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Macros
+set pin_channel 140.0
+set macro_halo 6.0
+set station_column_gap 4.0
+set road_table_x 800.0
+
+# Pins
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+set bist_corridor {688 798}
+
+# Power grid
+set rail_width 0.44
+set topmetal_width 6.0
+set topmetal_pitch 100.0
+set metal5_width 2.0
+set metal5_pitch 52.92
+set macro_metal5_width 4.0
+set macro_metal5_pitch 40.0
+
+# Scan
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set core_chain_count 7
+set pclk_chain 7
+set lockup_master sg13g2_dllrq_1
+set scan_buffer sg13g2_buf_8
+set scan_fanout 16
+
+# Bit slice
+# One column a pipeline stage, west to east, each listing the register base names that it holds
+set lane_pattern {^gen_lane\[([0-9]+)\]\.u_lane\.}
+set lane_x {1100.0 1700.0}
+set lane_columns {
+    {const_abscissa_q const_weight_q}
+    {op_valid_q op_first_q op_last_q op_bank_q op_index_q op_slope_prod_q op_icpt_prod_q op_time_q}
+    {sum_valid_q sum_first_q sum_last_q sum_bank_q sum_index_q sum_slope_q sum_icpt_q sum_time_q}
+    {round_valid_q round_first_q round_last_q round_bank_q round_index_q round_slope_q round_icpt_q round_time_q}
+    {mult_valid_q mult_first_q mult_last_q mult_bank_q mult_index_q mult_slope_q mult_icpt_q mult_offset_q mult_diff_q}
+    {resid_valid_q resid_first_q resid_last_q resid_bank_q resid_index_q resid_slope_q resid_icpt_q resid_error_q}
+    {square_valid_q square_first_q square_last_q square_bank_q square_index_q square_slope_q square_icpt_q square_value_q}
+    {chi2_valid_q chi2_first_q chi2_last_q chi2_bank_q chi2_index_q chi2_slope_q chi2_icpt_q chi2_value_q}
+    {keep_done_q keep_bank_q keep_valid_q keep_chi2_q keep_index_q keep_slope_q keep_icpt_q}
+}
+}
+set slot_spacing 2
+
+# Placement
+set place_density 0.62
+set place_pad 1
+set signal_layers {Metal2 Metal5}

@@ -1,0 +1,211 @@
+#!/usr/bin/env python3
+"""Floorplan and scan checks of the placed design"""
+
+import argparse
+import re
+import sys
+
+from defread import read_def, read_settings, read_sizes
+
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+NORTH_PORTS = r"^(apb_|bist_|scan_|test_mode|clk_core|rst_core_n|pclk|presetn)"
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+        self.passes = 0
+
+    def check(self, name, ok, detail):
+        print(f"check_floorplan: {'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if ok:
+            self.passes += 1
+        else:
+            self.failures += 1
+
+
+def boxes(design, sizes, settings):
+    dbu = design["dbu"]
+    result = {}
+    for name, component in design["components"].items():
+        width, height = sizes.get(component["master"], (0.0, 0.0))
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        if component["x"] is None:
+            continue
+        x = component["x"] / dbu
+        y = component["y"] / dbu
+        result[name] = (x, y, x + width, y + height)
+    return result
+
+
+def trace_chain(design, index):
+    """Follow scan_in[index] through buffers, SCD pins and lockup latches to a scan output"""
+    net_of = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            net_of[(instance, pin)] = net
+    master = lambda instance: design["components"].get(instance, {}).get("master", "")
+    net = net_of.get(("PIN", f"scan_in[{index}]"))
+    flops = []
+    visited = set()
+    while net is not None and net not in visited:
+        reach = [net]
+        following = None
+        while reach and following is None:
+            current = reach.pop()
+            visited.add(current)
+            for instance, pin in design["nets"].get(current, []):
+                if instance == "PIN" and pin == f"scan_out[{index}]":
+                    return flops, True
+                if pin == "SCD" or (pin == "D" and master(instance).startswith("sg13g2_dll")):
+                    following = instance
+                    if pin == "SCD":
+                        flops.append(instance)
+                    break
+                if pin == "A" and master(instance).startswith("sg13g2_buf"):
+                    buffered = net_of.get((instance, "X"))
+                    if buffered is not None and buffered not in visited:
+                        reach.append(buffered)
+        if following is None:
+            return flops, False
+        net = net_of.get((following, "Q"))
+    return flops, False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    args = parser.parse_args()
+
+    print(f"check_floorplan: reading {args.def_file}")
+    settings = read_settings(args.settings)
+    design = read_def(args.def_file)
+    sizes = read_sizes()
+    dbu = design["dbu"]
+    checker = Checker()
+    placed = boxes(design, sizes, settings)
+
+    # Utilization and aspect
+    die = [value / dbu for value in design["die"]]
+    margin_x = float(settings["core_margin_x"])
+    margin_y = float(settings["core_margin_y"])
+    core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    stations = [n for n, c in design["components"].items() if c["master"] == settings["station_master"]]
+    roads = [n for n, c in design["components"].items() if c["master"] == settings["road_master"]]
+    macros = stations + roads
+    area = 0.0
+    for name, component in design["components"].items():
+        width, height = sizes.get(component["master"], (0.0, 0.0))
+        if not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            area += width * height
+    utilization = area / (core_width * core_height)
+    target = float(settings["core_utilization"])
+    checker.check("utilization", target - 0.02 <= utilization <= target + 0.05,
+                  f"{100 * utilization:.1f}% against {100 * target:.0f}% (+5% for repair and clock tree)")
+    aspect = max(core_width / core_height, core_height / core_width)
+    checker.check("aspect", aspect <= float(settings["aspect_limit"]),
+                  f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
+
+    # Macros and their orientation
+    checker.check("macro count", len(stations) == 4 and len(roads) == 1,
+                  f"{len(stations)} station memories, {len(roads)} road tables")
+    column = sorted(stations, key=lambda name: -placed[name][1])
+    orients = [design["components"][name]["orient"] for name in column]
+    checker.check("station orientation", orients == ["N", "FS", "N", "FS"],
+                  f"north to south {' '.join(orients)}, expected N FS N FS")
+    legal = all(design["components"][n]["status"] in ("FIXED", "FIRM") for n in macros)
+    inside = all(core[0] - 0.01 <= placed[n][0] and placed[n][2] <= core[2] + 0.01
+                 and core[1] - 0.01 <= placed[n][1] and placed[n][3] <= core[3] + 0.01 for n in macros)
+    grid = all(design["components"][n]["x"] % round(float(settings["x_pitch"]) * dbu) == 0 for n in macros)
+    checker.check("macros fixed, inside the core, on the track grid", legal and inside and grid,
+                  f"fixed {legal}, inside {inside}, on grid {grid}")
+    if roads:
+        road = placed[roads[0]]
+        checker.check("road table", design["components"][roads[0]]["orient"] == "N"
+                      and core[3] - road[3] < float(settings["row_height"]),
+                      f"orientation {design['components'][roads[0]]['orient']}, top at {road[3]:.2f} um")
+    channels = []
+    if len(column) == 4:
+        channels = [(placed[column[1]][3], placed[column[0]][1]), (placed[column[3]][3], placed[column[2]][1])]
+        width = [high - low for low, high in channels]
+        wanted = float(settings["pin_channel"])
+        checker.check("pin channels", all(abs(value - wanted) < float(settings["row_height"]) for value in width),
+                      f"channel A {width[0]:.1f} um, channel B {width[1]:.1f} um, planned {wanted:.0f} um")
+
+    # Keep-outs around the macros
+    halo = float(settings["macro_halo"]) - 0.01
+    intruders = []
+    for name, box in placed.items():
+        if name in macros:
+            continue
+        for macro in macros:
+            keep = placed[macro]
+            if box[0] < keep[2] + halo and box[2] > keep[0] - halo and box[1] < keep[3] + halo and box[3] > keep[1] - halo:
+                intruders.append(name)
+                break
+    checker.check("keep-outs", not intruders,
+                  f"{len(intruders)} cells within {halo + 0.01:.1f} um of a macro" + (f", first {intruders[0]}" if intruders else ""))
+
+    # Pin sides and layers
+    wrong_side = []
+    wrong_layer = []
+    for port, pin in design["pins"].items():
+        if port in ("VDD", "VSS"):
+            continue
+        x = pin["x"] / dbu
+        y = pin["y"] / dbu
+        if re.match(r"^hit[0-3]_", port):
+            link = int(port[3])
+            low, high = channels[link // 2] if channels else (0.0, die[3])
+            ok = x < margin_x and low <= y <= high
+        elif re.match(r"^(cand_|res_)", port):
+            ok = x > die[2] - margin_x
+        elif re.match(NORTH_PORTS, port):
+            ok = y > die[3] - margin_y
+        else:
+            ok = False
+        if not ok:
+            wrong_side.append(port)
+        if pin["layer"] not in SIGNAL_LAYERS:
+            wrong_layer.append(port)
+    checker.check("pin sides", not wrong_side,
+                  f"{len(design['pins'])} pins, {len(wrong_side)} on the wrong side" + (f", first {wrong_side[0]}" if wrong_side else ""))
+    checker.check("pin layers", not wrong_layer,
+                  f"{len(wrong_layer)} signal pins off Metal1 to Metal5" + (f", first {wrong_layer[0]}" if wrong_layer else ""))
+
+    # Routing layers of the flow
+    flow_layers = settings.get("signal_layers", []) + settings.get("pin_layers_horizontal", []) + settings.get("pin_layers_vertical", [])
+    checker.check("routing layers", bool(flow_layers) and all(layer in SIGNAL_LAYERS for layer in flow_layers),
+                  f"signal and pin layers {' '.join(sorted(set(flow_layers)))}")
+
+    # Scan chains
+    scan_masters = set(settings["scan_twins"][1::2])
+    plain_masters = set(settings["scan_twins"][0::2])
+    plain = [n for n, c in design["components"].items() if c["master"] in plain_masters]
+    checker.check("scan flops", not plain, f"{len(plain)} flops without scan")
+    lengths = []
+    on_chain = set()
+    complete = True
+    chain_count = int(settings["core_chain_count"]) + 1
+    for index in range(chain_count):
+        flops, reached = trace_chain(design, index)
+        complete = complete and reached
+        lengths.append(len(flops))
+        on_chain.update(flops)
+    scan_flops = [n for n, c in design["components"].items() if c["master"] in scan_masters]
+    core_lengths = lengths[:int(settings["core_chain_count"])]
+    balanced = bool(core_lengths) and max(core_lengths) - min(core_lengths) <= 1
+    checker.check("scan chains", complete and balanced and len(on_chain) == len(scan_flops),
+                  f"lengths {lengths}, {len(on_chain)} of {len(scan_flops)} scan flops on chains, "
+                  f"all reach scan_out {complete}, clk_core chains within one flop {balanced}")
+
+    print(f"check_floorplan: {checker.passes} passed, {checker.failures} failed")
+    return 1 if checker.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
