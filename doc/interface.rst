@@ -116,9 +116,10 @@ A later hit in the same group and crossing overwrites the earlier one.
 Two hits on one link in the same group and crossing keep the second.
 
 Hits are dropped, and counted in ``HIT_DROPS``, in every cycle in which the
-block cannot write them: while the core is in reset or clearing its station
-memories (see `Resets`_), and from the cycle in which ``bist_en`` is first
-seen high until clearing after BIST ends.
+block cannot write them: while the core is clearing its station memories
+(see `Resets`_), and from the cycle in which ``bist_en`` is first seen high
+until clearing after BIST ends. Hits are also dropped while the core is in
+reset, but ``HIT_DROPS`` is held in reset then and does not count them.
 
 Candidate and window
 --------------------
@@ -427,7 +428,7 @@ Shared resources
    * - An APB write to a road word while a queued candidate uses that road
      - The candidate uses the words as read when it enters its operand bank, which may mix old and new station words. Change a road only while no candidate uses it
    * - A counter increment and a clearing write in one cycle
-     - The counter reads 0 after the write, and the increment is lost
+     - The counter holds only the events of the write's own cycle
    * - Hits and candidates around a ``bist_en`` change
      - See `BIST`_
 
@@ -477,8 +478,9 @@ BIST controller must wait three cycles after raising ``bist_en`` before its
 first access, and must make its last access at least two cycles before
 it lowers ``bist_en``. Accesses in the blocked cycles do not reach the
 macros. From the cycle in which ``bist_en`` is high, hits are
-dropped and counted, ``cand_ready`` is low and APB access to the road table
-waits. Station BIST read data appears on ``bist_st_dout`` (station N in
+dropped and counted and APB access to the road table waits, and from the
+next cycle ``cand_ready`` is low. A candidate accepted in the cycle in
+which ``bist_en`` rises counts as accepted before BIST. Station BIST read data appears on ``bist_st_dout`` (station N in
 bits 32N+31 to 32N) and road table data on ``bist_rt_dout`` one cycle after
 the macro's own read latency. After ``bist_en`` falls, the scrubber clears
 the station memories. The road table contents are undefined after BIST and
