@@ -210,7 +210,7 @@ address ``{road, station}``.
    * - 23:12
      - ``slope_coeff``
      - signed 12, 11 fraction bits
-     - Slope coefficient *s*, scaled by 128 (see below)
+     - Slope coefficient *s*, scaled by 64 (see below)
    * - 35:24
      - ``icpt_coeff``
      - signed 12, 11 fraction bits
@@ -233,10 +233,14 @@ address ``{road, station}``.
      - Not used
 
 For a weighted straight-line fit y = t + b x with weights w_n, the host
-writes i_n = w_n / sum(w) and s_n = 128 w_n x_n / sum(w x^2), with x
-centred so that sum(w x) = 0. The slope *b* is then 1/beta - 1, in units of
-1/128, and the inverse velocity is 1 + b/128. The factor 128 keeps *s*
-within its format for stations 20 to 90 LSB from the reference.
+writes i_n = w_n / sum(w) and s_n = 64 w_n u_n / sum(w u^2), where u_n is
+the path delay minus the exact weighted mean path delay, so that
+sum(w u) = 0. ``ref_delay`` and ``abscissa`` hold that mean and u_n
+rounded to whole LSB. Centring on the rounded mean instead would bias the
+slope. The slope *b* is then 1/beta - 1 in units of 1/64, and the inverse
+velocity is 1 + b/64. With evenly spaced stations that span W LSB, the
+largest |s_n| is 57.6 / W, so any span of 58 LSB (5.7 ns) or more fits the
+format. Stations from 7.8 to 10.3 m span about 86 LSB and give 0.67.
 
 Fit arithmetic
 --------------
@@ -262,14 +266,14 @@ All values are two's complement. ``floor`` is an arithmetic shift right.
      - b = sat12(rnd(S)), t = sat12(rnd(I))
      - signed 12
    * - Residual, per station
-     - e = y - t - floor(b x / 128)
+     - e = y - t - floor(b x / 64)
      - signed 17
    * - Chi-square
      - chi2 = sat16(sum of floor(e^2 / 2^weight))
      - unsigned 16
    * - Time at the interaction point
-     - t0 = t - floor(b D_ref / 128), for the best combination only
-     - signed 18
+     - t0 = t - floor(b D_ref / 64), for the best combination only
+     - signed 19
 
 ``rnd`` divides by 2^11 and rounds to nearest, ties away from zero:
 rnd(v) = (v + 1024) >> 11 for v >= 0 and -((-v + 1024) >> 11) for v < 0.
@@ -364,12 +368,12 @@ The counters wrap at 2^32 and are cleared by a write of any value.
    * - 0x00C
      - ``SLOPE_MIN``
      - RW
-     - 0x020
+     - 0x010
      - 11:0 lower slope bound, signed
    * - 0x010
      - ``SLOPE_MAX``
      - RW
-     - 0x180
+     - 0x0C0
      - 11:0 upper slope bound, signed
    * - 0x014
      - ``AGE_LIMIT``
@@ -397,7 +401,8 @@ The counters wrap at 2^32 and are cleared by a write of any value.
      - 
      - Road table, word w at 0x800 + 8 w, bits 31:0 at +0 and 63:32 at +4
 
-WC means that a write of any value clears the counter. Each write
+WC means that a write of any value clears the counter. An address whose
+two low bits are not 0 is not listed. Each write
 to ``ROAD`` changes only its half of the word. Unwritten bits of RW
 registers read as 0.
 
@@ -441,7 +446,8 @@ older than ``AGE_LIMIT``, writes it back as empty on port B three cycles
 later. The scrubber uses port B in cycles left idle by window reads, and
 when it falls behind one visit in 15 cycles, ``cand_ready`` goes low until
 it has caught up. A hit whose stamp wraps can therefore never read as
-young.
+young. Because a word older than ``AGE_LIMIT`` may already have been
+rewritten as empty, raising the limit does not bring such words back.
 
 Resets
 ------
@@ -480,12 +486,16 @@ it lowers ``bist_en``. Accesses in the blocked cycles do not reach the
 macros. From the cycle in which ``bist_en`` is high, hits are
 dropped and counted and APB access to the road table waits, and from the
 next cycle ``cand_ready`` is low. A candidate accepted in the cycle in
-which ``bist_en`` rises counts as accepted before BIST. Station BIST read data appears on ``bist_st_dout`` (station N in
-bits 32N+31 to 32N) and road table data on ``bist_rt_dout`` one cycle after
-the macro's own read latency. After ``bist_en`` falls, the scrubber clears
+which ``bist_en`` rises counts as accepted before BIST. For a BIST read whose address is at the ports in cycle *t*, station data
+appears on ``bist_st_dout`` (station N in bits 32N+31 to 32N) and road
+table data on ``bist_rt_dout`` in cycle *t* + 2. A bit-mask bit of 1
+lets its data bit be written. After ``bist_en`` falls, the scrubber clears
 the station memories. The road table contents are undefined after BIST and
-must be written again. A candidate accepted before BIST still gives a
-result, but its content is undefined.
+must be written again. An APB write to the road table that waited for
+BIST is performed when BIST ends. A candidate accepted before BIST still
+gives a result, but its content is undefined. Within two cycles of the
+start or the end of a drop period, a hit may be either written or dropped
+and counted.
 
 The station BIST bus writes port A (``bist_st_men_a``, ``bist_st_wen``,
 ``bist_st_addr_a``), reads port B (``bist_st_men_b``, ``bist_st_ren``,

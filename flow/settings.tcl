@@ -74,7 +74,7 @@ set lane_columns {
     {sum_valid_q sum_first_q sum_last_q sum_bank_q sum_index_q sum_slope_q sum_icpt_q sum_time_q}
     {round_valid_q round_first_q round_last_q round_bank_q round_index_q round_slope_q round_icpt_q round_time_q}
     {mult_valid_q mult_first_q mult_last_q mult_bank_q mult_index_q mult_slope_q mult_icpt_q mult_offset_q mult_diff_q}
-    {resid_valid_q resid_first_q resid_last_q resid_bank_q resid_index_q resid_slope_q resid_icpt_q resid_error_q}
+    {resid_valid_q resid_first_q resid_last_q resid_bank_q resid_index_q resid_slope_q resid_icpt_q resid_magnitude_q}
     {square_valid_q square_first_q square_last_q square_bank_q square_index_q square_slope_q square_icpt_q square_value_q}
     {chi2_valid_q chi2_first_q chi2_last_q chi2_bank_q chi2_index_q chi2_slope_q chi2_icpt_q chi2_value_q}
     {keep_done_q keep_bank_q keep_valid_q keep_chi2_q keep_index_q keep_slope_q keep_icpt_q}

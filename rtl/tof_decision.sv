@@ -57,7 +57,7 @@ module tof_decision #(
     logic             check_accept_q;
     logic [9:0]       check_slope_q;
     logic [11:0]      check_icpt_q;
-    logic [17:0]      check_prod_q;
+    logic [18:0]      check_prod_q;
     logic [3:0]       check_tag_q;
     logic [5:0]       check_road_q;
 
@@ -161,22 +161,22 @@ module tof_decision #(
             check_accept_q <= merge_fitted_q & merge_found_q & slope_inside & (merge_chi2_q <= chi2_max);
             check_slope_q <= slope_limited;
             check_icpt_q <= merge_icpt_q;
-            check_prod_q <= ref_prod[24:7];
+            check_prod_q <= ref_prod[24:6];
             check_tag_q <= merge_tag_q;
             check_road_q <= merge_road_q;
         end
     end
 
     // Form t0 and the result word
-    logic [17:0] t0_value;
+    logic [18:0] t0_value;
     logic [9:0]  t0_limited;
 
-    assign t0_value = {{6{check_icpt_q[11]}}, check_icpt_q} - check_prod_q;
+    assign t0_value = {{7{check_icpt_q[11]}}, check_icpt_q} - check_prod_q;
 
     always_comb begin
-        if ($signed(t0_value) > 18'sd511) begin
+        if ($signed(t0_value) > 19'sd511) begin
             t0_limited = 10'h1FF;
-        end else if ($signed(t0_value) < -18'sd512) begin
+        end else if ($signed(t0_value) < -19'sd512) begin
             t0_limited = 10'h200;
         end else begin
             t0_limited = t0_value[9:0];

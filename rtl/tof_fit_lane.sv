@@ -71,7 +71,7 @@ module tof_fit_lane (
     logic [6:0]       mult_index_q;
     logic [11:0]      mult_slope_q;
     logic [11:0]      mult_icpt_q;
-    logic [3:0][14:0] mult_offset_q;
+    logic [3:0][15:0] mult_offset_q;
     logic [3:0][13:0] mult_diff_q;
 
     logic             resid_valid_q;
@@ -81,7 +81,7 @@ module tof_fit_lane (
     logic [6:0]       resid_index_q;
     logic [11:0]      resid_slope_q;
     logic [11:0]      resid_icpt_q;
-    logic [3:0][14:0] resid_error_q;
+    logic [3:0][11:0] resid_magnitude_q;
 
     logic             square_valid_q;
     logic             square_first_q;
@@ -90,7 +90,7 @@ module tof_fit_lane (
     logic [6:0]       square_index_q;
     logic [11:0]      square_slope_q;
     logic [11:0]      square_icpt_q;
-    logic [3:0][26:0] square_value_q;
+    logic [3:0][23:0] square_value_q;
 
     logic             chi2_valid_q;
     logic             chi2_first_q;
@@ -232,7 +232,7 @@ module tof_fit_lane (
     end
 
     // Multiply the slope by the abscissas
-    logic [3:0][14:0] offset_next;
+    logic [3:0][15:0] offset_next;
     logic [3:0][13:0] diff_next;
 
     always_comb begin
@@ -240,7 +240,7 @@ module tof_fit_lane (
             logic signed [21:0] offset;
 
             offset = $signed(round_slope_q) * $signed(const_abscissa_q[round_bank_q][station]);
-            offset_next[station] = offset[21:7];
+            offset_next[station] = offset[21:6];
             diff_next[station] = {round_time_q[station][12], round_time_q[station]}
                                - {{2{round_icpt_q[11]}}, round_icpt_q};
         end
@@ -268,13 +268,18 @@ module tof_fit_lane (
         mult_diff_q <= diff_next;
     end
 
-    // Form the residuals
-    logic [3:0][14:0] error_next;
+    // Form the residual magnitudes
+    logic [3:0][11:0] magnitude_next;
 
-    // Keep 15 bits of the residual, because y, t and b x / 128 bound it to -14334 to 11759
+    // Limit the magnitude to 4095, because any residual of 4096 or more saturates the chi-square at every weight
     always_comb begin
         for (int station = 0; station < 4; station++) begin
-            error_next[station] = {mult_diff_q[station][13], mult_diff_q[station]} - mult_offset_q[station];
+            logic [15:0] error;
+            logic [15:0] magnitude;
+
+            error = {{2{mult_diff_q[station][13]}}, mult_diff_q[station]} - mult_offset_q[station];
+            magnitude = error[15] ? (~error + 16'd1) : error;
+            magnitude_next[station] = (magnitude[15:12] != 4'd0) ? 12'hFFF : magnitude[11:0];
         end
     end
 
@@ -296,19 +301,15 @@ module tof_fit_lane (
         resid_index_q <= mult_index_q;
         resid_slope_q <= mult_slope_q;
         resid_icpt_q <= mult_icpt_q;
-        resid_error_q <= error_next;
+        resid_magnitude_q <= magnitude_next;
     end
 
     // Square the residuals
-    logic [3:0][26:0] square_next;
+    logic [3:0][23:0] square_next;
 
-    // Drop bit 1 of the square, which is always 0
     always_comb begin
         for (int station = 0; station < 4; station++) begin
-            logic signed [27:0] square;
-
-            square = $signed(resid_error_q[station]) * $signed(resid_error_q[station]);
-            square_next[station] = {square[27:2], square[0]};
+            square_next[station] = resid_magnitude_q[station] * resid_magnitude_q[station];
         end
     end
 
@@ -341,11 +342,11 @@ module tof_fit_lane (
     always_comb begin
         term_total = '0;
         for (int station = 0; station < 4; station++) begin
-            logic [27:0] shifted;
+            logic [23:0] shifted;
 
             // Shift by the weight and saturate each term
-            shifted = {square_value_q[station][26:1], 1'b0, square_value_q[station][0]} >> const_weight_q[square_bank_q][station];
-            term[station] = (shifted[27:16] != 12'd0) ? 16'hFFFF : shifted[15:0];
+            shifted = square_value_q[station] >> const_weight_q[square_bank_q][station];
+            term[station] = (shifted[23:16] != 8'd0) ? 16'hFFFF : shifted[15:0];
             term_total = term_total + {2'b00, term[station]};
         end
         chi2_next = (term_total[17:16] != 2'b00) ? 16'hFFFF : term_total[15:0];

@@ -220,8 +220,8 @@ module tof_regs (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             chi2_max_q  <= 16'h0400;
-            slope_min_q <= 12'h020;
-            slope_max_q <= 12'h180;
+            slope_min_q <= 12'h010;
+            slope_max_q <= 12'h0C0;
             age_limit_q <= 6'd40;
         end else if (write_strobe) begin
             if (cmd_addr_q == ADDR_CHI2_MAX) begin
