@@ -66,7 +66,7 @@ set scan_fanout 16
 
 # Bit slice
 # One column a pipeline stage, west to east, each listing the register base names that it holds
-set lane_pattern {^gen_lane\[([0-9]+)\]\.u_lane\.}
+set lane_pattern {^gen_lane\[([0-9]+)\]\.u_fit_lane\.}
 set lane_x {1100.0 1700.0}
 set lane_columns {
     {const_abscissa_q const_weight_q}
@@ -78,7 +78,6 @@ set lane_columns {
     {square_valid_q square_first_q square_last_q square_bank_q square_index_q square_slope_q square_icpt_q square_value_q}
     {chi2_valid_q chi2_first_q chi2_last_q chi2_bank_q chi2_index_q chi2_slope_q chi2_icpt_q chi2_value_q}
     {keep_done_q keep_bank_q keep_valid_q keep_chi2_q keep_index_q keep_slope_q keep_icpt_q}
-}
 }
 set slot_spacing 2
 
