@@ -73,9 +73,10 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/fedaia_tof.sdc"
+      "constraints/fedaia_tof_func.sdc",
+      "constraints/fedaia_tof_shift.sdc"
     ]
   },
   "goal": {
