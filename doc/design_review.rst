@@ -12,7 +12,9 @@ A fault is rated high when it gives a wrong result or loses hits in normal
 operation, and medium when it needs a reset, a mode change or a budget
 that leaves no margin. The Covered by column names the testbench run,
 selected with ``+test=NAME``, or the layout run that shows the fix. Status
-stays open until that run has passed.
+stays open until that run has passed. "Passes" means that the named runs
+passed in the sign-off bench on the RTL of the commit that the README
+names.
 
 .. list-table::
    :header-rows: 1
@@ -29,49 +31,49 @@ stays open until that run has passed.
      - high
      - Windows are read at acceptance, nine cycles per candidate. The four-entry queue holds each candidate with its selected raw hits, and ``cand_ready`` follows the read engine
      - ``+test=directed``, four back-to-back candidates of one crossing, each fitted on its own hits and checked against the model
-     - open
+     - passes
    * - R2
      - A 15-bit stamp wraps every 2^15 cycles, so a word in a quiet group reads as a hit again after 272 us, about 3e-3 phantom hits per candidate. With no empty code, power-up contents, a core reset and BIST patterns also read as hits
      - high
      - A valid bit and a 14-bit stamp. The scrubber rewrites aged words as empty within 2^13 cycles and clears every word after a core reset and after BIST. Hits are dropped and counted meanwhile
-     - ``+test=quiet`` with a group quiet for more than 2^14 cycles, netlist runs from random memory contents, ``+test=reset_core``, ``+test=bist``
-     - open
+     - ``+test=stamp`` with a group quiet for more than 2^14 cycles, netlist runs from random memory contents, ``+test=core_reset``, ``+test=bist``
+     - passes
    * - R3
      - Back-to-back candidates on different roads share lane constants loaded once, so combinations 69 to 80 of the first are weighted with the second candidate's constants, or the second's first combinations with the first's
      - high
      - Two constant sets per lane, chosen by a bank bit that travels with every combination. The keep loop restarts on the same bit
      - ``+test=workload`` with alternating roads and unequal weights, every result checked against the model
-     - open
+     - passes
    * - R4
      - With stations at 7.8 to 10.3 m and the abscissa measured from the interaction point, the intercept coefficients run from +2.91 to -2.41. None fits a signed 12-bit value with 11 fraction bits
      - high
-     - The abscissa is centred on a reference delay per road, which makes the intercept coefficients the normalized weights. The specification fixes the scale of the slope coefficients and every binary point
-     - The testbench's check that every road table it loads is representable, and ``+test=random`` with realistic geometry
-     - open
+     - The abscissa is centred on a reference delay per road, which makes the intercept coefficients the normalized weights. The specification fixes the scale of the slope coefficients (64) and every binary point
+     - The testbench's check that every road table it loads is representable, including evenly spaced stations from 7.8 to 10.3 m, and ``+test=random`` with realistic geometry
+     - passes
    * - R5
      - The best of 81 combinations is number 17. Only its chi-square and index were kept, so its slope, which the velocity window and the result need, is gone by the merge
      - high
      - The keep register holds chi-square, index, rounded slope and intercept. The compare stays 16 bits wide
      - ``+test=directed``, a candidate whose best combination is not the last issued and whose outcome depends on the slope window
-     - open
+     - passes
    * - R6
      - The latency table summed to 69 cycles, not 68, and road words read one a cycle reached the aligner of station 3 three cycles late, which left no margin
      - medium
      - Table corrected. Road words are read so that they reach the aligners first, and the specification gives the schedule cycle by cycle
      - ``+test=workload``, ``FIGURE latency_cycles`` held to the sign-off goal of 72
-     - open
+     - passes
    * - R7
      - ``rst_core_n`` held alone during a pending APB read leaves the request unacknowledged and ``apb_pready`` low for good. ``presetn`` pulsed alone lets the next access see the old acknowledge and return stale data
      - medium
      - Handshake flops are reset from both resets, each synchronized into its own domain. APB transfers complete at once with ``apb_pslverr`` while the core is in reset. The specification tabulates what each reset does alone
-     - ``+test=reset_core`` and ``+test=reset_apb``, each reset alone in mid-traffic and an access in the first cycle after it ends
-     - open
+     - ``+test=core_reset`` and ``+test=apb_reset``, each reset alone in mid-traffic and an access in the first cycle after it ends
+     - passes
    * - R8
      - A hit on link 2 in the cycle before ``bist_en`` rises, or after it falls, makes a memory access next to a ``BIST_EN`` change, which the macros forbid. Candidates also go on being fitted on BIST patterns
      - medium
      - ``bist_en`` is registered and every memory enable is low for a cycle on each side of a change. In BIST, hits are dropped and counted, ``cand_ready`` is low and the road-table port is held. The station memories are cleared afterwards
      - ``+test=bist``, entering and leaving BIST during traffic
-     - open
+     - passes
    * - R9
      - SRAM data inputs need up to 1.0 ns of hold at the slow corner, so a flop driving ``A_DIN`` misses by about 0.77 ns there. The plan checked hold only at the fast corner and had the effect of the early SRAM clock backwards
      - medium
@@ -83,34 +85,40 @@ stays open until that run has passed.
      - high
      - A t0 step after the lane merge subtracts the best slope times the road's reference delay, which the road word of station 0 now holds
      - ``+test=directed`` with this case, and ``+test=random`` against the model
-     - open
+     - passes
    * - C2
      - The rule for when a candidate may arrive let window reads run after their pages were reused. Crossing w+4 reuses the page of crossing w from cycle 13
      - high
      - The oldest crossing of the window is read first, and the specification requires acceptance in cycles 1 to 8 of the window
      - ``+test=directed`` with acceptance at the first and last allowed cycles and later, and ``+test=random``
-     - open
+     - passes
    * - C3
      - A lane that gets no combination of a short candidate keeps an older candidate's best fit. Candidate A has 81 combinations in bank 0, B has one in bank 1 and C has 81 in bank 0. The second lane never sees B, so B's merge takes that lane's keep register from A
      - high
      - Every lane receives a first-of-candidate flag for each candidate, and the flag restarts its keep loop
      - ``+test=directed`` with the sequence A, B, C
-     - open
+     - passes
    * - C4
      - An APB reset during a write clears the core side of the handshake asynchronously in mid-cycle, which can corrupt a live threshold or road word
      - medium
      - The core side of the handshake is cleared synchronously from ``presetn`` after synchronization into ``clk_core``. The address and data holding flops in ``pclk`` have no reset
-     - ``+test=reset_apb`` with ``presetn`` asserted in each phase of a register write and a road-table write
-     - open
+     - ``+test=apb_reset`` with ``presetn`` asserted in each phase of a register write and a road-table write
+     - passes
    * - C5
      - A hit link busy in every cycle stops the scrubber, because its rewrite used port A only in cycles without a hit. After 49,152 cycles, when tag and stamp both repeat, a hit 0.41 ms old reads as valid
      - high
      - The scrub rewrite moves to port B and is cancelled by a port-A write to the same address. A catch-up rule holds ``cand_ready`` low while the scrubber is behind. The BIST bus gains port-B writes
-     - ``+test=quiet`` with one link busy in every cycle and a group quiet for more than 49,152 cycles, and ``+test=bist`` for the port-B writes
-     - open
+     - ``+test=stamp`` with one link busy in every cycle and a group quiet for more than 49,152 cycles, and ``+test=bist`` for the port-B writes
+     - passes
    * - C6
      - Two sets of lane constants are too few for consecutive short candidates. The weights of candidate C overwrite set 0 while candidate A is still in the lane
      - high
      - A bank is not reloaded until the last combination issued from it has passed the weighted sum
      - ``+test=directed`` with consecutive one-combination candidates on roads with different weights, and ``+test=workload``
-     - open
+     - passes
+   * - V1
+     - Found by the testbench. With the slope coefficients scaled by 128, stations spread evenly from 7.8 to 10.3 m need coefficients of 1.34, outside the signed 12-bit format, so only two-doublet layouts could be loaded
+     - high
+     - The scale is 64, so any layout whose stations span 58 LSB (5.7 ns) or more fits. The road recipe centres on the exact weighted mean, because centring on the rounded mean biased the slope
+     - ``+test=directed`` fails when evenly spaced stations are not representable, and ``+test=workload`` and ``+test=random`` load both layouts
+     - passes

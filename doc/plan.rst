@@ -202,48 +202,41 @@ with two lanes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 14 14
+   :widths: 20 80
 
-   * - Step
-     - Cycles
-     - Last cycle
-   * - Transport to the read engine
-     - 1
-     - 1
-   * - Window reads, nine per station, stations in parallel
-     - 9
-     - 10
-   * - Read capture, write bypass, validity, selection of the earliest three
-     - 3
-     - 13
-   * - Alignment and coefficient multiplies, three hits per station
-     - 4
-     - 17
-   * - Issue of 81 combinations on two lanes
-     - 41
-     - 58
-   * - Lane: sums, rounding, residual multiply, residual, square, weighted sum, keep
-     - 7
-     - 65
-   * - Lane merge
-     - 1
-     - 66
-   * - t0 product (slope times reference delay), with window and threshold checks
-     - 1
-     - 67
-   * - t0 difference and limit
-     - 1
-     - 68
-   * - Result register
-     - 1
-     - 69
+   * - Cycles
+     - Step
+   * - 0
+     - Candidate accepted
+   * - 1
+     - Queue entry allocated, first read address registered
+   * - 2 to 10
+     - Window reads j = 0 to 8 at the macro pins, all stations in parallel. Road words read in cycles 3 to 6
+   * - 4 to 12
+     - Read data captured at DOUT, write forwarding, valid, tag and age test
+   * - 5 to 13
+     - Insertion among the earliest three. The hit lists enter the queue at the end of cycle 13
+   * - 14
+     - Operand bank fill starts: alignment of hit 0, lane constants loaded
+   * - 15 to 17
+     - 13x12 multiplies of hits 0 to 2 into the operand bank
+   * - 18 to 58
+     - Issue of 41 combination pairs to the two lanes
+   * - 59 to 65
+     - Last combination in the lane: sums, rounding, residual multiply, residual, square, weighted sum, keep
+   * - 66
+     - Lane merge
+   * - 67
+     - Window and threshold check, product of slope and reference delay
+   * - 68
+     - t0 formed and limited, result word registered
+   * - 69
+     - ``res_valid`` at the port
 
-The result is at the port in cycle 70 by this plan, two cycles under the
-latency bound of the specification (section Throughput and latency). The
-t0 step costs one of the three cycles of margin that the block had
-without it, and any stage added later comes out of the remaining two. The
-final figure is to be measured by the testbench, whose workload run
-prints it as ``FIGURE latency_cycles``.
+The testbench's workload run measures 69 cycles (``FIGURE latency_cycles``),
+three under the latency bound of the specification (section Throughput and
+latency). Any stage added later comes out of those three cycles. With three
+lanes the same candidate takes 55 cycles.
 
 The first read is at cycle 2 and the offset-0 crossing is read first, so a
 candidate accepted in the arrival window of the specification (section
@@ -269,9 +262,12 @@ is estimated at 9,500 cells, and a third lane would raise the core to about
 2.65 mm² (see below), which at the planned height gives an aspect of 1.64.
 A three-lane block must therefore also grow to about 1,290 um high to stay
 within an aspect of 1.6. The first synthesis of the full design gives
-*[cell count to be filled in after the first synthesis]* cells with two
-lanes, so ``NUM_LANES`` stays at *[2 or 3, to be confirmed from that
-count]*.
+37,405 cells (35,614 without buffers, 6,097 registers) with two lanes and
+45,709 with three. Two lanes are nearer the planned 32,000, so
+``NUM_LANES`` stays at 2. The block is about 17% over the plan, mainly in
+the gather (about 19,000 cells against 8,500), whose two operand banks,
+queue hit lists and per-lane hit-select muxes hold most of its 2,971
+registers. Nothing was added or removed to move the count.
 
 Memories and BIST
 -----------------
