@@ -16,6 +16,8 @@ PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
 # Simulation
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 SIM_RUN = poppy sim
+# Netlists run on the kit's cell models without their specify blocks
+SIM_FLAGS := -nospecify
 
 # Equivalence
 # The checker refuses paths through a symbolic link and inputs in its own
