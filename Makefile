@@ -80,6 +80,50 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256 $(EQ_NETLIST)
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff/early
 
+# Own simulations
+# reset-x: no control output is unknown after reset, on the RTL and the
+# netlists. scan-shift: every chain shifts, and together they hold every
+# scan flop. Each also runs once on a faulty netlist from tests/cases and
+# must fail there.
+CHECK_DIR := build/checks
+KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+OWN_SIM = SIM_RUN="$(SIM_RUN)" SIM_FLAGS="$(SIM_FLAGS)" bash scripts/own_sim.sh
+
+define sim_list
+@mkdir -p $(CHECK_DIR)
+@printf '%s\n' $(KIT_MODELS) $(1) > $(CHECK_DIR)/$(2).f
+endef
+
+.PHONY: reset-x scan-shift own-sims
+own-sims: reset-x scan-shift
+
+reset-x: $(SYNTH_NETLIST) $(PLACED_NETLIST)
+	$(call sim_list,$(RTL_SOURCES) tb/reset_x_tb.sv,reset_x_rtl)
+	$(OWN_SIM) reset_x_rtl pass $(CHECK_DIR)/reset_x_rtl.f reset_x_tb "RESET X PASS"
+	$(call sim_list,$(SYNTH_NETLIST) tb/reset_x_tb.sv,reset_x_synth)
+	$(OWN_SIM) reset_x_synth pass $(CHECK_DIR)/reset_x_synth.f reset_x_tb "RESET X PASS"
+	$(call sim_list,$(PLACED_NETLIST) tb/reset_x_tb.sv,reset_x_placed)
+	$(OWN_SIM) reset_x_placed pass $(CHECK_DIR)/reset_x_placed.f reset_x_tb "RESET X PASS"
+	sed -f tests/cases/reset_x_held_ready.sed $(SYNTH_NETLIST) > $(CHECK_DIR)/reset_x_fault.v
+	! cmp -s $(SYNTH_NETLIST) $(CHECK_DIR)/reset_x_fault.v
+	$(call sim_list,$(CHECK_DIR)/reset_x_fault.v tb/reset_x_tb.sv,reset_x_fault)
+	$(OWN_SIM) reset_x_fault fail $(CHECK_DIR)/reset_x_fault.f reset_x_tb "RESET X PASS"
+
+scan-shift: $(PLACED_NETLIST)
+	$(call sim_list,$(PLACED_NETLIST) tb/scan_shift_tb.sv,scan_shift)
+	$(OWN_SIM) scan_shift pass $(CHECK_DIR)/scan_shift.f scan_shift_tb "SCAN PASS" +flops=$$(grep -c '^ *sg13g2_sdf' $(PLACED_NETLIST))
+	sed -f tests/cases/scan_cut_chain.sed $(PLACED_NETLIST) > $(CHECK_DIR)/scan_fault.v
+	! cmp -s $(PLACED_NETLIST) $(CHECK_DIR)/scan_fault.v
+	$(call sim_list,$(CHECK_DIR)/scan_fault.v tb/scan_shift_tb.sv,scan_fault)
+	$(OWN_SIM) scan_fault fail $(CHECK_DIR)/scan_fault.f scan_shift_tb "SCAN PASS" +flops=$$(grep -c '^ *sg13g2_sdf' $(PLACED_NETLIST))
+
+OWN_CHECKS += own-sims
+
 # Full sign-off
 # OWN_CHECKS lists the project's own checks of targets that the sign-off
 # command does not measure. The layout and bench includes add to it.
