@@ -187,8 +187,8 @@ as a hit of crossing *c*.
 ``cand_ready`` is low while the core is in reset, while the station
 memories are being cleared, while ``bist_en`` or BIST is active, while the
 reads of the previous candidate are under way, while a scrub visit holds
-port B or the scrubber has fallen behind (see `Scrubbing`_), and while the
-candidate queue is full.
+port B or is due (see `Scrubbing`_), and while the candidate queue is full.
+Otherwise it is high.
 
 Road table
 ----------
@@ -443,9 +443,10 @@ Scrubbing
 Each station has a scrubber that visits every address at least once in
 8,192 cycles. A visit reads the word on port B and, when it is valid and
 older than ``AGE_LIMIT``, writes it back as empty on port B three cycles
-later. The scrubber uses port B in cycles left idle by window reads, and
-when it falls behind one visit in 15 cycles, ``cand_ready`` goes low until
-it has caught up. A hit whose stamp wraps can therefore never read as
+later. A visit falls due every 15 cycles, at the same address in all four
+stations. It waits for window reads under way to end, and ``cand_ready`` is
+low from the cycle in which it falls due until it has been granted, so a
+sweep of 512 addresses takes at most 512 x 15 + 11 cycles. A hit whose stamp wraps can therefore never read as
 young. Because a word older than ``AGE_LIMIT`` may already have been
 rewritten as empty, raising the limit does not bring such words back.
 
@@ -472,7 +473,10 @@ Resets
      - The next transfer starts normally
 
 An access in the first cycle after either reset ends completes normally or
-with ``apb_pslverr``, and never returns stale data.
+with ``apb_pslverr``, and never returns stale data. A command that the core
+had taken before a ``presetn`` pulse is still performed once, but the
+transfer after the pulse always gets its own response. ``apb_pslverr`` is
+low whenever ``apb_pready`` is low.
 
 BIST
 ----

@@ -64,6 +64,7 @@ module tof_regs (
     logic        apb_alive;
     logic        ready_q;
     logic        ack_q;
+    logic        owned_q;
     logic        accept;
     logic        finish;
     logic        road_req_q;
@@ -121,8 +122,23 @@ module tof_regs (
         end else if (!req_seen) begin
             ready_q <= 1'b1;
             ack_q   <= 1'b0;
-        end else if (finish) begin
+        end else if (finish && owned_q) begin
             ack_q <= 1'b1;
+        end
+    end
+
+    // Track whether the command in hand belongs to the current APB session
+    // A command taken before an APB reset still runs to its end, but its
+    // acknowledge would otherwise answer the next transfer with old data.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            owned_q <= 1'b0;
+        end else if (!apb_alive) begin
+            owned_q <= 1'b0;
+        end else if (accept) begin
+            owned_q <= 1'b1;
+        end else if (finish) begin
+            owned_q <= 1'b0;
         end
     end
 
