@@ -141,7 +141,7 @@ views: $(FINAL_DEF)
 	@test -f $(VIEWS_SCRIPT) || { echo "views: $(VIEWS_SCRIPT) is missing" >&2; exit 1; }
 	for corner in slow typ fast; do \
 		echo "views: $$corner"; \
-		VIEW_CORNER=$$corner VIEW_DEF=$(FINAL_DEF) VIEW_DIR=build/views $(PNR_RUN) $(VIEWS_SCRIPT); \
+		VIEW_CORNER=$$corner VIEW_DEF=$(FINAL_DEF) VIEW_SDC=$(FUNC_SDC) VIEW_DIR=build/views $(PNR_RUN) $(VIEWS_SCRIPT); \
 	done
 
 # Continuous integration

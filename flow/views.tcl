@@ -1,0 +1,77 @@
+# Hand-off views
+
+set design_name fedaia_tof
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set station_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set road_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set corner $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
+
+# Pick the corner's libraries
+# The SRAM views of the fast corner are characterized at -55 C, the cells at -40 C.
+switch $corner {
+    slow {
+        set cell_lib sg13g2_stdcell_slow_1p08V_125C
+        set sram_corner slow_1p08V_125C
+    }
+    typ {
+        set cell_lib sg13g2_stdcell_typ_1p20V_25C
+        set sram_corner typ_1p20V_25C
+    }
+    fast {
+        set cell_lib sg13g2_stdcell_fast_1p32V_m40C
+        set sram_corner fast_1p32V_m55C
+    }
+    default {
+        error "views: unknown corner $corner"
+    }
+}
+
+# Read the routed block
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit_dir/sg13g2_sram/lef/$station_master.lef
+read_lef $kit_dir/sg13g2_sram/lef/$road_master.lef
+read_liberty $kit_dir/sg13g2_stdcell/lib/$cell_lib.lib
+read_liberty $kit_dir/sg13g2_sram/lib/${station_master}_$sram_corner.lib
+read_liberty $kit_dir/sg13g2_sram/lib/${road_master}_$sram_corner.lib
+read_def $::env(VIEW_DEF)
+
+# Read the constraints without the port drivers
+# A view written with set_driving_cell counts the port driver into every arc,
+# which the chip's own drivers would then count twice.
+set ::clock_tree_built 1
+set sdc_lines {}
+set sdc_in [open $::env(VIEW_SDC) r]
+foreach line [split [read $sdc_in] "\n"] {
+    if {![string match "*set_driving_cell*" $line]} {
+        lappend sdc_lines $line
+    }
+}
+close $sdc_in
+set sdc_copy $view_dir/${design_name}_$corner.nodriver.sdc
+set sdc_out [open $sdc_copy w]
+puts $sdc_out [join $sdc_lines "\n"]
+close $sdc_out
+read_sdc $sdc_copy
+
+# Extract parasitics
+# The platform's rules hold one model, so every corner gets the same wires.
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $view_dir/${design_name}_$corner.spef
+read_spef $view_dir/${design_name}_$corner.spef
+
+# Write the timing view of the corner
+write_timing_model -library_name ${design_name}_$corner $view_dir/${design_name}_$corner.lib
+puts "views: wrote ${design_name}_$corner.lib and .spef"
+
+# Write the corner-free views once, with the slow corner
+if {$corner == "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
+    write_verilog $view_dir/$design_name.v
+    write_sdc $view_dir/$design_name.sdc
+    puts "views: wrote $design_name.lef, .v and .sdc"
+}
