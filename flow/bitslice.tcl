@@ -47,6 +47,11 @@ foreach inst [$block getInsts] {
     set index_list [regexp -all -inline {[0-9]+} $indices]
     set bit [expr {[llength $index_list] ? [lindex $index_list end] : 0}]
     set element [join [lrange $index_list 0 end-1] _]
+    if {[dict exists $lane_element_width $base]} {
+        set width [dict get $lane_element_width $base]
+        set element [expr {$bit / $width}]
+        set bit [expr {$bit % $width}]
+    }
     lappend registers [list $inst $lane [dict get $column_of $base] [dict get $order_of $base] $element $bit]
     if {$lane ni $lanes} {
         lappend lanes $lane

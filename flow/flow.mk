@@ -10,9 +10,13 @@ PLACED_DEF := $(PNR_DIR)/8_scan_stitch.def
 PLACED_NETLIST := $(PNR_DIR)/8_scan_stitch.v
 DETAILED_DEF := $(PNR_DIR)/9_detail.def
 
-.PHONY: floorplan place layout-checks layout-check-cases
+.PHONY: floorplan place cts global-route route finish layout-checks final-checks layout-check-cases
 floorplan: $(PNR_DIR)/4_pdn.odb
 place: $(DETAILED_DEF) layout-checks
+cts: $(PNR_DIR)/10_cts.odb
+global-route: $(PNR_DIR)/11_global.odb
+route: $(PNR_DIR)/12_route.odb
+finish: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 
 # Define one stage
 # $(1): stage file name, $(2): script, $(3): extra environment, $(4): previous stage, $(5): extra inputs.
@@ -38,6 +42,12 @@ $(eval $(call layout_stage,6_bitslice,flow/bitslice.tcl,,5_scan_swap))
 $(eval $(call layout_stage,7_global,flow/place.tcl,PLACE_STEP=global,6_bitslice,$(PNR_SDC)))
 $(eval $(call layout_stage,8_scan_stitch,flow/scan.tcl,SCAN_STEP=stitch,7_global))
 $(eval $(call layout_stage,9_detail,flow/place.tcl,PLACE_STEP=detail,8_scan_stitch,$(PNR_SDC)))
+$(eval $(call layout_stage,10_cts,flow/cts.tcl,,9_detail,$(PNR_SDC)))
+$(eval $(call layout_stage,11_global,flow/route.tcl,ROUTE_STEP=global,10_cts,$(PNR_SDC)))
+$(eval $(call layout_stage,12_route,flow/route.tcl,ROUTE_STEP=detail,11_global,$(PNR_SDC)))
+$(eval $(call layout_stage,final,flow/finish.tcl,,12_route,scripts/def_to_gds.py scripts/layout_picture.tcl))
+
+$(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(PNR_DIR)/final.png: $(PNR_DIR)/final.odb
 
 $(PLACED_NETLIST): $(PNR_DIR)/8_scan_stitch.odb
 
@@ -46,7 +56,12 @@ layout-checks: $(DETAILED_DEF)
 	python3 scripts/check_floorplan.py --def $(DETAILED_DEF) --settings $(LAYOUT_SETTINGS)
 	python3 scripts/bitslice_report.py --def $(DETAILED_DEF) --sites $(PNR_DIR)/bitslice_sites.tsv --limit 2.0
 
-OWN_CHECKS += layout-checks
+# Hold the routed design to the same targets, after every repair
+final-checks: $(PNR_DIR)/final.def
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/final.def --settings $(LAYOUT_SETTINGS)
+	python3 scripts/bitslice_report.py --def $(PNR_DIR)/final.def --sites $(PNR_DIR)/bitslice_sites.tsv --limit 2.0
+
+OWN_CHECKS += layout-checks final-checks
 
 # Show that every layout check fails on its bad input
 layout-check-cases: $(DETAILED_DEF)

@@ -27,6 +27,10 @@ if {$place_step eq "global"} {
     # Place globally, timing-driven, around the fixed macros and lane registers
     global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
 
+    # Buffer the ports
+    estimate_parasitics -placement
+    buffer_ports
+
     write_db $build_dir/7_global.odb
     write_def $build_dir/7_global.def
 

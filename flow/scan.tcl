@@ -169,7 +169,27 @@ proc add_lockup {from_inst} {
     return $out
 }
 
-# Free a scan output from the constant that holds it low
+# Remove a net's driver if it is a tie cell with nothing else to drive
+proc remove_tie {net} {
+    set tie ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                set tie [$iterm getInst]
+            }
+        } else {
+            incr loads
+        }
+    }
+    if {$tie ne "" && $loads == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr ::removed_ties
+    }
+}
+
+# Free a scan output from the tie cell and the port buffers that hold it low
 proc free_port {name} {
     set bterm [$::block findBTerm $name]
     set net [$bterm getNet]
@@ -177,20 +197,39 @@ proc free_port {name} {
         return
     }
     $bterm disconnect
-    set left 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-            set tie [$iterm getInst]
-        } else {
-            incr left
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+            break
         }
-    }
-    if {$left == 0 && [info exists tie]} {
-        odb::dbInst_destroy $tie
-    }
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
+        incr ::removed_buffers
+        set net $input
     }
+    if {$net ne "NULL"} {
+        remove_tie $net
+    }
+}
+
+# Drive a scan output from the chain end through a buffer beside the port
+proc buffer_port {name net} {
+    set bterm [$::block findBTerm $name]
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_out_buffer] "${name}_buffer"]
+    set out [odb::dbNet_create $::block $name]
+    if {$out eq "NULL"} {
+        error "scan: $name still drives other loads"
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $bterm connect $out
+    set core [$::block getCoreArea]
+    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin_box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin_box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
 }
 
 # Stitch one chain from its scan input to its scan output
@@ -212,7 +251,7 @@ proc stitch {index flops} {
     }
     set port "scan_out\[$index\]"
     free_port $port
-    [$::block findBTerm $port] connect $previous_net
+    buffer_port $port $previous_net
 }
 
 # Cut a domain into balanced chains and keep synchronizer first stages off the chain ends
@@ -300,9 +339,12 @@ if {$scan_step eq "stitch"} {
     # Stitch balanced chains
     set strip_height [expr {round(10 * $row_height * $dbu)}]
     set lockup_count 0
+    set removed_ties 0
+    set removed_buffers 0
     set core_lengths [build_chains [dict get $domains clk_core] 0 $core_chain_count]
     set pclk_lengths [build_chains [dict get $domains pclk] $pclk_chain 1]
     puts "scan: clk_core chains $core_lengths, pclk chain $pclk_lengths, $lockup_count lockup latches"
+    puts "scan: removed $removed_buffers buffers and $removed_ties tie cells from the scan outputs"
 
     # Buffer the scan enable
     puts "scan: [buffer_level [port_net scan_en] 0] scan enable buffers"

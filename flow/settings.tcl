@@ -3,7 +3,8 @@
 # Inputs
 set design_name fedaia_tof
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set station_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set road_master RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -14,7 +15,11 @@ set slow_libs [list \
     $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit_dir/sg13g2_sram/lib/${station_master}_slow_1p08V_125C.lib \
     $kit_dir/sg13g2_sram/lib/${road_master}_slow_1p08V_125C.lib]
-set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set fast_libs [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_dir/sg13g2_sram/lib/${station_master}_fast_1p32V_m55C.lib \
+    $kit_dir/sg13g2_sram/lib/${road_master}_fast_1p32V_m55C.lib]
+set rc_script $platform_dir/setRC.tcl
 set netlist $::env(PNR_NETLIST)
 set sdc_file $::env(PNR_SDC)
 set build_dir $::env(PNR_DIR)
@@ -35,12 +40,12 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set pin_channel 140.0
 set macro_halo 6.0
 set station_column_gap 4.0
-set road_table_x 800.0
+set road_table_x 850.0
 
 # Pins
 set pin_layers_horizontal {Metal3 Metal5}
 set pin_layers_vertical {Metal2 Metal4}
-set bist_corridor {688 798}
+set bist_corridor {692 844}
 
 # Power grid
 set rail_width 0.44
@@ -63,6 +68,7 @@ set pclk_chain 7
 set lockup_master sg13g2_dllrq_1
 set scan_buffer sg13g2_buf_8
 set scan_fanout 16
+set scan_out_buffer sg13g2_buf_2
 
 # Bit slice
 # One column a pipeline stage, west to east, each listing the register base names that it holds
@@ -79,9 +85,43 @@ set lane_columns {
     {chi2_valid_q chi2_first_q chi2_last_q chi2_bank_q chi2_index_q chi2_slope_q chi2_icpt_q chi2_value_q}
     {keep_done_q keep_bank_q keep_valid_q keep_chi2_q keep_index_q keep_slope_q keep_icpt_q}
 }
+
+# Word width of each packed register, which synthesis writes as one flat vector
+set lane_element_width {
+    const_abscissa_q 10 const_weight_q 3
+    op_slope_prod_q 25 op_icpt_prod_q 25 op_time_q 13
+    sum_time_q 13 round_time_q 13
+    mult_offset_q 16 mult_diff_q 14
+    resid_magnitude_q 12 square_value_q 24
+}
 set slot_spacing 2
 
 # Placement
 set place_density 0.62
 set place_pad 1
 set signal_layers {Metal2 Metal5}
+
+# Clock tree
+set port_buffer sg13g2_buf_2
+set unbuffered_inputs {clk_core pclk scan_en test_mode}
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set sram_clock_early 0.4
+set sram_clock_buffer sg13g2_buf_8
+set sram_tap_distance 500.0
+set hold_margin 0.2
+set repair_margin 15
+
+# Routing
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 20
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Final views
+set gds_files [list \
+    $kit_dir/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $kit_dir/sg13g2_sram/gds/$station_master.gds \
+    $kit_dir/sg13g2_sram/gds/$road_master.gds]
+set gds_allow_empty {RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

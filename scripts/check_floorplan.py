@@ -40,7 +40,7 @@ def boxes(design, sizes, settings):
 
 
 def trace_chain(design, index):
-    """Follow scan_in[index] through buffers, SCD pins and lockup latches to a scan output"""
+    """Follow scan_in[index] through buffers, delay cells, inverters, SCD pins and lockup latches to a scan output"""
     net_of = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
@@ -48,29 +48,62 @@ def trace_chain(design, index):
     master = lambda instance: design["components"].get(instance, {}).get("master", "")
     net = net_of.get(("PIN", f"scan_in[{index}]"))
     flops = []
+    inverted = 0
     visited = set()
     while net is not None and net not in visited:
-        reach = [net]
+        reach = [(net, 0)]
         following = None
         while reach and following is None:
-            current = reach.pop()
+            current, parity = reach.pop()
             visited.add(current)
             for instance, pin in design["nets"].get(current, []):
                 if instance == "PIN" and pin == f"scan_out[{index}]":
-                    return flops, True
+                    return flops, True, inverted + parity
                 if pin == "SCD" or (pin == "D" and master(instance).startswith("sg13g2_dll")):
                     following = instance
+                    inverted += parity
                     if pin == "SCD":
                         flops.append(instance)
                     break
-                if pin == "A" and master(instance).startswith("sg13g2_buf"):
-                    buffered = net_of.get((instance, "X"))
-                    if buffered is not None and buffered not in visited:
-                        reach.append(buffered)
+                if pin != "A":
+                    continue
+                if master(instance).startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                    passed = (net_of.get((instance, "X")), parity)
+                elif master(instance).startswith("sg13g2_inv"):
+                    passed = (net_of.get((instance, "Y")), 1 - parity)
+                else:
+                    continue
+                if passed[0] is not None and passed[0] not in visited:
+                    reach.append(passed)
         if following is None:
-            return flops, False
+            return flops, False, inverted
         net = net_of.get((following, "Q"))
-    return flops, False
+    return flops, False, inverted
+
+
+def clock_source(design, instance, pin):
+    """Follow a clock pin back through buffers and inverters to a port, or to the first other cell"""
+    net_of = {}
+    driver_of = {}
+    for net, pins in design["nets"].items():
+        for owner, name in pins:
+            net_of[(owner, name)] = net
+            if owner != "PIN" and name in ("X", "Y", "Q", "GCLK"):
+                driver_of[net] = (owner, name)
+            elif owner == "PIN":
+                driver_of.setdefault(net, (owner, name))
+    master = lambda owner: design["components"].get(owner, {}).get("master", "")
+    net = net_of.get((instance, pin))
+    for _ in range(64):
+        if net not in driver_of:
+            return None
+        owner, name = driver_of[net]
+        if owner == "PIN":
+            return name
+        if not master(owner).startswith(("sg13g2_buf", "sg13g2_inv")):
+            return master(owner)
+        net = net_of.get((owner, "A"))
+    return None
 
 
 def main():
@@ -136,6 +169,18 @@ def main():
         checker.check("pin channels", all(abs(value - wanted) < float(settings["row_height"]) for value in width),
                       f"channel A {width[0]:.1f} um, channel B {width[1]:.1f} um, planned {wanted:.0f} um")
 
+    # Macro clocks from the free-running clk_core tree
+    wrong_clock = []
+    for name in macros:
+        for pin in ("A_CLK", "B_CLK", "A_BIST_CLK", "B_BIST_CLK"):
+            if name in stations or pin.startswith("A_"):
+                source = clock_source(design, name, pin)
+                if source != "clk_core":
+                    wrong_clock.append(f"{name}/{pin} from {source}")
+    checker.check("macro clocks", not wrong_clock,
+                  f"{len(wrong_clock)} macro clock pins not reached from clk_core through buffers alone"
+                  + (f", first {wrong_clock[0]}" if wrong_clock else ""))
+
     # Keep-outs around the macros
     halo = float(settings["macro_halo"]) - 0.01
     intruders = []
@@ -191,9 +236,11 @@ def main():
     on_chain = set()
     complete = True
     chain_count = int(settings["core_chain_count"]) + 1
+    inversions = 0
     for index in range(chain_count):
-        flops, reached = trace_chain(design, index)
+        flops, reached, inverted = trace_chain(design, index)
         complete = complete and reached
+        inversions += inverted
         lengths.append(len(flops))
         on_chain.update(flops)
     scan_flops = [n for n, c in design["components"].items() if c["master"] in scan_masters]
@@ -201,7 +248,7 @@ def main():
     balanced = bool(core_lengths) and max(core_lengths) - min(core_lengths) <= 1
     checker.check("scan chains", complete and balanced and len(on_chain) == len(scan_flops),
                   f"lengths {lengths}, {len(on_chain)} of {len(scan_flops)} scan flops on chains, "
-                  f"all reach scan_out {complete}, clk_core chains within one flop {balanced}")
+                  f"all reach scan_out {complete}, clk_core chains within one flop {balanced}, {inversions} inverting hops")
 
     print(f"check_floorplan: {checker.passes} passed, {checker.failures} failed")
     return 1 if checker.failures else 0

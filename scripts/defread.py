@@ -86,5 +86,6 @@ def parse_statement(design, section, text):
             "y": int(place.group(3)) if place else None,
         }
     else:
-        pins = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", text)]
+        connections = text.split(" + ")[0]
+        pins = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", connections)]
         design["nets"][name] = pins
