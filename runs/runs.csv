@@ -1,0 +1,12 @@
+run,id,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,utilization_pct
+place0,p0,6_bitslice,,,,,,,55.9
+place1,p1,9_detail,0.38,0.00,,,,720319,57.5
+route1,r1,gds,0.476,0.00,0.019,0,0,746816,58.6
+route2,r2,gds,0.496,0.00,0.006,0,0,750880,58.8
+route3,r3,gds,0.521,0.00,0.044,0,0,751446,58.8
+route4,r4,gds,0.749,0.00,0.039,0,0,749240,58.7
+route5,r5,11_global,0.63,0.00,-0.04,0,,748010,58.7
+route6,r6,gds,0.693,0.00,0.026,0,0,748142,58.7
+route7,r7,gds,0.532,0.00,0.025,0,0,748875,58.7
+route8,r8,gds,0.829,0.00,0.002,0,0,747520,58.6
+route9,r9,gds,0.573,0.00,0.110,0,0,775950,59.8
