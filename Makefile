@@ -99,7 +99,7 @@ define sim_list
 @printf '%s\n' $(KIT_MODELS) $(1) > $(CHECK_DIR)/$(2).f
 endef
 
-.PHONY: reset-x scan-shift own-sims
+.PHONY: reset-x scan-shift own-sims final-sims
 own-sims: reset-x scan-shift
 
 reset-x: $(SYNTH_NETLIST) $(PLACED_NETLIST)
@@ -122,7 +122,15 @@ scan-shift: $(PLACED_NETLIST)
 	$(call sim_list,$(CHECK_DIR)/scan_fault.v tb/scan_shift_tb.sv,scan_fault)
 	$(OWN_SIM) scan_fault fail $(CHECK_DIR)/scan_fault.f scan_shift_tb "SCAN PASS" +flops=$$(grep -c '^ *sg13g2_sdf' $(PLACED_NETLIST))
 
-OWN_CHECKS += own-sims
+FINAL_NETLIST ?= build/pnr/final.v
+
+final-sims: $(FINAL_NETLIST)
+	$(call sim_list,$(FINAL_NETLIST) tb/reset_x_tb.sv,reset_x_final)
+	$(OWN_SIM) reset_x_final pass $(CHECK_DIR)/reset_x_final.f reset_x_tb "RESET X PASS"
+	$(call sim_list,$(FINAL_NETLIST) tb/scan_shift_tb.sv,scan_shift_final)
+	$(OWN_SIM) scan_shift_final pass $(CHECK_DIR)/scan_shift_final.f scan_shift_tb "SCAN PASS" +flops=$$(grep -c '^ *sg13g2_sdf' $(FINAL_NETLIST))
+
+OWN_CHECKS += own-sims final-sims
 
 # Full sign-off
 # OWN_CHECKS lists the project's own checks of targets that the sign-off
@@ -146,11 +154,13 @@ views: $(FINAL_DEF)
 
 # Continuous integration
 ci: check-tools
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) synth
 	$(MAKE) $(PLACED_DEF) $(PLACED_NETLIST)
 	$(MAKE) equiv EQ_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
+	$(MAKE) layout-checks layout-check-cases
+	$(MAKE) own-sims
 
 clean:
 	rm -rf build/syn build/pnr build/equiv build/signoff build/views

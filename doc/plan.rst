@@ -376,6 +376,20 @@ report rather than from the planning figure. The hold delay cells (about
 1,000 cells of 16.3 um²) come after layout and add about 0.7% of
 utilization.
 
+Outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^
+
+The RTL was frozen at 37,330 cells with two lanes. The floorplan stage sums
+the synthesized cells with every flop at the area of its scan twin, which
+gives 679,210 um² of cells, and adds 695,781 um² of macros. At 56% that
+asks for 2.455 mm² of core. At an aspect of 1.46 and whole rows of
+3.78 um, the core is 1,893.12 x 1,300.32 um (344 rows of 3,944 sites),
+2.462 mm², for a utilization of 55.9% (aspect 1.456). With margins of
+15.36 um at the sides and 15.12 um at the top and bottom, the die is
+1,923.84 x 1,330.56 um, 2.560 mm². This outline is fixed from here on.
+Clock tree, hold delay cells and repair bring the routed utilization to
+about 60%.
+
 Two lanes of 9,500 cells take 0.36 mm² of cells in a lane region of about
 600 x 1,130 um (below the road table), a local density of 53%.
 

@@ -36,16 +36,20 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core for the target utilization
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area * $core_aspect)}]
-set core_width [expr {round($core_width / $x_pitch) * $x_pitch}]
-set row_count [expr {int(ceil($core_area / $core_width / $row_height))}]
+# Take the core frozen at RTL freeze
+# The outline was sized for 56% from the frozen netlist and never grows, so a
+# later netlist that no longer fits is refused rather than given more room.
+set core_width $frozen_core_width
+set row_count $frozen_core_rows
 set core_height [expr {$row_count * $row_height}]
 set aspect [expr {$core_width / $core_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: core %.2f x %.2f um, %d rows, aspect %.3f, utilization %.1f%%" \
-    $core_width $core_height $row_count $aspect \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    $core_width $core_height $row_count $aspect [expr {100.0 * $utilization}]]
+if {$utilization > $core_utilization + 0.005} {
+    error [format "floorplan: utilization %.1f%% over the frozen outline's %.0f%%" \
+        [expr {100.0 * $utilization}] [expr {100.0 * $core_utilization}]]
+}
 
 # Refuse an outline that breaks the aspect limit or cannot hold the station column
 if {$aspect > $aspect_limit || 1.0 / $aspect > $aspect_limit} {

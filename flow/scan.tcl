@@ -216,7 +216,9 @@ proc free_port {name} {
 # Drive a scan output from the chain end through a buffer beside the port
 proc buffer_port {name net} {
     set bterm [$::block findBTerm $name]
-    set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_out_buffer] "${name}_buffer"]
+    # Keep brackets out of the instance name, which the parasitics reader takes for a bus
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_out_buffer] \
+        "[string map {[ _ ] {}} $name]_buffer"]
     set out [odb::dbNet_create $::block $name]
     if {$out eq "NULL"} {
         error "scan: $name still drives other loads"

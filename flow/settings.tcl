@@ -26,8 +26,10 @@ set build_dir $::env(PNR_DIR)
 
 # Floorplan
 set core_utilization 0.56
-set core_aspect 1.46
 set aspect_limit 1.6
+# Outline frozen at RTL freeze: 1,893.12 x 1,300.32 um core, 1,923.84 x 1,330.56 um die
+set frozen_core_width 1893.12
+set frozen_core_rows 344
 set core_margin_x 15.36
 set core_margin_y 15.12
 set site_name CoreSite
