@@ -53,6 +53,7 @@ $(PLACED_NETLIST): $(PNR_DIR)/8_scan_stitch.odb
 
 # Hold the placed design to the floorplan, scan and bit-slice targets
 layout-checks: $(DETAILED_DEF)
+	GRID_DB=$(PNR_DIR)/9_detail.odb $(PNR_RUN) flow/check_grid.tcl
 	python3 scripts/check_floorplan.py --def $(DETAILED_DEF) --settings $(LAYOUT_SETTINGS)
 	python3 scripts/bitslice_report.py --def $(DETAILED_DEF) --sites $(PNR_DIR)/bitslice_sites.tsv --limit 2.0
 
