@@ -13,8 +13,7 @@ operation, and medium when it needs a reset, a mode change or a budget
 that leaves no margin. The Covered by column names the testbench run,
 selected with ``+test=NAME``, or the layout run that shows the fix. Status
 stays open until that run has passed. "Passes" means that the named runs
-passed in the sign-off bench on the RTL of the commit that the README
-names.
+passed in the sign-off run that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +77,8 @@ names.
      - SRAM data inputs need up to 1.0 ns of hold at the slow corner, so a flop driving ``A_DIN`` misses by about 0.77 ns there. The plan checked hold only at the fast corner and had the effect of the early SRAM clock backwards
      - medium
      - SRAM clocks early by up to 0.5 ns, which helps both the read paths and input hold. Hold is met at the slow corner with OCV and at the fast corner. About 1,000 delay cells are budgeted in the channels
-     - Layout run, routed hold reports of the SRAM inputs at both corners, kept with the run records
-     - open
+     - Layout runs route9 and signoff1: worst hold, into the road table's inputs, is +0.265 ns at the slow corner with OCV and +0.110 ns at the fast corner
+     - passes
    * - C1
      - t0 is reported at the road's mean path delay instead of at the interaction point, wrong by the slope times the reference delay. With path delays of 20, 24, 28 and 32 ns and beta 0.5, a particle from the interaction point is reported at 26 ns instead of 0
      - high
