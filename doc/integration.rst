@@ -14,6 +14,13 @@ plan (Fedaia-TOF design plan).
 Hand-off views
 --------------
 
+``make views`` writes every view below to ``build/views/`` from the routed
+block. The Liberty models are written one corner to a session, from
+constraints without the port drivers, so that your own drivers are not
+counted twice. The SPEF of every corner comes from the platform's single
+extraction model, so it is the nominal wiring. Use your own extraction
+corners for chip sign-off.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 48 30
@@ -28,7 +35,7 @@ Hand-off views
      - Outline, signal pins, supply pins on TopMetal1, obstructions up to TopMetal1
      - Chip floorplan and routing
    * - Liberty
-     - Timing model of the block at the slow and fast corners, clock insertion delay included
+     - Timing model of the block at the slow, typical and fast corners, clock insertion delay included
      - Chip timing with the block as one cell
    * - Netlist
      - Gate-level Verilog with the scan chains stitched
