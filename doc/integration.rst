@@ -86,10 +86,12 @@ chip's budget, because the drop in the chip's grid and the drop in the
 block add. The chip's grid, from the pads to the block's pins, must keep
 its own drop within the chip budget minus the block's 3%.
 
-The block's analysis assumes that the chip feeds every TopMetal1 strap
-where a chip TopMetal2 strap crosses it, at a pitch of *[to be filled in
-from the power grid script]*. A coarser chip grid moves part of the drop
-into the block's share, so tell the block's owners before you widen it.
+The block's analysis feeds every TopMetal1 strap (6 um wide, 100 um apart
+for each net) along its whole length, as if the chip's TopMetal2 grid
+reached it everywhere, and measures 1.12 mV (0.094%) at the workload's
+41.9 mW. A chip grid that lands on the straps at a coarse pitch moves part
+of the drop into the block, so tell the block's owners before you widen
+it.
 
 Clocks
 ------

@@ -561,10 +561,16 @@ largest p that meets the rail term::
 
    p_max = sqrt(dV_rail / (0.290 ohm x J))
 
-The final pitch and width come from the power grid script and the static
-IR-drop analysis, at *[strap pitch and width to be filled in from the
-layout]*. The chip's share of the drop is described in the integration
-notes (Fedaia-TOF integration notes, section Power).
+The workload run of the sign-off gives 41.9 mW, of which 37.6 mW is in the
+standard cells. Over the 1.77 mm² of core outside the macros, J is about
+1.8e-8 A/um², so the rail term alone would allow a TopMetal1 pitch of
+about 2.6 mm. The drop therefore does not set the pitch. The grid uses
+TopMetal1 straps 6 um wide at 100 um for each net (VDD and VSS 50 um
+apart), which give the chip landing points and cross every SRAM's Metal5
+straps, Metal5 straps 2 um wide every 52.92 um (seven row pairs), and
+Metal5 straps 4 um wide every 40 um across each SRAM. The sign-off drop is
+1.12 mV (0.094%) on each rail. The chip's share of the drop is described
+in the integration notes (Fedaia-TOF integration notes, section Power).
 
 Clock tree
 ^^^^^^^^^^

@@ -53,9 +53,10 @@ Open, or not checked:
 - The block is 17% over the planned 32,000 cells, mostly in the gather
   (about 19,000 cells against a plan of 8,500). Nothing was cut to close
   the gap, and the frozen outline holds it at 56%.
-- The SRAM clock pins lead the register mean by 0.31 to 0.38 ns, short of
-  the planned 0.4 ns, because most clock tree nets already drive eight
-  loads. Timing is met with this lead.
+- The SRAM clock pins lead the register mean by 0.31 to 0.38 ns, within
+  the plan's 0.5 ns but short of the 0.4 ns that the clock tree stage aims
+  at, because most tree nets near the macros already drive eight loads.
+  Timing is met with this lead.
 - The static drop is fed at every TopMetal1 strap of the block, so the
   chip grid's own drop comes on top. Metal density was not checked and the
   layout has no metal fill.
