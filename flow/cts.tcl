@@ -2,18 +2,7 @@
 
 source [file dirname [info script]]/settings.tcl
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-    read_lef $lef
-}
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-}
+source [file dirname [info script]]/read_corners.tcl
 read_db $build_dir/9_detail.odb
 read_sdc $sdc_file
 source $rc_script
