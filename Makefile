@@ -99,24 +99,30 @@ define sim_list
 @printf '%s\n' $(KIT_MODELS) $(1) > $(CHECK_DIR)/$(2).f
 endef
 
-.PHONY: reset-x scan-shift own-sims final-sims
-own-sims: reset-x scan-shift
+# Run both simulations on one netlist
+# $(1): netlist, $(2): name
+define netlist_sims
+$(call sim_list,$(1) tb/reset_x_tb.sv,reset_x_$(2))
+$(OWN_SIM) reset_x_$(2) pass $(CHECK_DIR)/reset_x_$(2).f reset_x_tb "RESET X PASS"
+$(call sim_list,$(1) tb/scan_shift_tb.sv,scan_shift_$(2))
+$(OWN_SIM) scan_shift_$(2) pass $(CHECK_DIR)/scan_shift_$(2).f scan_shift_tb "SCAN PASS" +flops=$$(grep -c '^ *sg13g2_sdf' $(1))
+endef
 
-reset-x: $(SYNTH_NETLIST) $(PLACED_NETLIST)
+.PHONY: reset-x sim-faults own-sims final-sims
+own-sims: reset-x sim-faults
+	$(call netlist_sims,$(PLACED_NETLIST),placed)
+
+reset-x: $(SYNTH_NETLIST)
 	$(call sim_list,$(RTL_SOURCES) tb/reset_x_tb.sv,reset_x_rtl)
 	$(OWN_SIM) reset_x_rtl pass $(CHECK_DIR)/reset_x_rtl.f reset_x_tb "RESET X PASS"
 	$(call sim_list,$(SYNTH_NETLIST) tb/reset_x_tb.sv,reset_x_synth)
 	$(OWN_SIM) reset_x_synth pass $(CHECK_DIR)/reset_x_synth.f reset_x_tb "RESET X PASS"
-	$(call sim_list,$(PLACED_NETLIST) tb/reset_x_tb.sv,reset_x_placed)
-	$(OWN_SIM) reset_x_placed pass $(CHECK_DIR)/reset_x_placed.f reset_x_tb "RESET X PASS"
+
+sim-faults: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	sed -f tests/cases/reset_x_held_ready.sed $(SYNTH_NETLIST) > $(CHECK_DIR)/reset_x_fault.v
 	! cmp -s $(SYNTH_NETLIST) $(CHECK_DIR)/reset_x_fault.v
 	$(call sim_list,$(CHECK_DIR)/reset_x_fault.v tb/reset_x_tb.sv,reset_x_fault)
 	$(OWN_SIM) reset_x_fault fail $(CHECK_DIR)/reset_x_fault.f reset_x_tb "RESET X PASS"
-
-scan-shift: $(PLACED_NETLIST)
-	$(call sim_list,$(PLACED_NETLIST) tb/scan_shift_tb.sv,scan_shift)
-	$(OWN_SIM) scan_shift pass $(CHECK_DIR)/scan_shift.f scan_shift_tb "SCAN PASS" +flops=$$(grep -c '^ *sg13g2_sdf' $(PLACED_NETLIST))
 	sed -f tests/cases/scan_cut_chain.sed $(PLACED_NETLIST) > $(CHECK_DIR)/scan_fault.v
 	! cmp -s $(PLACED_NETLIST) $(CHECK_DIR)/scan_fault.v
 	$(call sim_list,$(CHECK_DIR)/scan_fault.v tb/scan_shift_tb.sv,scan_fault)
@@ -125,10 +131,7 @@ scan-shift: $(PLACED_NETLIST)
 FINAL_NETLIST ?= build/pnr/final.v
 
 final-sims: $(FINAL_NETLIST)
-	$(call sim_list,$(FINAL_NETLIST) tb/reset_x_tb.sv,reset_x_final)
-	$(OWN_SIM) reset_x_final pass $(CHECK_DIR)/reset_x_final.f reset_x_tb "RESET X PASS"
-	$(call sim_list,$(FINAL_NETLIST) tb/scan_shift_tb.sv,scan_shift_final)
-	$(OWN_SIM) scan_shift_final pass $(CHECK_DIR)/scan_shift_final.f scan_shift_tb "SCAN PASS" +flops=$$(grep -c '^ *sg13g2_sdf' $(FINAL_NETLIST))
+	$(call netlist_sims,$(FINAL_NETLIST),final)
 
 OWN_CHECKS += own-sims final-sims
 
