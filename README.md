@@ -16,8 +16,9 @@ decision. Roads, thresholds and counters are reached over APB.
 The block is signed off: the whole sign-off run `signoff1` on the layout
 built from commit `bef699e` ended in `SIGNOFF PASS` (29 checks passed,
 frozen, rebuilt, levels, faults and record not applicable). Later commits
-change checks and documents only, and `make finish` rebuilds the same
-layout. The record is [runs/signoff1.rst](runs/signoff1.rst).
+add checks, hand-off steps and documents, and move the flow scripts'
+library reading into one file; `make finish` at commit `f7ed742` rebuilt
+a DEF equal to the signed-off one. The record is [runs/signoff1.rst](runs/signoff1.rst).
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
