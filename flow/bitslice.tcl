@@ -9,6 +9,10 @@ foreach lef $macro_lefs {
 }
 read_db $build_dir/5_scan_swap.odb
 
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -63,6 +67,44 @@ if {[llength $registers] == 0} {
     error "bitslice: no lane register matches the map"
 }
 puts "bitslice: [llength $registers] registers in lanes $lanes"
+
+# Count every register of the lanes, and name those left to the placer
+set mapped [dict create]
+foreach item $registers {
+    dict set mapped [[lindex $item 0] getName] 1
+}
+set lane_registers {}
+foreach cell [all_registers -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[regexp $lane_pattern [string map {\\ {}} [$inst getName]] -> lane]} {
+        lappend lane_registers [list $inst $lane]
+    }
+}
+set left_groups [dict create]
+set placed_count 0
+set register_table [open $build_dir/bitslice_registers.tsv w]
+puts $register_table "instance\tlane\tgroup\tplaced_by"
+foreach item [lsort -index 1 $lane_registers] {
+    lassign $item inst lane
+    set name [$inst getName]
+    regexp {u_fit_lane\.([A-Za-z0-9_]+)} [string map {\\ {}} $name] -> group
+    if {[dict exists $mapped $name]} {
+        set placed_by script
+        incr placed_count
+    } else {
+        set placed_by placer
+        dict incr left_groups "lane $lane $group"
+    }
+    puts $register_table "$name\t$lane\t$group\t$placed_by"
+}
+close $register_table
+puts "bitslice: $placed_count of [llength $lane_registers] lane registers placed by this script"
+dict for {group count} $left_groups {
+    puts "bitslice: left to the placer: $group ($count)"
+}
+if {$placed_count != [llength $registers]} {
+    error "bitslice: the map holds [expr {[llength $registers] - $placed_count}] cells that are not registers"
+}
 
 # Number the slots of every bit in every column, the same in each lane
 set slot_of [dict create]

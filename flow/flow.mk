@@ -55,18 +55,18 @@ $(PLACED_NETLIST): $(PNR_DIR)/8_scan_stitch.odb
 layout-checks: $(DETAILED_DEF)
 	GRID_DB=$(PNR_DIR)/9_detail.odb $(PNR_RUN) flow/check_grid.tcl
 	python3 scripts/check_floorplan.py --def $(DETAILED_DEF) --settings $(LAYOUT_SETTINGS)
-	python3 scripts/bitslice_report.py --def $(DETAILED_DEF) --sites $(PNR_DIR)/bitslice_sites.tsv --limit 2.0
+	python3 scripts/bitslice_report.py --def $(DETAILED_DEF) --sites $(PNR_DIR)/bitslice_sites.tsv --registers $(PNR_DIR)/bitslice_registers.tsv --limit 2.0
 
 # Hold the routed design to the same targets, after every repair
 final-checks: $(PNR_DIR)/final.def
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/final.def --settings $(LAYOUT_SETTINGS)
-	python3 scripts/bitslice_report.py --def $(PNR_DIR)/final.def --sites $(PNR_DIR)/bitslice_sites.tsv --limit 2.0
+	python3 scripts/bitslice_report.py --def $(PNR_DIR)/final.def --sites $(PNR_DIR)/bitslice_sites.tsv --registers $(PNR_DIR)/bitslice_registers.tsv --limit 2.0
 
 OWN_CHECKS += layout-checks final-checks
 
 # Show that every layout check fails on its bad input
 layout-check-cases: $(DETAILED_DEF)
-	bash scripts/test_layout_checks.sh $(DETAILED_DEF) $(PNR_DIR)/bitslice_sites.tsv
+	bash scripts/test_layout_checks.sh $(DETAILED_DEF) $(PNR_DIR)/bitslice_sites.tsv $(PNR_DIR)/bitslice_registers.tsv
 
 # Draw the placed layout
 $(PNR_DIR)/placed.png: $(DETAILED_DEF) scripts/layout_picture.tcl

@@ -6,6 +6,7 @@
 set -u
 def_file=${1:?placed DEF}
 sites=${2:?bit-slice site table}
+registers=${3:?lane register table}
 settings=flow/settings.tcl
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -19,10 +20,12 @@ for case_file in tests/cases/*.case; do
     cp "$def_file" "$work/placed.def"
     cp "$settings" "$work/settings.tcl"
     cp "$sites" "$work/sites.tsv"
+    cp "$registers" "$work/registers.tsv"
     case $target in
         def) sed -i "$edit" "$work/placed.def"; source_file=$def_file; edited=$work/placed.def ;;
         settings) sed -i "$edit" "$work/settings.tcl"; source_file=$settings; edited=$work/settings.tcl ;;
         sites) sed -i "$edit" "$work/sites.tsv"; source_file=$sites; edited=$work/sites.tsv ;;
+        registers) sed -i "$edit" "$work/registers.tsv"; source_file=$registers; edited=$work/registers.tsv ;;
     esac
 
     # Refuse a case whose edit changed nothing
@@ -33,7 +36,7 @@ for case_file in tests/cases/*.case; do
     fi
 
     if [ "$check" = bitslice ]; then
-        output=$(python3 scripts/bitslice_report.py --def "$work/placed.def" --sites "$work/sites.tsv")
+        output=$(python3 scripts/bitslice_report.py --def "$work/placed.def" --sites "$work/sites.tsv" --registers "$work/registers.tsv")
         status=$?
         line=$(grep -m1 "FAIL" <<< "$output")
     else
