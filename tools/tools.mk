@@ -9,6 +9,16 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = SYNTH_OUT=$(SYN_DIR) NUM_LANES=$(NUM_LANES) THREADS=$(THREADS) \
 	SYNTH_SOURCES="$(RTL_SOURCES)" gatesyn --run-record $(SYN_DIR)/run-record.txt $(SYNTH_SCRIPT)
 
+# Size of each unit, from a synthesis that keeps the units' borders
+UNIT_DIR := build/units
+UNIT_SIZES_RUN = SYNTH_OUT=$(UNIT_DIR) NUM_LANES=$(NUM_LANES) THREADS=$(THREADS) \
+	SYNTH_SOURCES="$(RTL_SOURCES)" gatesyn tools/unit_sizes.tcl
+
+.PHONY: unit-sizes
+unit-sizes:
+	mkdir -p $(UNIT_DIR)
+	$(UNIT_SIZES_RUN) 2>&1 | tee $(UNIT_DIR)/unit_sizes.log
+
 # Placement and routing
 PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
 PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
