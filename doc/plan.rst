@@ -7,8 +7,9 @@ bunch crossings. For every candidate road that the sector coincidence logic
 sends, it fits a straight line through each combination of up to three hits
 per station, keeps the combination with the lowest chi-square and decides
 from it whether the candidate is a slow particle. The block is one flat
-level, ``fedaia_tof``, in IHP SG13G2 at 120.24 MHz, with about 32,000 placed
-cells and five SRAM macros. Its fit datapath is placed in bit slices.
+level, ``fedaia_tof``, in IHP SG13G2 at 120.24 MHz, with five SRAM macros.
+It was planned at about 32,000 placed cells and has 37,330 synthesized and
+48,573 placed (section Size by unit). Its fit datapath is placed in bit slices.
 
 What you see at the ports and in the registers is fixed in the interface
 specification (Fedaia-TOF interface). This plan describes how the block
@@ -257,17 +258,107 @@ Number of lanes
 ^^^^^^^^^^^^^^^
 
 ``NUM_LANES`` is 2. Two lanes meet the throughput goal of 41 cycles
-exactly, with no margin, and three lanes would take 27 cycles. Each lane
-is estimated at 9,500 cells, and a third lane would raise the core to about
-2.65 mm² (see below), which at the planned height gives an aspect of 1.64.
-A three-lane block must therefore also grow to about 1,290 um high to stay
-within an aspect of 1.6. The first synthesis of the full design gives
-37,405 cells (35,614 without buffers, 6,097 registers) with two lanes and
-45,709 with three. Two lanes are nearer the planned 32,000, so
-``NUM_LANES`` stays at 2. The block is about 17% over the plan, mainly in
-the gather (about 19,000 cells against 8,500), whose two operand banks,
-queue hit lists and per-lane hit-select muxes hold most of its 2,971
-registers. Nothing was added or removed to move the count.
+exactly, with no margin, and three lanes would take 27 cycles. A third lane
+would raise the core to about 2.65 mm² (see below), which at the planned
+height gives an aspect of 1.64, so a three-lane block would also have to
+grow to about 1,290 um high to stay within an aspect of 1.6. The first
+synthesis of the full design gives 37,405 cells (35,614 without buffers,
+6,097 registers) with two lanes and 45,709 with three. Two lanes are nearer
+the planned 32,000, so ``NUM_LANES`` stays at 2.
+
+Size by unit
+^^^^^^^^^^^^
+
+The first plan gave 9,500 cells to each lane and 8,500 to the gather, with
+queue and selection, for about 32,000 placed cells. The table below
+replaces those figures with measured ones. The synthesized counts come
+from a second synthesis that keeps the units' borders (``make
+unit-sizes``), which gives 38,292 cells against 37,330 for the flat
+synthesis that the layout uses. SRAM wrappers include their macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - First plan
+     - Synthesized
+     - Registers (flat)
+   * - Gather, with its four station slices and the candidate queue
+     - 8,500
+     - 19,893
+     - 2,982
+   * - Fit lane (each of 2)
+     - 9,500
+     - 6,709 and 6,707
+     - 1,040
+   * - Decision
+     -
+     - 1,632
+     - 198
+   * - Registers and APB slave
+     -
+     - 1,329
+     - 317
+   * - Scrubbers (4)
+     -
+     - 1,433
+     - 200
+   * - Hit writers, station memories, road table, stamp counter, BIST guard, top
+     -
+     - 589
+     - 321
+   * - Block
+     - 32,000 placed
+     - 38,292
+     - 6,098
+
+The gather is the part that outgrew the plan. Its two operand banks hold
+the aligned times and both products of every hit of the candidate being
+fitted and of the next one, the queue keeps up to three raw hits per
+station for four candidates, and the hit-select muxes pick each lane's
+operands from the bank every cycle. The lanes came out smaller than
+estimated. Nothing was added or removed to move the count.
+
+Layout adds cells to the 37,330 of synthesis. In the signed-off layout
+there are 48,573 placed cells besides the macros. Synthesis cells removed
+or merged by repair account for 2,402, and 13,650 cells were added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added in layout
+     - Cells
+     - Mostly serving
+   * - Timing repair buffers
+     - 6,660
+     - ``scan_en`` (1,150), the constant high on the reset pins of flops without reset (1,111), the hit-select control (609), combinational nets (2,536)
+   * - Hold delay cells
+     - 4,156
+     - Scan data inputs (2,997), data inputs (389), chains of delay cells (770)
+   * - Clock tree
+     - 972
+     - Both clocks, with the SRAM clock buffers
+   * - Electrical repair buffers
+     - 638
+     - Slew and fanout of wide nets
+   * - Port buffers
+     - 590
+     - Every signal port, scan outputs included
+   * - Tie cells
+     - 409
+     - Reset pins of scan flops without reset
+   * - Timing repair gate remaps
+     - 190
+     - Gates rebuilt by timing repair
+   * - Antenna diodes and scan lockup latches
+     - 35
+     -
+
+The operand broadcast to both lanes costs few added cells: 829 repair
+buffers serve the hit-select control (667) and the road coefficient and
+alignment registers (162) that feed every lane. The largest shares are the scan
+shift paths and the two high-fanout constant and enable nets. The figures
+come from ``scripts/cell_origins.py`` on the routed netlist.
 
 Memories and BIST
 -----------------
@@ -390,8 +481,10 @@ asks for 2.455 mm² of core. At an aspect of 1.46 and whole rows of
 Clock tree, hold delay cells and repair bring the routed utilization to
 about 60%.
 
-Two lanes of 9,500 cells take 0.36 mm² of cells in a lane region of about
-600 x 1,130 um (below the road table), a local density of 53%.
+Two lanes of about 6,700 cells take 0.24 mm² of cells with their scan
+flops (0.105 mm² each as synthesized, plus the scan twins of 1,040 flops)
+in a lane region of about 600 x 1,130 um below the road table, a local
+density of 35% before repair.
 
 Pins per edge
 ^^^^^^^^^^^^^
