@@ -140,8 +140,21 @@ OWN_CHECKS += own-sims final-sims
 # command does not measure. The layout and bench includes add to it.
 OWN_CHECKS ?=
 
+# Current density of the supply grid, from the sign-off drop analysis
+# The sign-off run empties its folder, so the check follows it in one recipe.
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CURRENT_DENSITY = python3 scripts/check_current_density.py build/signoff/full --def $(FINAL_DEF) --lef $(TECH_LEF)
+CURRENT_DENSITY_CASES = bash scripts/test_current_density.sh build/signoff/full $(FINAL_DEF) $(TECH_LEF)
+
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(OWN_CHECKS)
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full
+	$(CURRENT_DENSITY)
+	$(CURRENT_DENSITY_CASES)
+
+.PHONY: current-density
+current-density:
+	$(CURRENT_DENSITY)
+	$(CURRENT_DENSITY_CASES)
 
 # Hand-off views and their checks
 include flow/views.mk
