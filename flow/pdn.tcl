@@ -35,17 +35,5 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Add the east-west Metal5 straps in a second pass over the finished grid.
-# With them in the first grid the generator treats the rails between straps as unconnected channels
-# and stops with PDN-0179, although every rail reaches TopMetal1 directly.
-pdngen -reset
-set_voltage_domain -power VDD -ground VSS
-define_pdn_grid -name finished_grid -existing
-define_pdn_grid -name metal5_grid
-add_pdn_stripe -grid metal5_grid -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
-    -spacing [expr {$metal5_pitch / 2 - $metal5_width}] -offset [expr {5 * $row_height - $metal5_width / 2}]
-add_pdn_connect -grid metal5_grid -layers {Metal5 TopMetal1}
-pdngen -dont_add_pins
-
 write_db $build_dir/4_pdn.odb
 write_def $build_dir/4_pdn.def

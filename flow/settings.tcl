@@ -53,8 +53,6 @@ set bist_corridor {692 844}
 set rail_width 0.44
 set topmetal_width 6.0
 set topmetal_pitch 100.0
-set metal5_width 2.0
-set metal5_pitch 52.92
 set macro_metal5_width 4.0
 set macro_metal5_pitch 40.0
 
