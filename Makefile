@@ -158,6 +158,7 @@ current-density:
 
 # Hand-off views and their checks
 include flow/views.mk
+include flow/view_checks.mk
 
 # Continuous integration
 ci: check-tools
@@ -170,6 +171,6 @@ ci: check-tools
 	$(MAKE) own-sims
 
 clean:
-	rm -rf build/syn build/pnr build/equiv build/signoff build/views
+	rm -rf build/syn build/pnr build/equiv build/signoff build/views build/views.work build/view_checks build/units
 
 FORCE:

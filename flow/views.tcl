@@ -7,7 +7,8 @@ set station_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set road_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
-file mkdir $view_dir
+set work_dir $::env(VIEW_WORK)
+file mkdir $view_dir $work_dir
 
 # Pick the corner's libraries
 # The SRAM views of the fast corner are characterized at -55 C, the cells at -40 C.
@@ -40,8 +41,9 @@ read_liberty $kit_dir/sg13g2_sram/lib/${road_master}_$sram_corner.lib
 read_def $::env(VIEW_DEF)
 
 # Read the constraints without the port drivers
-# A view written with set_driving_cell counts the port driver into every arc,
-# which the chip's own drivers would then count twice.
+# Some model writers count a set_driving_cell into every arc, which the chip's
+# own drivers would then count twice. This one leaves it out, and the views are
+# written without it all the same, so that a change of writer keeps them right.
 set ::clock_tree_built 1
 set sdc_lines {}
 set sdc_in [open $::env(VIEW_SDC) r]
@@ -51,7 +53,7 @@ foreach line [split [read $sdc_in] "\n"] {
     }
 }
 close $sdc_in
-set sdc_copy $view_dir/${design_name}_$corner.nodriver.sdc
+set sdc_copy $work_dir/${design_name}_$corner.nodriver.sdc
 set sdc_out [open $sdc_copy w]
 puts $sdc_out [join $sdc_lines "\n"]
 close $sdc_out
@@ -68,10 +70,9 @@ read_spef $view_dir/${design_name}_$corner.spef
 write_timing_model -library_name ${design_name}_$corner $view_dir/${design_name}_$corner.lib
 puts "views: wrote ${design_name}_$corner.lib and .spef"
 
-# Write the corner-free views once, with the slow corner
+# Write the abstract once, with the slow corner
+# Its antenna figures are checked and completed from the DEF afterwards.
 if {$corner == "slow"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
-    write_verilog $view_dir/$design_name.v
-    write_sdc $view_dir/$design_name.sdc
-    puts "views: wrote $design_name.lef, .v and .sdc"
+    write_abstract_lef -bloat_occupied_layers $work_dir/$design_name.abstract.lef
+    puts "views: wrote $design_name.abstract.lef"
 }

@@ -1,0 +1,3 @@
+# target: macro
+# expect: missing file
+# remove: yes
