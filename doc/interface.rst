@@ -330,8 +330,12 @@ Throughput and latency
 The block issues ``NUM_LANES`` combinations a cycle, so a candidate with
 N combinations holds the lanes for ceil(N / ``NUM_LANES``) cycles (41 for
 81 combinations on two lanes). Back-to-back 81-combination candidates give
-one result every 41 cycles. An 81-combination candidate accepted on an idle
-block gives its result at most 72 cycles after acceptance.
+one result every 41 cycles. The throughput figure is the mean interval
+between the results of such candidates, rounded up to a whole cycle, so a
+mean of 41.1 cycles counts as 42 and misses the limit. Shorter candidates
+must not be mixed into the measurement, because they lower the mean. An
+81-combination candidate accepted on an idle block gives its result at most
+72 cycles after acceptance.
 
 Registers
 ---------
@@ -469,14 +473,77 @@ Resets
      - A request not yet seen by the core is never performed. One already seen is performed exactly once. The core goes on fitting
      - ``apb_pready`` is low and the slave is idle
    * - ``presetn`` released
-     - No effect
-     - The next transfer starts normally
+     - The core takes requests again once it has seen the release. Fitting is not affected
+     - The slave takes the next transfer, which completes normally or with ``apb_pslverr``
+
+The cycles in which each of these happens are given in `Release timing`_.
 
 An access in the first cycle after either reset ends completes normally or
 with ``apb_pslverr``, and never returns stale data. A command that the core
 had taken before a ``presetn`` pulse is still performed once, but the
 transfer after the pulse always gets its own response. ``apb_pslverr`` is
 low whenever ``apb_pready`` is low.
+
+Release timing
+^^^^^^^^^^^^^^
+
+Each reset input is asserted asynchronously and released through a
+two-flop synchronizer on its own clock. Here the rising edges of that clock
+are numbered from the first one at which the reset input is high, and cycle
+*n* ends at edge *n*, so an input in cycle *n* is sampled at edge *n*. The
+slave takes a transfer at the first ``pclk`` edge at which ``apb_psel`` is
+high and the slave is idle. ``apb_penable`` is not needed for this.
+
+After ``rst_core_n`` rises, with ``bist_en`` and ``test_mode`` low, you see
+the following at the ``clk_core`` ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Core
+   * - 1 and 2
+     - Still in reset. ``cand_ready`` is low, and hits are dropped without being counted
+   * - 3
+     - The core leaves reset and starts the clear. Hits from this cycle to cycle 515 are dropped and counted in ``HIT_DROPS``
+   * - 4 to 515
+     - The clear of all 512 words of every station memory. ``STATUS`` bit 0 reads 1
+   * - 516
+     - The first cycle whose hits are written
+   * - 517
+     - ``cand_ready`` is high for the first time, so a candidate can be accepted in this cycle
+
+With ``presetn`` high, the core raises its ready status for APB at
+``clk_core`` edge 5. The slave samples that status through a two-flop
+synchronizer on ``pclk``. A transfer taken at a ``pclk`` edge completes
+normally when the ``pclk`` edge two before it comes after ``clk_core``
+edge 5. Earlier transfers complete at once with ``apb_pslverr``, so
+``apb_pready`` is high at the next edge.
+
+After ``presetn`` rises, number the ``pclk`` edges E1, E2 and so on in the
+same way. The slave leaves reset at E2 and takes a transfer first at E3,
+including one whose ``apb_psel`` was already high at the release.
+``apb_pready`` stays low up to E3. The core sees the release through its
+own two-flop synchronizer on ``clk_core`` and raises its ready status at
+the third ``clk_core`` edge after E2. The slave's copy of that status is
+cleared by ``presetn`` and follows it two ``pclk`` edges late. A transfer
+taken at E\ *n* therefore completes normally when *n* is at least 5 and
+that ``clk_core`` edge comes before E\ *n-2*. Otherwise it completes at
+once with ``apb_pslverr``. The transfer taken at E3 always does, and the
+first transfer that can complete normally is taken at E5 or E6, depending
+on the phase of the two clocks.
+
+Test mode
+^^^^^^^^^
+
+``test_mode`` is ORed into the output of both reset synchronizers. While it
+is high, neither clock domain is reset, whatever ``rst_core_n`` and
+``presetn`` do. Fitting, counters, registers and APB transfers go on as if
+both inputs were high. The reset inputs still clear the flops of the
+synchronizers themselves, which lie on the scan chains. Lower
+``test_mode`` only after each reset input has been high for at least two
+edges of its clock, so that neither domain is reset as it falls. In
+functional operation ``test_mode`` is held at 0.
 
 BIST
 ----
