@@ -430,7 +430,11 @@ The placement script gives every fit-lane register a site from the lane's
 bit-slice map, and every lane uses the same map shifted by the band pitch.
 The registers are placed before global placement and kept there. After
 legalization and routing repair, each must lie within 2 um of its site in
-every lane, which a script of the project reports.
+every lane, which a script of the project reports. The placement script
+counts every register of each lane against the map, and the control bits
+(valid, first, last, bank and index of each stage) have columns like the
+data. The report gives the count (2,080 of 2,080 registers placed by the
+script) and fails on any lane register that is left to the placer.
 
 Core outline
 ^^^^^^^^^^^^
