@@ -146,8 +146,11 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CURRENT_DENSITY = python3 scripts/check_current_density.py build/signoff/full --def $(FINAL_DEF) --lef $(TECH_LEF)
 CURRENT_DENSITY_CASES = bash scripts/test_current_density.sh build/signoff/full $(FINAL_DEF) $(TECH_LEF)
 
+# SIGNOFF_FLAGS="--release --record" gives the release run
+SIGNOFF_FLAGS ?=
+
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(OWN_CHECKS)
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
 	$(CURRENT_DENSITY)
 	$(CURRENT_DENSITY_CASES)
 

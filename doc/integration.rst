@@ -14,41 +14,239 @@ plan (Fedaia-TOF design plan).
 Hand-off views
 --------------
 
-``make views`` writes every view below to ``build/views/`` from the routed
-block. The Liberty models are written one corner to a session, from
-constraints without the port drivers, so that your own drivers are not
-counted twice. The SPEF of every corner comes from the platform's single
-extraction model, so it is the nominal wiring. Use your own extraction
-corners for chip sign-off.
+``make views`` writes the views below into ``build/views/`` from the routed
+block (``build/pnr/final.def``, ``final.gds`` and ``final.v``), and then
+runs the read-back checks of the next section. ``MANIFEST.tsv`` lists every
+file with its size and SHA-256. Its header names the commit that the views
+were built from (marked ``-dirty`` when the checkout had changes), the
+sign-off run given as ``SIGNOFF_RUN``, and that run's verdict with whether
+it read the same DEF. Check the hashes before you use a view.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 26 40 34
 
-   * - View
+   * - File
      - Contents
-     - Use at the chip
-   * - GDS
+     - How it is made
+   * - ``fedaia_tof.gds``
      - The routed block with the SRAM macros merged in
-     - Chip assembly, DRC and LVS
-   * - LEF abstract
-     - Outline, signal pins, supply pins on TopMetal1, obstructions up to TopMetal1
-     - Chip floorplan and routing
-   * - Liberty
-     - Timing model of the block at the slow, typical and fast corners, clock insertion delay included
-     - Chip timing with the block as one cell
-   * - Netlist
-     - Gate-level Verilog with the scan chains stitched
-     - Flat chip timing, simulation, LVS
-   * - SPEF
-     - Parasitics extracted from the routed block
-     - Flat chip timing with the netlist
-   * - SDC
-     - The block's constraints for the ``func`` and ``shift`` modes
-     - Chip constraints and the port budgets below
-   * - Placement script and report
-     - The bit-slice placement of the fit-lane registers, and the distance of each register from its site after routing
-     - Reproducing or checking the placement
+     - Copy of the routed GDS
+   * - ``fedaia_tof.lef``
+     - Outline, signal pins with their antenna figures, supply pins on TopMetal1, obstructions up to TopMetal1
+     - Abstract of the routed block, its antenna figures checked against the routed DEF and the kit's cell and SRAM LEFs
+   * - ``fedaia_tof.v``
+     - Gate-level netlist with the scan chains stitched
+     - Copy of the routed netlist
+   * - ``fedaia_tof_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing model at each corner, clock insertion included
+     - One corner to a session, from the functional constraints without the port drivers
+   * - ``fedaia_tof_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Parasitics of the routed block
+     - Extracted in the corner's session with the platform's single model, so all three hold the nominal wiring
+   * - ``fedaia_tof_func.sdc``, ``fedaia_tof_shift.sdc``
+     - The block's constraints for each mode
+     - The project's constraints with the port-budget reference resolved on the routed block
+   * - ``bitslice.tcl``, ``bitslice_sites.tsv``, ``bitslice_registers.tsv``, ``bitslice_report.txt``
+     - The bit-slice placement script, its site and register tables, and each register's distance from its site after routing
+     - Copies, and the report run on the routed DEF
+
+Use your own extraction corners for chip sign-off, since the SPEF files
+hold the nominal wiring.
+
+Constraints
+^^^^^^^^^^^
+
+The project's constraints count every port budget from the mean clock
+arrival at the block's registers, which a Tcl library of the sign-off
+environment works out on the loaded layout. The hand-off copies do not need
+that library. Each port delay names, with ``-reference_pin``, the register
+clock pin whose arrival was nearest the mean at the slow corner, and every
+clock is propagated. The header of each file gives the mean arrival of each
+clock and its reference register (``clk_core`` 1.569 ns, ``pclk``
+0.385 ns). The reference pins are inside the block, so a chip session that
+reads the block flat must prefix them with the block's instance path. Use
+``fedaia_tof_func.sdc`` for functional timing and ``fedaia_tof_shift.sdc``
+for scan shift, at block level or flat in the chip. With the Liberty
+models the port budgets below apply instead, as the next section shows.
+Each copy is read back in a session without the library, and the build
+fails unless it reads without a warning and gives the same constraints as
+the project's file read with the library.
+
+Antenna figures
+^^^^^^^^^^^^^^^
+
+Every connected signal pin of the abstract carries its gate area (the sum
+over the cell inputs on its net) or its diffusion area (the driving cell's
+output, plus the diode where the router added one), the partial metal and
+cut areas of the block's own wire, and the block's cumulative ratios. The
+abstract writer puts them in, and the views step sums them again from the
+routed DEF and the kit's LEFs and fails on any difference. Input gate
+areas range from 0.109 to 1.451 um² (``clk_core`` and ``pclk``, behind
+``sg13g2_buf_16``), and output diffusion areas from 0.632 to 0.709 um².
+Twenty-eight BIST and scan inputs carry a 2.015 um² diode. The inputs
+``hit*_data[31:24]``, ``cand_data[15:10]`` and ``apb_penable`` reach no
+cell in the block and carry no figure. Every other input enters through
+one buffer or delay cell, except ``scan_en`` and ``test_mode``.
+
+Clock insertion
+^^^^^^^^^^^^^^^
+
+The Liberty models give the clock insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core`` and
+``pclk``. The table gives the rising edge at zero input transition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` min (ns)
+     - ``clk_core`` max (ns)
+     - ``pclk`` min (ns)
+     - ``pclk`` max (ns)
+   * - slow
+     - 0.945
+     - 1.471
+     - 0.319
+     - 0.331
+   * - typ
+     - 0.622
+     - 0.960
+     - 0.204
+     - 0.212
+   * - fast
+     - 0.437
+     - 0.666
+     - 0.142
+     - 0.148
+
+Checking the views
+^^^^^^^^^^^^^^^^^^
+
+``make view-checks`` reads the views back as the chip will use them and
+compares them with the routed block. Point it at another folder with
+``VIEWS_DIR``. At the slow and fast corners, one session times the routed
+block flat from its DEF, the corner's SPEF and the block's constraints. A
+second session reads only the technology LEF, the block's LEF and Liberty
+model and the cells' Liberty. It places the block in a wrapper that takes
+every pin to a port with an ``sg13g2_buf_4`` driver or a 10 fF load, and
+applies the port budgets, uncertainty, exceptions and derates. The worst
+setup and hold slack of each port group must agree with the flat block
+within 30 ps. The layout check reads the GDS with KLayout. The outline on
+the boundary layer must equal the LEF size at the LEF origin, and every LEF
+pin must have a label of its name on the label layer of its metal, inside
+one of its LEF rectangles. ``make view-check-cases`` shows each check
+failing on the bad inputs in ``tests/cases/views_*``.
+
+The budgets count from the mean clock arrival at the block's registers,
+which the Liberty models do not hold. Their clock tree arcs give only the
+earliest and the latest register, and the midpoint of the two is not the
+mean. To apply the budgets to a model, add the arrival of the reference
+register to each budget. These times run from the clock edge at the input
+of the port's ``sg13g2_buf_4`` and are printed by ``make view-checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Late (ns)
+     - Early (ns)
+   * - ``clk_core``
+     - slow
+     - 1.669
+     - 1.469
+   * - ``clk_core``
+     - fast
+     - 0.733
+     - 0.638
+   * - ``pclk``
+     - slow
+     - 0.411
+     - 0.360
+   * - ``pclk``
+     - fast
+     - 0.179
+     - 0.156
+
+Apply your on-chip variation derates to the block's instance as well. The
+models' setup and hold arcs already hold the block's 5% derates, which cell
+derates leave alone. Their clock-to-output arcs are nominal and need the
+derate like any other cell.
+
+The 30 ps tolerance is derived as follows. Both sessions count the budgets
+from the same register, so the reference adds nothing, and both apply the
+same derates. The flat figures are taken without the credit for the clock
+path that the reference register shares with the launching register,
+because a register outside the block shares none of it (up to 58 ps at the
+slow corner). What remains is the port driver and the tables. The model
+gives each pin one capacitance with its wire lumped in, and the driver sees
+all of it, where the flat block gives the driver a resistive net. This
+makes the ``clk_core`` driver about 10 ps slower and the driver of the
+longest input net (``scan_in[0]``) about 34 ps slower, and the two partly
+cancel in a group's slack. Reading the tables between their points adds at
+most 5 ps. The largest difference measured is 18 ps, which leaves 12 ps for
+a changed layout. A model that counts the port drivers into its arcs
+differs by 0.18 to 0.31 ns.
+
+.. list-table:: View against flat block, worst slack (ns)
+   :header-rows: 1
+
+   * - Group
+     - Slow setup
+     - Slow hold
+     - Fast setup
+     - Fast hold
+   * - ``hit*``
+     - 1.692 / 1.679
+     - 0.578 / 0.592
+     - 3.517 / 3.507
+     - 0.205 / 0.218
+   * - ``cand_*`` inputs
+     - 1.492 / 1.479
+     - 0.611 / 0.625
+     - 2.887 / 2.876
+     - 0.222 / 0.234
+   * - ``cand_ready``
+     - 2.156 / 2.172
+     - 1.018 / 1.006
+     - 3.133 / 3.145
+     - 0.390 / 0.379
+   * - ``res_*``
+     - 2.964 / 2.983
+     - 0.466 / 0.454
+     - 3.757 / 3.770
+     - 0.161 / 0.150
+   * - ``apb_*`` inputs
+     - 7.036 / 7.037
+     - 0.565 / 0.567
+     - 8.619 / 8.620
+     - 0.201 / 0.202
+   * - ``apb_*`` outputs
+     - 8.822 / 8.824
+     - 0.510 / 0.508
+     - 9.365 / 9.366
+     - 0.179 / 0.178
+   * - ``bist_*`` inputs
+     - 0.710 / 0.697
+     - 0.311 / 0.308
+     - 2.488 / 2.477
+     - 0.133 / 0.132
+   * - ``bist_*`` outputs
+     - 1.775 / 1.791
+     - 0.490 / 0.477
+     - 3.300 / 3.313
+     - 0.168 / 0.157
+   * - ``scan_in``
+     - 2.132 / 2.150
+     - 0.575 / 0.588
+     - 3.121 / 3.136
+     - 0.179 / 0.191
+   * - ``scan_out``
+     - 2.540 / 2.555
+     - 0.567 / 0.566
+     - 3.598 / 3.611
+     - 0.205 / 0.201
 
 Pins and layers
 ---------------
@@ -80,18 +278,113 @@ neighbouring blocks against it from then on.
 Power
 -----
 
+The supply pins are ``VDD`` and ``VSS``, the TopMetal1 straps, 6 um wide
+and 100 um apart for each net, which run north to south across the whole
+block. Inside the block the cell rows have Metal1 rails, and each rail
+reaches TopMetal1 through a via stack where a strap of its net crosses it.
+The SRAM macros' supply pins on Metal4 are joined by Metal5 straps, 4 um
+wide every 40 um, which also reach TopMetal1. Land the chip's TopMetal2 on
+every TopMetal1 strap of both nets. A strap left unfed passes its current
+sideways through the rails, which neither the block's drop analysis nor its
+current density check covers.
+
 The block holds its static IR drop to 3% of the supply on each rail,
 measured from its TopMetal1 pins. That 3% is the block's share of the
 chip's budget, because the drop in the chip's grid and the drop in the
 block add. The chip's grid, from the pads to the block's pins, must keep
-its own drop within the chip budget minus the block's 3%.
+its own drop within the chip budget minus the block's 3%. The block's
+analysis feeds every TopMetal1 strap along its whole length, as if the
+chip's TopMetal2 grid reached it everywhere, and measures 1.12 mV (0.094%)
+at the workload's 41.9 mW. A chip grid that lands on the straps at a coarse
+pitch moves part of the drop into the block, so tell the block's owners
+before you widen it.
 
-The block's analysis feeds every TopMetal1 strap (6 um wide, 100 um apart
-for each net) along its whole length, as if the chip's TopMetal2 grid
-reached it everywhere, and measures 1.12 mV (0.094%) at the workload's
-41.9 mW. A chip grid that lands on the straps at a coarse pitch moves part
-of the drop into the block, so tell the block's owners before you widen
-it.
+The grid meets the DC current density limits of the technology LEF, read
+per um of width for the metals and per cut for the vias. The worst ratio of
+current to limit on each layer is given below. Each TopMetal1 strap
+delivers at most 3.3 mA, well within its limit wherever you feed it, and
+one TopVia2 cut can carry it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Worst part
+     - Ratio
+   * - Metal1
+     - Cell supply pins at minimum width (rails 0.132)
+     - 0.297
+   * - Via1 to Via4
+     - Rail via stacks
+     - 0.015
+   * - Metal2 to Metal4
+     - Via stack pads, SRAM supply pins on Metal4
+     - 0.062
+   * - Metal5
+     - Via stack pads and SRAM straps
+     - 0.006
+   * - TopVia1
+     - Rail via stacks
+     - 0.010
+   * - TopMetal1
+     - Strap, all the current that it delivers
+     - 0.037
+
+Fill and density
+----------------
+
+The block is delivered without metal or active fill, and its density was
+not checked against the kit's rules. Density is left to the chip's fill
+and the chip's density check. As delivered, the block's GDS has these
+global densities (the kit's density deck, run alone on the block):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit limits
+   * - Activ
+     - 33.9%
+     - 35% to 55%
+   * - GatPoly
+     - 22.5%
+     - at least 15%
+   * - Metal1
+     - 27.1%
+     - 35% to 60%
+   * - Metal2
+     - 16.8%
+     - 35% to 60%
+   * - Metal3
+     - 19.9%
+     - 35% to 60%
+   * - Metal4
+     - 20.3%
+     - 35% to 60%
+   * - Metal5
+     - 11.0%
+     - 35% to 60%
+   * - TopMetal1
+     - 11.9%
+     - 25% to 70%
+
+Your fill must bring every layer into its limits over the block, and must
+respect the following:
+
+* Fill no cell or SRAM macro outline. The SRAM macros obstruct Metal1 to
+  Metal4 over their whole area and hold their own bit-cell layout, so keep
+  fill out of their outlines on every layer up to Metal4.
+* Keep fill at the kit's spacing from every wire and pin of the block,
+  from Metal1 to TopMetal1, and off the block's pin shapes on the edges.
+* Fill adds capacitance to the block's wires, which its timing figures
+  do not include. Extract the block with your fill in place for chip
+  sign-off.
+* TopMetal2 over the block belongs to the chip, for its grid, its signals
+  and its fill.
+
+Clock insertion delay, parasitics and timing in these notes are without
+fill.
 
 Clocks
 ------
@@ -103,9 +396,45 @@ for BIST. ``pclk`` runs at 50 MHz and is asynchronous to ``clk_core``. The
 block synchronizes every crossing between the two, and the chip needs no
 relation between their phases.
 
-In scan shift both clocks run at 25 MHz. ``scan_en`` and ``test_mode`` must
-be held at 0 in functional operation and at 1 in shift. There are eight
-chains, seven on ``clk_core`` and one on ``pclk``.
+Scan
+----
+
+Every flop of the block is a scan flop, 6,098 in all, on eight chains.
+Chains 0 to 6 are on ``clk_core`` and hold 858 or 859 flops each, and
+chain 7 is on ``pclk`` and holds 88. Chain *n* runs from ``scan_in[n]`` to
+``scan_out[n]``, and each scan output is driven by a buffer beside its pin.
+Four lockup latches (``sg13g2_dllrq_1``, transparent while the clock is
+low) sit on the ``clk_core`` chains where a chain passes from one clock
+branch to another, so a chain shifts one bit per flop and none per latch.
+No chain begins or ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - Functional (``func``)
+     - 0
+     - 0
+     - ``clk_core`` 120.24 MHz, ``pclk`` 50 MHz
+   * - Scan shift (``shift``)
+     - 1
+     - 1
+     - Both at 25 MHz
+   * - Scan capture
+     - 0
+     - 1
+     - Both at 25 MHz
+
+``test_mode`` holds both domains out of reset, whatever ``rst_core_n`` and
+``presetn`` do, and puts every clock gate under ``scan_en``, so that every
+flop shifts. The reset inputs then only clear the reset synchronizers,
+which are on the chains themselves. The block's constraints time shift
+only; capture at 25 MHz is covered by the functional timing at
+120.24 MHz. The chains were shifted end to end in simulation of the routed
+netlist (``make final-sims``).
 
 Resets
 ------
@@ -134,13 +463,32 @@ BIST controller
 ---------------
 
 The chip's BIST controller must run in the ``clk_core`` domain at speed,
-because the macros' BIST clocks are ``clk_core``. It raises ``bist_en``,
-waits before its first access, and reads data back with one cycle of
-latency added to the macros' own, as the specification gives (section
-BIST). The four station memories are tested in parallel on one bus and
-return their data side by side on ``bist_st_dout``. The road table has its
-own bus. The road table's contents are lost in BIST, and software must
-write it again before candidates are sent.
+because the macros' BIST clocks are ``clk_core``. The four station
+memories are tested in parallel on one bus and return their data side by
+side on ``bist_st_dout``, station *n* in bits 32n+31 to 32n. The road table
+has its own bus. The timing at the ports, from the specification (section
+BIST), is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Timing
+   * - First access after ``bist_en`` rises
+     - At least three cycles after the cycle in which ``bist_en`` is high
+   * - Last access before ``bist_en`` falls
+     - At least two cycles before the cycle in which ``bist_en`` is low
+   * - Read data
+     - Address at the ports in cycle *t*, data on ``bist_st_dout`` or ``bist_rt_dout`` in cycle *t* + 2
+   * - Write mask
+     - A bit of 1 lets its data bit be written
+   * - Functional ports
+     - Hits are dropped and counted from the cycle in which ``bist_en`` is high, ``cand_ready`` is low from the next cycle
+
+Accesses in the blocked cycles do not reach the macros. The road table's
+contents are undefined after BIST, and software must write it again before
+candidates are sent. After ``bist_en`` falls, the block clears the station
+memories itself.
 
 Port budgets
 ------------
@@ -189,3 +537,31 @@ and a 10 fF load in every mode.
      - ``shift``
      - 16.0
      - 16.0
+
+What was not checked
+--------------------
+
+The block was signed off with the checks named in the README. The
+following were not checked, and are left to the chip or stated as limits
+of the hand-off:
+
+* Metal and active fill, and the density rules, as given above.
+* Timing in scan capture as a mode of its own. The constraints time
+  functional operation and shift. In capture ``test_mode`` is 1 and the
+  reset synchronizers are bypassed, and the clocks run at 25 MHz.
+* Test patterns. No ATPG was run and no stuck-at coverage is given. The
+  chains are shown to shift end to end.
+* Crosstalk, dynamic IR drop and signal-net electromigration. Current
+  density was checked for the supply grid only, at 105 °C, with cell and
+  SRAM supply pins taken at minimum width and without the SRAMs' internal
+  grid.
+* The drop with your grid. The block's analysis feeds every TopMetal1
+  strap along its whole length.
+* The typical-corner Liberty model is written like the other two but is
+  not read back against the flat block, and the view check compares pin
+  labels, not pin shapes, with the abstract.
+* Parasitics by corner. The platform has one extraction model, so the
+  three SPEF files and the timing behind the models use the same nominal
+  wiring.
+* Antenna rules across the block's edge. The abstract gives the figures
+  that your antenna check needs, and the check itself is yours.

@@ -633,9 +633,8 @@ channels and below the road table.
 Power grid
 ^^^^^^^^^^
 
-The grid has Metal1 rails, Metal5 straps running east to west and
-TopMetal1 straps running north to south, which are also the block's supply
-pins. The SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run north to
+The grid has Metal1 rails and TopMetal1 straps running north to south,
+which are also the block's supply pins. The SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run north to
 south on Metal4 and are joined by Metal5 straps across each macro. The
 Metal1 rails connect to the TopMetal1 straps through via stacks where they
 cross, so the TopMetal1 pitch p sets the span of every rail segment.
@@ -664,9 +663,24 @@ standard cells. Over the 1.77 mm² of core outside the macros, J is about
 about 2.6 mm. The drop therefore does not set the pitch. The grid uses
 TopMetal1 straps 6 um wide at 100 um for each net (VDD and VSS 50 um
 apart), which give the chip landing points and cross every SRAM's Metal5
-straps, Metal5 straps 2 um wide every 52.92 um (seven row pairs), and
-Metal5 straps 4 um wide every 40 um across each SRAM. The sign-off drop is
-1.12 mV (0.094%) on each rail. The chip's share of the drop is described
+straps, and Metal5 straps 4 um wide every 40 um across each SRAM. The
+sign-off drop is 1.12 mV (0.094%) on each rail.
+
+Metal5 straps running east to west were tried in an earlier grid. The
+generator kept them only over the SRAMs, where no rail runs below, joined
+to TopMetal1 alone, and the drop analysis gave them no current. Joined to
+the rails they would lie parallel to them and could feed only the rail
+below each, one in seven, so the drop of the other rails would not change.
+They were removed, and the spread between TopMetal1 straps is left to the
+chip's TopMetal2 grid.
+
+The DC current density limits are those of the technology LEF, with the
+cut layers' values taken per cut, as the kit's process specification
+lists them. The heaviest parts are the rail ends and the via stacks where
+the rails meet the TopMetal1 straps (58 uA and 85 uA), and the worst ratio
+of current to limit is 0.30, on the cells' Metal1 supply pins.
+``scripts/check_current_density.py`` checks every segment and via array
+after the sign-off drop analysis. The chip's share of the drop is described
 in the integration notes (Fedaia-TOF integration notes, section Power).
 
 Clock tree
