@@ -94,7 +94,8 @@ Clock insertion
 
 The Liberty models give the clock insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core`` and
-``pclk``. The table gives the rising edge at zero input transition.
+``pclk``. The table gives the rising edge at zero input transition, in the
+views of signoff2.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +190,7 @@ most 5 ps. The largest difference measured is 18 ps, which leaves 12 ps for
 a changed layout. A model that counts the port drivers into its arcs
 differs by 0.18 to 0.31 ns.
 
-.. list-table:: View against flat block, worst slack (ns)
+.. list-table:: View against flat block, worst slack (ns), views of signoff2
    :header-rows: 1
 
    * - Group
@@ -294,16 +295,17 @@ chip's budget, because the drop in the chip's grid and the drop in the
 block add. The chip's grid, from the pads to the block's pins, must keep
 its own drop within the chip budget minus the block's 3%. The block's
 analysis feeds every TopMetal1 strap along its whole length, as if the
-chip's TopMetal2 grid reached it everywhere, and measures 1.12 mV (0.094%)
-at the workload's 41.9 mW. A chip grid that lands on the straps at a coarse
+chip's TopMetal2 grid reached it everywhere, and measures 0.90 mV (0.075%)
+at the workload's 41.5 mW (sign-off run signoff2). A chip grid that lands on the straps at a coarse
 pitch moves part of the drop into the block, so tell the block's owners
 before you widen it.
 
 The grid meets the DC current density limits of the technology LEF, read
 per um of width for the metals and per cut for the vias. The worst ratio of
-current to limit on each layer is given below. Each TopMetal1 strap
-delivers at most 3.3 mA, well within its limit wherever you feed it, and
-one TopVia2 cut can carry it.
+current to limit on each layer is given below, from
+``scripts/check_current_density.py`` on the drop analysis of signoff2.
+Each TopMetal1 strap delivers at most 3.2 mA, well within its limit
+wherever you feed it, and one TopVia2 cut (10 mA) can carry it.
 
 .. list-table::
    :header-rows: 1
@@ -312,23 +314,23 @@ one TopVia2 cut can carry it.
      - Worst part
      - Ratio
    * - Metal1
-     - Cell supply pins at minimum width (rails 0.132)
-     - 0.297
+     - Cell supply pins at minimum width (rails 0.146)
+     - 0.292
    * - Via1 to Via4
      - Rail via stacks
-     - 0.015
+     - 0.013
    * - Metal2 to Metal4
      - Via stack pads, SRAM supply pins on Metal4
-     - 0.062
+     - 0.061
    * - Metal5
      - Via stack pads and SRAM straps
-     - 0.006
+     - 0.005
    * - TopVia1
      - Rail via stacks
-     - 0.010
+     - 0.009
    * - TopMetal1
      - Strap, all the current that it delivers
-     - 0.037
+     - 0.036
 
 Fill and density
 ----------------
@@ -563,5 +565,9 @@ of the hand-off:
 * Parasitics by corner. The platform has one extraction model, so the
   three SPEF files and the timing behind the models use the same nominal
   wiring.
+* Path exceptions in the Liberty models. The model writer leaves out
+  exceptions given with ``-to`` or ``-through`` (the clock-domain crossing
+  bounds), so a model can only be tighter than the block. Every port group
+  agrees with the flat block within 30 ps.
 * Antenna rules across the block's edge. The abstract gives the figures
   that your antenna check needs, and the check itself is yours.

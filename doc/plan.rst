@@ -9,7 +9,7 @@ per station, keeps the combination with the lowest chi-square and decides
 from it whether the candidate is a slow particle. The block is one flat
 level, ``fedaia_tof``, in IHP SG13G2 at 120.24 MHz, with five SRAM macros.
 It was planned at about 32,000 placed cells and has 37,330 synthesized and
-48,573 placed (section Size by unit). Its fit datapath is placed in bit slices.
+48,635 placed (section Size by unit). Its fit datapath is placed in bit slices.
 
 What you see at the ports and in the registers is fixed in the interface
 specification (Fedaia-TOF interface). This plan describes how the block
@@ -319,9 +319,9 @@ station for four candidates, and the hit-select muxes pick each lane's
 operands from the bank every cycle. The lanes came out smaller than
 estimated. Nothing was added or removed to move the count.
 
-Layout adds cells to the 37,330 of synthesis. In the signed-off layout
-there are 48,573 placed cells besides the macros. Synthesis cells removed
-or merged by repair account for 2,402, and 13,650 cells were added:
+Layout adds cells to the 37,330 of synthesis. The signed-off layout has
+48,635 placed cells besides the macros. Repair removed or merged 2,663
+synthesis cells and added 13,973:
 
 .. list-table::
    :header-rows: 1
@@ -330,16 +330,16 @@ or merged by repair account for 2,402, and 13,650 cells were added:
      - Cells
      - Mostly serving
    * - Timing repair buffers
-     - 6,660
-     - ``scan_en`` (1,150), the constant high on the reset pins of flops without reset (1,111), the hit-select control (609), combinational nets (2,536)
+     - 6,798
+     - ``scan_en`` (1,162), the constant high on the reset pins of flops without reset (1,111), the hit-select control (623), combinational nets (2,313)
    * - Hold delay cells
-     - 4,156
-     - Scan data inputs (2,997), data inputs (389), chains of delay cells (770)
+     - 4,152
+     - Scan data inputs (3,071), data inputs (407), chains of delay cells (674)
    * - Clock tree
-     - 972
+     - 964
      - Both clocks, with the SRAM clock buffers
    * - Electrical repair buffers
-     - 638
+     - 625
      - Slew and fanout of wide nets
    * - Port buffers
      - 590
@@ -348,15 +348,15 @@ or merged by repair account for 2,402, and 13,650 cells were added:
      - 409
      - Reset pins of scan flops without reset
    * - Timing repair gate remaps
-     - 190
+     - 409
      - Gates rebuilt by timing repair
    * - Antenna diodes and scan lockup latches
-     - 35
+     - 26
      -
 
-The operand broadcast to both lanes costs few added cells: 829 repair
-buffers serve the hit-select control (667) and the road coefficient and
-alignment registers (162) that feed every lane. The largest shares are the scan
+The operand broadcast to both lanes costs few added cells: 833 repair
+buffers serve the hit-select control (665) and the road coefficient and
+alignment registers (168) that feed every lane. The largest shares are the scan
 shift paths and the two high-fanout constant and enable nets. The figures
 come from ``scripts/cell_origins.py`` on the routed netlist.
 
@@ -657,14 +657,14 @@ largest p that meets the rail term::
 
    p_max = sqrt(dV_rail / (0.290 ohm x J))
 
-The workload run of the sign-off gives 41.9 mW, of which 37.6 mW is in the
+The workload run of the sign-off gives 41.5 mW, of which 37.3 mW is in the
 standard cells. Over the 1.77 mm² of core outside the macros, J is about
 1.8e-8 A/um², so the rail term alone would allow a TopMetal1 pitch of
 about 2.6 mm. The drop therefore does not set the pitch. The grid uses
 TopMetal1 straps 6 um wide at 100 um for each net (VDD and VSS 50 um
 apart), which give the chip landing points and cross every SRAM's Metal5
 straps, and Metal5 straps 4 um wide every 40 um across each SRAM. The
-sign-off drop is 1.12 mV (0.094%) on each rail.
+sign-off drop is 0.90 mV (0.075%) on each rail (signoff2).
 
 Metal5 straps running east to west were tried in an earlier grid. The
 generator kept them only over the SRAMs, where no rail runs below, joined
@@ -677,8 +677,8 @@ chip's TopMetal2 grid.
 The DC current density limits are those of the technology LEF, with the
 cut layers' values taken per cut, as the kit's process specification
 lists them. The heaviest parts are the rail ends and the via stacks where
-the rails meet the TopMetal1 straps (58 uA and 85 uA), and the worst ratio
-of current to limit is 0.30, on the cells' Metal1 supply pins.
+the rails meet the TopMetal1 straps (64 uA and 73 uA), and the worst ratio
+of current to limit is 0.29, on the cells' Metal1 supply pins (signoff2).
 ``scripts/check_current_density.py`` checks every segment and via array
 after the sign-off drop analysis. The chip's share of the drop is described
 in the integration notes (Fedaia-TOF integration notes, section Power).

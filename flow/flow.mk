@@ -71,3 +71,7 @@ layout-check-cases: $(DETAILED_DEF)
 # Draw the placed layout
 $(PNR_DIR)/placed.png: $(DETAILED_DEF) scripts/layout_picture.tcl
 	PICTURE_DEF=$(DETAILED_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
+
+# Small copy of the routed picture for the README and the run records
+$(PNR_DIR)/final_small.png: $(PNR_DIR)/final.png
+	convert $< -resize 640x -colors 64 $@

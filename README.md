@@ -9,64 +9,67 @@ pipelined fit lanes, keeps the lowest chi-square, and reports the inverse
 velocity and the time at the interaction point with a pass or fail
 decision. Roads, thresholds and counters are reached over APB.
 
-![Routed layout: station memories on the west, road table on the north edge, gather and fit lanes east of them](runs/route9.png)
+![Routed layout: station memories on the west, road table on the north edge, gather and fit lanes east of them](runs/signoff2.png)
 
 ## Targets and results
 
-The block is signed off: the whole sign-off run `signoff1` on the layout
-built from commit `bef699e` ended in `SIGNOFF PASS` (29 checks passed,
-frozen, rebuilt, levels, faults and record not applicable). Later commits
-add checks, hand-off steps and documents, and move the flow scripts'
-library reading into one file; `make finish` at commit `f7ed742` rebuilt
-a DEF equal to the signed-off one. The record is [runs/signoff1.rst](runs/signoff1.rst).
+The block is signed off: the whole sign-off run `signoff2`, made with
+`make signoff` from a clean checkout of commit `e67dd96`, ended in
+`SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels, faults and
+record not applicable), and every own check of the project passed with it.
+Later commits add only documents, run records and the record of figures.
+The record is [runs/signoff2.rst](runs/signoff2.rst).
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup, func, slow corner with 5% OCV | met at 8.316 ns | +0.573 ns | signoff1 |
-| Hold, slow corner with OCV / fast corner | met | +0.265 / +0.110 ns | signoff1 |
-| Setup and hold, shift (40 ns) | met | +6.798 / +0.110 ns | signoff1 |
-| Throughput, 81-combination candidates | at most 41 cycles | 41 | signoff1, bench workload |
-| Latency, candidate to result | at most 72 cycles | 69 | signoff1, bench workload |
-| Utilization at RTL freeze | 56% | 55.9% at the floorplan, 59.8% routed | signoff1, `check_floorplan.py` |
-| Aspect | at most 1.6 | 1.456 (core 1,893.12 x 1,300.32 um) | signoff1 |
-| Die (frozen) | never grows | 1,923.84 x 1,330.56 um, 2.560 mm² | signoff1 |
-| Fit-lane registers at their bit-slice sites | within 2 um | 2,080 of 2,080 at 0.000 um | `make final-checks` on signoff1's layout |
-| Static IR drop | 3% per rail | 0.094% (1.12 mV), fed at the TopMetal1 pins | signoff1 |
-| Port budgets, drivers, loads, derates | as specified | `sdc` and `constrained` pass | signoff1 |
-| DRC (with the kit's extra rules), LVS | clean | 0 violations, LVS match | signoff1 |
-| Cells | about 32,000 planned | 37,325 synthesized, 48,573 placed | signoff1 |
-| Power on the workload run | | 41.9 mW | signoff1 |
-| Mutants caught, all / control logic | 85% / 70% | 93.3% / 95.0% | signoff1 |
-| Coverage, lines / branches | 90% | 99.4% / 99.3% | signoff1 |
-| Scan shift through every chain | every flop on a chain | 8 chains (7 of 858 to 859 flops, 1 of 88), 6,098 flops | `make final-sims` on signoff1's layout |
-| Control outputs known after reset | no X | none unknown on RTL, synthesized, placed and routed netlists | `make own-sims final-sims` |
+| Setup, func, slow corner with 5% OCV | met at 8.316 ns | +0.498 ns | signoff2 |
+| Hold, slow corner with OCV / fast corner | met | +0.350 / +0.132 ns | signoff2 |
+| Setup and hold, shift (40 ns) | met | +6.792 / +0.132 ns | signoff2 |
+| Throughput, 81-combination candidates | at most 41 cycles | 41 (mean rounded up; exact mean 41.000) | signoff2, bench workload |
+| Latency, candidate to result | at most 72 cycles | 69 | signoff2, bench workload |
+| Utilization at RTL freeze | 56% | 55.9% at the floorplan, 59.7% routed | signoff2, `check_floorplan.py` |
+| Aspect | at most 1.6 | 1.456 (core 1,893.12 x 1,300.32 um) | signoff2 |
+| Die (frozen) | at most 2,559,785 um² | 1,923.84 x 1,330.56 um, 2,559,785 um² | signoff2 |
+| Fit-lane registers at their bit-slice sites | within 2 um | 2,080 of 2,080 placed by the script, all at 0.000 um | `make final-checks` in signoff2 |
+| Static IR drop | 3% per rail | 0.075% (0.90 mV), fed at the TopMetal1 pins | signoff2 |
+| DC current density, supply grid | technology LEF limits | worst ratio 0.292 (Metal1 cell pins; rails 0.146, vias 0.013, TopMetal1 0.036) | `check_current_density.py` in signoff2 |
+| Port budgets, drivers, loads, derates | as specified | `sdc` and `constrained` pass | signoff2 |
+| DRC (with the kit's extra rules), LVS | clean | 0 violations, LVS match | signoff2 |
+| Cells | about 32,000 planned | 37,325 synthesized, 48,635 placed | signoff2 |
+| Power on the workload run | | 41.5 mW | signoff2 |
+| Mutants caught, all / control logic | 85% / 70% | 100% / 100% | signoff2 |
+| Coverage, lines / branches | 90% | 99.4% / 99.3% | signoff2 |
+| Scan shift through every chain | every flop on a chain | 8 chains (7 of 858 to 859 flops, 1 of 88), 6,098 flops | `make final-sims` in signoff2 |
+| Control outputs known after reset | no X | none unknown on RTL, synthesized, placed and routed netlists | `make own-sims final-sims` in signoff2 |
+| Hand-off views read back | models within 30 ps of the flat block | every port group within 18 ps at the slow and fast corners, GDS pins and outline equal to the abstract | `make views` on signoff2's layout |
 
 ## Status
 
 Closed: every sign-off check, and the project's own checks of the targets
 that the sign-off command does not measure (floorplan and scan targets,
-bit-slice distances, supply connections, reset four-state and scan shift
-simulations). Each own check is seen to fail on a bad input kept in
-`tests/cases/`.
+bit-slice placement and distances, supply connections, current density of
+the supply grid, reset four-state and scan shift simulations, and the
+read-back of the hand-off views). Each own check is seen to fail on a bad
+input kept in `tests/cases/`.
 
 Open, or not checked:
 
 - The block is 17% over the planned 32,000 cells, mostly in the gather
-  (about 19,000 cells against a plan of 8,500). Nothing was cut to close
-  the gap, and the frozen outline holds it at 56%.
-- The SRAM clock pins lead the register mean by 0.31 to 0.38 ns, within
-  the plan's 0.5 ns but short of the 0.4 ns that the clock tree stage aims
-  at, because most tree nets near the macros already drive eight loads.
+  (19,893 cells against a plan of 8,500), and layout adds 11,305 more,
+  most of them for scan (the `scan_en` tree and hold delay cells on the
+  chains) and for the constant on the reset pins of flops without reset.
+  The plan's size table gives each unit. Nothing was cut to close the gap,
+  and the frozen outline holds it at 56%.
+- The SRAM clock pins lead the register mean by 0.33 to 0.43 ns at the
+  clock tree stage (the road table most), within the plan's 0.5 ns.
   Timing is met with this lead.
 - The static drop is fed at every TopMetal1 strap of the block, so the
-  chip grid's own drop comes on top. Metal density was not checked and the
-  layout has no metal fill.
-- Three mutants survive: the first stage of the core reset synchronizer
-  stuck at 1, the core's copy of the APB reset stuck at 1, and `test_mode`
-  stuck at 0 in the APB reset synchronizer. The specification gives no
-  reset release latency and no functional use of `test_mode`, so no test
-  can tell them apart. A fourth survivor is an adder bit that nothing
-  reads.
+  chip grid's own drop comes on top. The block is delivered without metal
+  or active fill, and its density is left to the chip's fill and checks
+  (every metal is below its minimum as delivered).
+- Scan capture is not timed as a mode of its own, no test patterns are
+  generated, and signal-net electromigration and dynamic drop were not
+  analysed. The integration notes list these with their reasons.
 
 ## Using the repository
 
@@ -83,8 +86,9 @@ tools, their versions and the step each runs are listed in
 | `make synth` | Netlist in `build/syn/` |
 | `make place` | Placed design in `build/pnr/` with the floorplan, scan and bit-slice checks |
 | `make finish` | Routed layout, `build/pnr/final.def`, `final.gds` and `final.v` |
-| `make signoff` | Every stage to GDS, the project's own checks, then the whole sign-off |
-| `make views` | Hand-off views in `build/views/`: Liberty and SPEF for each corner, LEF abstract, netlist and SDC |
+| `make signoff` | Every stage to GDS, the project's own checks, the whole sign-off, then the current density check of the supply grid. `SIGNOFF_FLAGS=--release` gives the release run |
+| `make views` | Hand-off views in `build/views/` with `MANIFEST.tsv`: GDS, LEF abstract with antenna figures, netlist, Liberty and SPEF for each corner, one self-contained SDC per mode, the bit-slice script and its report; then `make view-checks` reads them back and each view check is shown failing on its bad inputs |
+| `make unit-sizes` | Each unit's synthesized size, for the plan |
 
 `build/` is a link to a folder under `/var/cache`, which the Makefile makes
 on first use. A stage is redone when the content of its inputs changes.
