@@ -12,3 +12,4 @@ route8,r8,gds,0.829,0.00,0.002,0,0,747520,58.6
 route9,r9,gds,0.573,0.00,0.110,0,0,775950,59.8
 signoff1,s1,signoff,0.573,0.00,0.110,0,0,775950,59.8
 signoff2,s2,signoff,0.498,0.00,0.132,0,0,774791,59.7
+release1,rel1,signoff,0.498,0.00,0.132,0,0,774791,59.7

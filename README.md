@@ -9,6 +9,12 @@ pipelined fit lanes, keeps the lowest chi-square, and reports the inverse
 velocity and the time at the interaction point with a pass or fail
 decision. Roads, thresholds and counters are reached over APB.
 
+This is release 1.0, built from commit `5b9efa6`. Its figures come from the
+release run `release1` (`make signoff` with the release bars, then
+`make views`, on a clean checkout of that commit), which ended in
+`SIGNOFF PASS` and gave the same layout and figures as the sign-off run
+`signoff2`. The record is [runs/release1.rst](runs/release1.rst).
+
 ![Routed layout: station memories on the west, road table on the north edge, gather and fit lanes east of them](runs/signoff2.png)
 
 ## Targets and results
@@ -17,8 +23,9 @@ The block is signed off: the whole sign-off run `signoff2`, made with
 `make signoff` from a clean checkout of commit `e67dd96`, ended in
 `SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels, faults and
 record not applicable), and every own check of the project passed with it.
-Later commits add only documents, run records and the record of figures.
-The record is [runs/signoff2.rst](runs/signoff2.rst).
+Later commits add only documents, run records, the record of figures and a
+picture target, and the release run on commit `5b9efa6` repeated it. The record is
+[runs/signoff2.rst](runs/signoff2.rst).
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
