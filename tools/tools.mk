@@ -6,6 +6,7 @@ THREADS ?= 4
 # Synthesis
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_INPUTS := $(SYNTH_SCRIPT) tools/synth_setup.tcl
 SYNTH_RUN = SYNTH_OUT=$(SYN_DIR) NUM_LANES=$(NUM_LANES) THREADS=$(THREADS) \
 	SYNTH_SOURCES="$(RTL_SOURCES)" gatesyn --run-record $(SYN_DIR)/run-record.txt $(SYNTH_SCRIPT)
 
