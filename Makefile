@@ -140,6 +140,25 @@ OWN_CHECKS += own-sims final-sims
 # command does not measure. The layout and bench includes add to it.
 OWN_CHECKS ?=
 
+# Global density of the routed GDS, for the integration notes
+# The block has no fill, so the kit's density deck is run for its figures
+# and its verdict is left to the chip's fill and checks. The deck exits with
+# an error on every layer below its minimum, so the recipe requires a figure
+# for each layer instead.
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: density
+density: $(FINAL_GDS)
+	rm -rf build/density
+	mkdir -p build/density
+	$(PYTHON_EXE) $(DENSITY_DECK) --path=$(FINAL_GDS) --topcell=$(TOP) --run_dir=build/density \
+		--density_only --density_thr=$(THREADS) > build/density/density.log 2>&1 || true
+	for layer in Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1; do \
+		grep -q " $$layer *Density % = " build/density/density.log \
+			|| { echo "density: no figure for $$layer" >&2; tail -5 build/density/density.log; exit 1; }; \
+	done
+	grep -o "[A-Za-z0-9]* *Density % = .*" build/density/density.log
+
 # Current density of the supply grid, from the sign-off drop analysis
 # The sign-off run empties its folder, so the check follows it in one recipe.
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
