@@ -338,7 +338,8 @@ Fill and density
 The block is delivered without metal or active fill, and its density was
 not checked against the kit's rules. Density is left to the chip's fill
 and the chip's density check. As delivered, the block's GDS has these
-global densities (the kit's density deck, run alone on the block):
+global densities (the kit's density deck, run alone on the GDS of
+signoff2 by ``make density``):
 
 .. list-table::
    :header-rows: 1

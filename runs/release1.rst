@@ -21,6 +21,15 @@ that signoff2 wrote::
    SIGNOFF PASS fedaia_tof: 30 passed; not applicable: frozen, rebuilt, levels, faults
    check_current_density: PASS, worst ratio 0.292
 
+A first attempt, release0, asked for ``--release`` and ``--record`` in one
+run. The sign-off command refused it before any check (``SIGNOFF ERROR: CI
+and releases compare figures with the record; write it in a run of your
+own``). The record was therefore written by signoff2 and committed, and the
+release run compared its figures with it. A record run started from a
+checkout outside the project's folder was stopped at once, because the
+lock could not be compared there (``N/A lock``), and signoff2 was started
+again from a checkout beside the project.
+
 The whole ``make signoff`` took 22 minutes at four threads. Every own check
 passed before the sign-off: floorplan and scan checks (14 of 14), bit-slice
 distances (2,080 of 2,080), reset four-state and scan shift simulations on

@@ -11,5 +11,10 @@ route7,r7,gds,0.532,0.00,0.025,0,0,748875,58.7
 route8,r8,gds,0.829,0.00,0.002,0,0,747520,58.6
 route9,r9,gds,0.573,0.00,0.110,0,0,775950,59.8
 signoff1,s1,signoff,0.573,0.00,0.110,0,0,775950,59.8
+em1,e1,power and ir on signoff1's layout,,,,,,775950,59.8
+bench1,b1,bench coverage mutants,,,,,,,
+quick1,q1,slack electrical clocks,0.498,0.00,0.132,,,774791,59.7
+full1,f1,signoff,0.498,0.00,0.132,0,0,774791,59.7
+release0,rel0,refused before the checks,,,,,,,
 signoff2,s2,signoff,0.498,0.00,0.132,0,0,774791,59.7
 release1,rel1,signoff,0.498,0.00,0.132,0,0,774791,59.7

@@ -30,6 +30,18 @@ chains on the placed and routed netlists, and the current density check
 with its eleven bad inputs. The DEF equals the one built in the working
 checkout (the same hash with dates and version lines left out).
 
+Runs before it
+--------------
+
+Two runs on the same rebuilt layout came first, from the working checkout.
+quick1 (``--only slack,electrical,clocks``) showed that removing the straps
+left timing met (setup +0.498 ns, hold +0.132 ns), so the whole sign-off
+followed. full1, a whole sign-off with the testbench still being changed,
+ended in ``SIGNOFF PASS`` (30 passed, the record check included) and gave
+the same layout figures as signoff2. Its drop analysis was the first on
+which the current density check ran on the new grid (worst ratio 0.292).
+Neither run is the sign-off, because the testbench was not yet committed.
+
 Changes since signoff1
 ----------------------
 
@@ -129,7 +141,7 @@ Not checked
 -----------
 
 Metal and active fill and the density rules are left to the chip. The
-kit's density deck, run alone on this GDS, gives every metal below its
-minimum (Metal1 27.1%, Metal5 11.0%, TopMetal1 11.9%), as a block without
+kit's density deck, run alone on this GDS (``make density``), gives every
+metal below its minimum (Metal1 27.1%, Metal5 11.0%, TopMetal1 11.9%), as a block without
 fill must. Capture in scan is not timed as a mode of its own. Signal-net
 electromigration and dynamic drop were not analysed.

@@ -23,8 +23,10 @@ The block is signed off: the whole sign-off run `signoff2`, made with
 `make signoff` from a clean checkout of commit `e67dd96`, ended in
 `SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels, faults and
 record not applicable), and every own check of the project passed with it.
-Later commits add only documents, run records, the record of figures and a
-picture target, and the release run on commit `5b9efa6` repeated it. The record is
+Later commits add documents, run records, the record of figures, a picture
+target and a `make density` step, and share the synthesis settings between
+two scripts with the netlist unchanged byte for byte. The release run on
+commit `5b9efa6` repeated the sign-off. The record is
 [runs/signoff2.rst](runs/signoff2.rst).
 
 | Target | Specification | Result | Source |
@@ -96,6 +98,7 @@ tools, their versions and the step each runs are listed in
 | `make signoff` | Every stage to GDS, the project's own checks, the whole sign-off, then the current density check of the supply grid. `SIGNOFF_FLAGS=--release` gives the release run |
 | `make views` | Hand-off views in `build/views/` with `MANIFEST.tsv`: GDS, LEF abstract with antenna figures, netlist, Liberty and SPEF for each corner, one self-contained SDC per mode, the bit-slice script and its report; then `make view-checks` reads them back and each view check is shown failing on its bad inputs |
 | `make unit-sizes` | Each unit's synthesized size, for the plan |
+| `make density` | The kit's density figures of the routed GDS, for the integration notes (the block has no fill) |
 
 `build/` is a link to a folder under `/var/cache`, which the Makefile makes
 on first use. A stage is redone when the content of its inputs changes.
