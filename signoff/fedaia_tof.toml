@@ -8,6 +8,25 @@ synth = "build/syn/fedaia_tof.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
+# Release 1.1 goals: area and power recovered in layout
+# Release 1.0 placed 48,635 cells on 774,791 um2 and drew 41.5 mW on the
+# workload run. The setup slack at the slow corner keeps its margin.
+[[goal]]
+figure = "placed_cells"
+max = 45000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 735000
+
+[[goal]]
+figure = "power_mw"
+max = 41.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.45
+
 # Modes
 [[mode]]
 name = "func"
