@@ -63,12 +63,13 @@ input kept in `tests/cases/`.
 
 Open, or not checked:
 
-- The block is 17% over the planned 32,000 cells, mostly in the gather
-  (19,893 cells against a plan of 8,500), and layout adds 11,305 more,
-  most of them for scan (the `scan_en` tree and hold delay cells on the
-  chains) and for the constant on the reset pins of flops without reset.
-  The plan's size table gives each unit. Nothing was cut to close the gap,
-  and the frozen outline holds it at 56%.
+- The layout has 48,635 placed cells against about 32,000 planned placed
+  cells. By unit, synthesis gives the gather 19,893 cells against the
+  plan's 8,500 (operand banks, queue hit lists and hit-select muxes), and
+  each fit lane about 6,708 against 9,500. Layout adds 13,973 cells, most
+  of them for scan (the `scan_en` tree and hold delay cells on the chains)
+  and for the constant on the reset pins of flops without reset. The
+  plan's size table gives each unit. Nothing was cut to close the gap.
 - The SRAM clock pins lead the register mean by 0.33 to 0.43 ns at the
   clock tree stage (the road table most), within the plan's 0.5 ns.
   Timing is met with this lead.
