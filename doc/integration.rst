@@ -22,6 +22,13 @@ were built from (marked ``-dirty`` when the checkout had changes), the
 sign-off run given as ``SIGNOFF_RUN``, and that run's verdict with whether
 it read the same DEF. Check the hashes before you use a view.
 
+The GDS is written without time stamps and with the library named
+``fedaia_tof``, so a rebuild of the same layout gives the same file byte for
+byte, and its hash in the manifest names the layout. Release 1.0 was handed
+off with a GDS that still carried the time of writing (SHA-256 beginning
+``2c6427178f5c``). A rebuild of that layout now gives ``c86577f04232``, and
+the two files differ only in the library name and the time stamps.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 40 34

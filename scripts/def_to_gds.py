@@ -54,7 +54,14 @@ def main():
         if index != top.cell_index():
             layout.delete_cell_rec(index)
 
-    layout.write(args.out)
+    # Write without time stamps
+    # The writer stamps the library and every cell with the time of writing
+    # unless told not to, so two writes of one layout would differ.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    save.gds2_libname = top.name
+    layout.write(args.out, save)
     print(f"gds: wrote {args.out} with top cell {top.name} and {len(used)} cells below it")
     return 0
 
