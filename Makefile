@@ -159,6 +159,51 @@ density: $(FINAL_GDS)
 	done
 	grep -o "[A-Za-z0-9]* *Density % = .*" build/density/density.log
 
+# Release 1.0, rebuilt from its commit
+# The chip placed the block from the abstract of this release, so its routed DEF
+# is the start of the frozen check. It is built from an archive of the commit
+# with a build cache of its own, never from the working tree. Thread counts 2, 3
+# and 4 give the same DEF, and the count of the release run is pinned all the
+# same so that the reference never rests on THREADS.
+RELEASE_COMMIT := 5b9efa6
+RELEASE_THREADS := 4
+RELEASE_DIR := build/release-1.0
+RELEASE_DEF := $(RELEASE_DIR)/final.def
+RELEASE_TREE := $(shell git rev-parse $(RELEASE_COMMIT)^{tree} 2>/dev/null)
+
+# Fail unless a DEF is the released layout
+# The hash leaves out comments and the DATE and VERSION lines.
+RELEASE_DEF_MD5 := 7aec2d50978cba3d060a5408abe55d44
+define release_def_check
+md5=$$(grep -v "^\#\|DATE\|^VERSION" $(1) | md5sum | cut -d ' ' -f 1); \
+if [ "$$md5" != "$(RELEASE_DEF_MD5)" ]; then \
+	echo "release-1.0: $(1) has md5 $$md5, not that of the released layout" >&2; exit 1; \
+fi
+endef
+
+.PHONY: release-1.0
+release-1.0: $(RELEASE_DEF)
+
+$(RELEASE_DIR)/inputs.sha256: FORCE
+	@test -n "$(RELEASE_TREE)" || { echo "release-1.0: commit $(RELEASE_COMMIT) is not in this repository" >&2; exit 1; }
+	$(call content_stamp,$(STDCELL_SLOW_LIB) $(STATION_SLOW_LIB) $(ROAD_SLOW_LIB),tree=$(RELEASE_TREE) THREADS=$(RELEASE_THREADS) "$(SYNTH_VERSION)" "$(PNR_VERSION)")
+
+# Keep the settings given to this make out of the release build
+RELEASE_ENV = env -u MAKEFLAGS -u MFLAGS \
+	$(strip $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),-u $(variable))))
+
+# Unpack the commit and build it to the routed layout
+$(RELEASE_DEF): $(RELEASE_DIR)/inputs.sha256
+	@echo "release-1.0: building commit $(RELEASE_COMMIT) in $(RELEASE_DIR)"
+	rm -rf $(RELEASE_DIR)/src
+	mkdir -p $(RELEASE_DIR)/src
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)/src
+	cd $(RELEASE_DIR)/src && $(RELEASE_ENV) $(MAKE) finish THREADS=$(RELEASE_THREADS) BUILD_CACHE=$(abspath $(RELEASE_DIR))/build
+	cp $(RELEASE_DIR)/src/build/pnr/final.def $@.new
+	@$(call release_def_check,$@.new)
+	mv -f $@.new $@
+	@echo "release-1.0: $@ equals the released layout"
+
 # Current density of the supply grid, from the sign-off drop analysis
 # The sign-off run empties its folder, so the check follows it in one recipe.
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
