@@ -181,7 +181,7 @@ if [ "$$md5" != "$(RELEASE_DEF_MD5)" ]; then \
 fi
 endef
 
-.PHONY: release-1.0
+.PHONY: release-1.0 frozen-case
 release-1.0: $(RELEASE_DEF)
 
 $(RELEASE_DIR)/inputs.sha256: FORCE
@@ -204,6 +204,27 @@ $(RELEASE_DEF): $(RELEASE_DIR)/inputs.sha256
 	mv -f $@.new $@
 	@echo "release-1.0: $@ equals the released layout"
 
+# Show the frozen check failing on a moved pin
+# The bad input is the release layout with one pin moved, so the pins item
+# must fail and the DEF must no longer pass as the release.
+FROZEN_CASE_DIR := build/frozen_case
+FROZEN_CASE_DEF := $(FROZEN_CASE_DIR)/pin_moved.def
+FROZEN_CASE_REPORT := build/signoff/frozen_case/report.json
+
+frozen-case: $(RELEASE_DEF)
+	rm -rf $(FROZEN_CASE_DIR) $(dir $(FROZEN_CASE_REPORT))
+	mkdir -p $(FROZEN_CASE_DIR)
+	sed -f tests/cases/frozen_pin_moved.sed $(RELEASE_DEF) > $(FROZEN_CASE_DEF)
+	! cmp -s $(RELEASE_DEF) $(FROZEN_CASE_DEF)
+	@echo "frozen-case: the moved pin must fail the release hash"
+	! ( $(call release_def_check,$(FROZEN_CASE_DEF)) )
+	signoff run $(CONFIG) -j $(THREADS) --only frozen -D routed_def=$(FROZEN_CASE_DEF) --out $(dir $(FROZEN_CASE_REPORT)) || true
+	jq -r '.checks.frozen.items[] | "frozen-case: \(.name) \(.status), \(.text)"' $(FROZEN_CASE_REPORT)
+	jq -e '.checks.frozen.items[] | select(.name == "pins") | .status == "fail"' $(FROZEN_CASE_REPORT) > /dev/null
+	@echo "frozen-case: PASS, the moved pin fails the frozen check"
+
+OWN_CHECKS += frozen-case
+
 # Current density of the supply grid, from the sign-off drop analysis
 # The sign-off run empties its folder, so the check follows it in one recipe.
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -213,7 +234,7 @@ CURRENT_DENSITY_CASES = bash scripts/test_current_density.sh build/signoff/full 
 # SIGNOFF_FLAGS="--release --record" gives the release run
 SIGNOFF_FLAGS ?=
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(OWN_CHECKS)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_DEF) $(OWN_CHECKS)
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
 	$(CURRENT_DENSITY)
 	$(CURRENT_DENSITY_CASES)

@@ -3,9 +3,13 @@
 include = "signoff/fedaia_tof.limits.toml"
 design = "design.json"
 
+# Routed layout, replaced with -D routed_def=... to check another DEF
+[vars]
+routed_def = "build/pnr/final.def"
+
 [files]
 synth = "build/syn/fedaia_tof.v"
-def = "build/pnr/final.def"
+def = "$routed_def"
 gds = "build/pnr/final.gds"
 
 # Release 1.1 goals: area and power recovered in layout
@@ -26,6 +30,12 @@ max = 41.0
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.45
+
+# Abstract of release 1.0
+[frozen]
+start = "build/release-1.0/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip placed the block from the abstract of release 1.0, so every later layout keeps its outline, its ports and the shape, layer, edge and order of every pin"
 
 # Modes
 [[mode]]
