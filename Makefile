@@ -231,7 +231,9 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CURRENT_DENSITY = python3 scripts/check_current_density.py build/signoff/full --def $(FINAL_DEF) --lef $(TECH_LEF)
 CURRENT_DENSITY_CASES = bash scripts/test_current_density.sh build/signoff/full $(FINAL_DEF) $(TECH_LEF)
 
-# SIGNOFF_FLAGS="--release --record" gives the release run
+# SIGNOFF_FLAGS=--release gives the release run, followed by make views
+# The command refuses --record with --release, so the record is written in a
+# sign-off run of its own beforehand.
 SIGNOFF_FLAGS ?=
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_DEF) $(OWN_CHECKS)
