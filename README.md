@@ -104,6 +104,18 @@ tools, their versions and the step each runs are listed in
 `build/` is a link to a folder under `/var/cache`, which the Makefile makes
 on first use. A stage is redone when the content of its inputs changes.
 
+`make release-1.0` rebuilds release 1.0 from an archive of commit `5b9efa6`
+in `build/release-1.0/`, with a build cache of its own and the release's
+four threads, and fails unless the routed DEF equals the released one. The
+chip has placed the block from the release 1.0 abstract, so that DEF
+(`build/release-1.0/final.def`) is the start of the sign-off's frozen
+table. It keeps the ports, the outline, the shape and layer of every pin
+and the order of the pins on each edge. `make signoff` builds the release
+first, and `make frozen-case` shows the check failing on the release
+layout with one pin moved. While the routed layout is still that of
+release 1.0 byte for byte, the sign-off command does not compare it with
+itself and reports the frozen check as an error.
+
 ## Documents
 
 | Document | Contents |
