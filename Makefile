@@ -219,8 +219,7 @@ frozen-case: $(RELEASE_DEF)
 	@echo "frozen-case: the moved pin must fail the release hash"
 	! ( $(call release_def_check,$(FROZEN_CASE_DEF)) )
 	signoff run $(CONFIG) -j $(THREADS) --only frozen -D routed_def=$(FROZEN_CASE_DEF) --out $(dir $(FROZEN_CASE_REPORT)) || true
-	jq -r '.checks.frozen.items[] | "frozen-case: \(.name) \(.status), \(.text)"' $(FROZEN_CASE_REPORT)
-	jq -e '.checks.frozen.items[] | select(.name == "pins") | .status == "fail"' $(FROZEN_CASE_REPORT) > /dev/null
+	python3 scripts/expect_item.py $(FROZEN_CASE_REPORT) frozen pins fail
 	@echo "frozen-case: PASS, the moved pin fails the frozen check"
 
 OWN_CHECKS += frozen-case
