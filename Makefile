@@ -80,6 +80,65 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256 $(EQ_NETLIST)
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff/early
 
+# Hold slack of the flow's estimates against sign-off's extraction
+# Sign-off's slack run must come first (make hold-gap-signoff), because the
+# comparison reads the SPEF that it extracts from the routed DEF.
+GAP_DIR := build/hold_gap
+GAP_SIGNOFF := build/signoff/gap
+GAP_ROUTED_DEF ?= $(FINAL_DEF)
+GAP_CTS_DB ?= $(PNR_DIR)/10_cts.odb
+GAP_GLOBAL_DB ?= $(PNR_DIR)/11_global.odb
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+STATION_FAST_LIB := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+# Time each sign-off session with the libraries that sign-off reads, which
+# take the cells and the road table from the flow platform.
+GAP_LIBS_slow := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(STATION_SLOW_LIB) \
+	$(PLATFORM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+GAP_LIBS_fast := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(STATION_FAST_LIB) \
+	$(PLATFORM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+GAP_SPEF_slow := $(GAP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+GAP_SPEF_fast := $(GAP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+# Time the sign-off sessions in OpenROAD, as sign-off does
+# On the same parasitics the layout tool reads up to 0.05 ns less hold slack
+# than sign-off at 230 output ports and about 200 flops, while OpenROAD gives
+# sign-off's figures to the femtosecond. The flow sessions stay in the layout tool.
+GAP_SIGNOFF_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
+
+# Run one session of scripts/hold_gap.tcl
+# $(1): name, $(2): environment, $(3): timer
+define hold_gap_session
+@echo "hold-gap: $(1)"
+$(2) GAP_OUT=$(GAP_DIR)/$(1).tsv $(3) scripts/hold_gap.tcl > $(GAP_DIR)/$(1).log 2>&1 \
+	|| { grep -E "hold_gap|Error" $(GAP_DIR)/$(1).log; exit 1; }
+@grep "^hold_gap:" $(GAP_DIR)/$(1).log
+endef
+
+.PHONY: hold-gap hold-gap-signoff hold-gap-cases
+hold-gap-signoff: $(FINAL_DEF)
+	signoff run $(CONFIG) -j $(THREADS) --only slack --out $(GAP_SIGNOFF)
+
+hold-gap:
+	rm -rf $(GAP_DIR)
+	mkdir -p $(GAP_DIR)
+	$(call hold_gap_session,signoff_func_slow,GAP_SOURCE=spef GAP_DB=$(GAP_ROUTED_DEF) GAP_SDC=$(FUNC_SDC) \
+		GAP_SPEF=$(GAP_SPEF_slow) GAP_LIBS="$(GAP_LIBS_slow)",$(GAP_SIGNOFF_RUN))
+	$(call hold_gap_session,signoff_func_fast,GAP_SOURCE=spef GAP_DB=$(GAP_ROUTED_DEF) GAP_SDC=$(FUNC_SDC) \
+		GAP_SPEF=$(GAP_SPEF_fast) GAP_LIBS="$(GAP_LIBS_fast)",$(GAP_SIGNOFF_RUN))
+	$(call hold_gap_session,signoff_shift_slow,GAP_SOURCE=spef GAP_DB=$(GAP_ROUTED_DEF) GAP_SDC=$(SHIFT_SDC) \
+		GAP_SPEF=$(GAP_SPEF_slow) GAP_LIBS="$(GAP_LIBS_slow)",$(GAP_SIGNOFF_RUN))
+	$(call hold_gap_session,signoff_shift_fast,GAP_SOURCE=spef GAP_DB=$(GAP_ROUTED_DEF) GAP_SDC=$(SHIFT_SDC) \
+		GAP_SPEF=$(GAP_SPEF_fast) GAP_LIBS="$(GAP_LIBS_fast)",$(GAP_SIGNOFF_RUN))
+	$(call hold_gap_session,flow_cts,GAP_SOURCE=placement GAP_DB=$(GAP_CTS_DB) GAP_SDC=$(FUNC_SDC),$(PNR_RUN))
+	$(call hold_gap_session,flow_global,GAP_SOURCE=global_routing GAP_DB=$(GAP_GLOBAL_DB) GAP_SDC=$(FUNC_SDC),$(PNR_RUN))
+	python3 scripts/hold_gap.py --dir $(GAP_DIR) | tee $(GAP_DIR)/hold_gap.txt
+
+# Show that the comparison fails without its inputs
+hold-gap-cases:
+	GAP_DIR=$(GAP_DIR) GAP_DB=$(GAP_ROUTED_DEF) GAP_SPEF=$(GAP_SPEF_fast) GAP_LIBS="$(GAP_LIBS_fast)" \
+		GAP_SDC=$(FUNC_SDC) GAP_SIGNOFF_RUN="$(GAP_SIGNOFF_RUN)" bash scripts/test_hold_gap.sh
+
 # Own simulations
 # reset-x: no control output is unknown after reset, on the RTL and the
 # netlists. scan-shift: every chain shifts, and together they hold every
