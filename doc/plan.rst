@@ -630,6 +630,23 @@ synthesis.
 Pins driven by constants need no cells. The delay cells sit in the pin
 channels and below the road table.
 
+Hold repair margins
+^^^^^^^^^^^^^^^^^^^
+
+The repairs after the clock tree and on the global routes time estimated
+wires, and sign-off times extracted ones, so each repair must aim past the
+hold requirement by the gap between the two. On release 1.0's layout
+(run record holdgap1) the gap near a repair at the fast corner is at most
+0.051 ns after the tree and 0.029 ns on the global routes between registers,
+and 0.064 and 0.042 ns on scan data inputs, which the functional constraints
+time as well. Paths into the SRAMs differ by up to 0.212 ns, because the
+global-route estimate overstates the long wires to the memories and places
+the SRAM clock late. Rounding up to the next 0.05 ns gives 0.10 ns after the
+tree and 0.05 ns on the global routes for registers, scan data inputs and
+SRAM outputs, 0.25 ns for ports into the SRAMs, and 0.15 and 0.20 ns for
+flops into the SRAMs. You should measure the gap again (``make hold-gap``)
+whenever the clock tree or the SRAM clocks change.
+
 Power grid
 ^^^^^^^^^^
 
