@@ -644,7 +644,8 @@ global-route estimate overstates the long wires to the memories and places
 the SRAM clock late. Rounding up to the next 0.05 ns gives 0.10 ns after the
 tree and 0.05 ns on the global routes for registers, scan data inputs and
 SRAM outputs, 0.25 ns for ports into the SRAMs, and 0.15 and 0.20 ns for
-flops into the SRAMs. You should measure the gap again (``make hold-gap``)
+flops into the SRAMs, and 0.05 ns for the other port, output and removal
+checks. You should measure the gap again (``make hold-gap``)
 whenever the clock tree or the SRAM clocks change.
 
 Power grid
