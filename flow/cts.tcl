@@ -188,6 +188,9 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 report_clock_skew
 write_db $build_dir/10_1_tree.odb
 
+# Order the chains by leaf clock net
+source [file dirname [info script]]/scan_order.tcl
+
 # Time the ports against the built tree
 # The constraints count port budgets from the mean register arrival once the
 # tree exists, so they are read again.

@@ -111,6 +111,8 @@ set sram_clock_early 0.4
 set sram_clock_buffer sg13g2_buf_8
 set sram_tap_distance 500.0
 set hold_margin 0.2
+# Scan links into a later leaf clock cost this many um of wire a ns
+set scan_late_cost 1000
 set repair_margin 15
 
 # Routing
