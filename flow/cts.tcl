@@ -198,6 +198,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file dirname [info script]]/hold_margins.tcl
 report_worst_slack -max
 report_worst_slack -min
 report_tns
