@@ -7,7 +7,7 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
-read_db $build_dir/12_route.odb
+read_db $build_dir/13_hold.odb
 
 # Write the database, DEF and netlist
 write_db $build_dir/final.odb

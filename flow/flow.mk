@@ -10,12 +10,13 @@ PLACED_DEF := $(PNR_DIR)/8_scan_stitch.def
 PLACED_NETLIST := $(PNR_DIR)/8_scan_stitch.v
 DETAILED_DEF := $(PNR_DIR)/9_detail.def
 
-.PHONY: floorplan place cts global-route route finish layout-checks final-checks layout-check-cases
+.PHONY: floorplan place cts global-route route hold finish layout-checks final-checks layout-check-cases
 floorplan: $(PNR_DIR)/4_pdn.odb
 place: $(DETAILED_DEF) layout-checks
 cts: $(PNR_DIR)/10_cts.odb
 global-route: $(PNR_DIR)/11_global.odb
 route: $(PNR_DIR)/12_route.odb
+hold: $(PNR_DIR)/13_hold.odb
 finish: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 
 # Define one stage
@@ -45,7 +46,8 @@ $(eval $(call layout_stage,9_detail,flow/place.tcl,PLACE_STEP=detail,8_scan_stit
 $(eval $(call layout_stage,10_cts,flow/cts.tcl,,9_detail,$(PNR_SDC) flow/read_corners.tcl flow/scan_order.tcl flow/hold_margins.tcl))
 $(eval $(call layout_stage,11_global,flow/route.tcl,ROUTE_STEP=global,10_cts,$(PNR_SDC) flow/read_corners.tcl flow/hold_margins.tcl))
 $(eval $(call layout_stage,12_route,flow/route.tcl,ROUTE_STEP=detail,11_global,$(PNR_SDC) flow/read_corners.tcl flow/hold_margins.tcl))
-$(eval $(call layout_stage,final,flow/finish.tcl,,12_route,scripts/def_to_gds.py scripts/layout_picture.tcl))
+$(eval $(call layout_stage,13_hold,flow/hold.tcl,,12_route,$(PNR_SDC) flow/read_corners.tcl))
+$(eval $(call layout_stage,final,flow/finish.tcl,,13_hold,scripts/def_to_gds.py scripts/layout_picture.tcl))
 
 $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(PNR_DIR)/final.png: $(PNR_DIR)/final.odb
 

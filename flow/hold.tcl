@@ -1,0 +1,130 @@
+# Hold repair on the routed layout
+
+source [file dirname [info script]]/settings.tcl
+
+source [file dirname [info script]]/read_corners.tcl
+read_db $build_dir/12_route.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Extract the routed wires
+dict for {layer ohms} $cut_resistances {
+    [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/13_hold_nominal.spef
+
+# Write one parasitics file a corner, with its capacitance unit scaled
+proc scale_spef {source target scale} {
+    set in [open $source r]
+    set out [open $target w]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+            break
+        }
+        puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+dict for {corner scale} $corner_capacitance {
+    scale_spef $build_dir/13_hold_nominal.spef $build_dir/13_hold_$corner.spef $scale
+    read_spef -corner $corner $build_dir/13_hold_$corner.spef
+}
+file delete $build_dir/13_hold_nominal.spef
+
+# Report both corners on the extracted wires
+proc report_corners {label} {
+    foreach corner {slow fast} {
+        puts [format "hold: %s, %s corner: setup %.3f ns, hold %.3f ns" $label $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+}
+report_corners "routed"
+report_checks -path_delay min -group_path_count 10 -format end
+
+# Remember every cell's master and place
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Repair hold
+source $rc_script
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+check_placement -verbose
+
+# Free the wires of every net on a new, resized or moved cell
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before [$inst getName]] && [dict get $cells_before [$inst getName]] eq $now} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "hold: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# Route the changes
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+    -output_drc $build_dir/hold_drc.rpt -verbose 1
+if {[check_antennas -report_file $build_dir/hold_antenna.rpt] > 0} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+        -output_drc $build_dir/hold_drc.rpt -verbose 1
+    check_antennas -report_file $build_dir/hold_antenna.rpt
+}
+if {[file size $build_dir/hold_drc.rpt] > 0} {
+    error "hold: the router left violations, see $build_dir/hold_drc.rpt"
+}
+
+# Fill the rows again
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+write_db $build_dir/13_hold.odb
+write_def $build_dir/13_hold.def
+
+# Report both corners on the wires as routed now
+dict for {layer ohms} $cut_resistances {
+    [$tech findLayer $layer] setResistance $ohms
+}
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/13_hold_nominal.spef
+dict for {corner scale} $corner_capacitance {
+    scale_spef $build_dir/13_hold_nominal.spef $build_dir/13_hold_$corner.spef $scale
+    read_spef -corner $corner $build_dir/13_hold_$corner.spef
+}
+file delete $build_dir/13_hold_nominal.spef
+report_corners "repaired"
+report_design_area
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -fields {slew cap fanout} -digits 3
