@@ -699,6 +699,35 @@ Every flop is a scan flop. There are seven ``clk_core`` chains and one
 balanced to within one flop. No chain ends on the first stage of a
 synchronizer, and ``scan_en`` has its own buffer tree.
 
+Once the clock tree is built, the clock tree stage puts each chain in a new
+order, so that a flop's scan input is fed from a flop on the same leaf
+clock net wherever it can. A chain keeps its flops, ports, buffers and
+lockup latches, and takes each clock branch (a clock gate's output or a
+clock port) once, behind the latch that leads into it. Within a branch it
+visits one leaf after another, each entered at the flop nearest the last.
+The next leaf is the nearest, and a leaf clocked later than the last one
+costs 1 um of wire a picosecond (``scan_late_cost``), because that link
+needs hold delay. In chain1, 5,253 of the 6,086 links join flops of one
+leaf, against 3,210 in stitch order, and the scan wire is 20% shorter.
+
+Hold repair
+-----------
+
+The repairs before routing aim 0.05 ns past hold. Paths into the SRAMs get
+0.15 ns more, as hold uncertainty on the macro clock pins, because their
+slack read about 0.1 ns lower at sign-off than on the global routes
+(route8). Both figures stand until the gap to sign-off is measured for each
+class. You can change them in ``flow/settings.tcl``, and the clock tree log
+shows one path of each class with the uncertainty it gets.
+
+The last layout stage (``13_hold``) repairs hold on the routed database. It
+extracts the wires with the flow platform's rules and the technology LEF's
+via resistances, scales the capacitance by 1.12 for the slow corner and
+0.88 for the fast one as sign-off does, and repairs hold to 0.02 ns. The
+changed nets are then routed again, and the stage fails if the router
+leaves a violation. In chain1 its hold figures were within 12 ps of
+sign-off's at both corners.
+
 References
 ----------
 
