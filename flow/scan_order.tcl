@@ -336,7 +336,12 @@ foreach index [dict keys $chains] {
         set here [center [lindex $part end]]
     }
 
-    # Keep synchronizer first stages off the chain end
+    # Keep synchronizer first stages off both chain ends
+    for {set first 0} {$first < [llength $ordered] - 1 && [first_stage [lindex $ordered $first]]} {incr first} {}
+    if {$first != 0} {
+        set moved [lindex $ordered $first]
+        set ordered [concat [list $moved] [lreplace $ordered $first $first]]
+    }
     for {set last [expr {[llength $ordered] - 1}]} {$last > 0 && [first_stage [lindex $ordered $last]]} {incr last -1} {}
     if {[first_stage [lindex $ordered $last]]} {
         error "scan order: chain $index can only end on a synchronizer first stage"
