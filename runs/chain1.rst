@@ -20,7 +20,7 @@ both corners. The final views are written from it.
 The layout was rebuilt from the floorplan with ``make finish THREADS=3``
 and checked with ``signoff run signoff/fedaia_tof.toml -j 3 --only
 slack,electrical,clocks``. The DEF equals the one built from commit
-f430623 (the same hash with dates and version lines left out).
+ff6fa86 (the same hash with dates and version lines left out).
 
 Reports
 -------
