@@ -7,37 +7,36 @@ read_db $build_dir/12_route.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Extract the routed wires
-dict for {layer ohms} $cut_resistances {
-    [$tech findLayer $layer] setResistance $ohms
+# Extract the routed wires and give each corner its own capacitance
+proc read_parasitics {} {
+    dict for {layer ohms} $::cut_resistances {
+        [$::tech findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::rcx_rules
+    set nominal $::build_dir/13_hold_nominal.spef
+    write_spef $nominal
+    dict for {corner scale} $::corner_capacitance {
+        set in [open $nominal r]
+        set out [open $::build_dir/13_hold_$corner.spef w]
+        while {[gets $in line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+                break
+            }
+            puts $out $line
+        }
+        fcopy $in $out
+        close $in
+        close $out
+        read_spef -corner $corner $::build_dir/13_hold_$corner.spef
+    }
+    file delete $nominal
 }
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/13_hold_nominal.spef
-
-# Write one parasitics file a corner, with its capacitance unit scaled
-proc scale_spef {source target scale} {
-    set in [open $source r]
-    set out [open $target w]
-    while {[gets $in line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-            puts $out "*C_UNIT [expr {$value * $scale}] $unit"
-            break
-        }
-        puts $out $line
-    }
-    fcopy $in $out
-    close $in
-    close $out
-}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-dict for {corner scale} $corner_capacitance {
-    scale_spef $build_dir/13_hold_nominal.spef $build_dir/13_hold_$corner.spef $scale
-    read_spef -corner $corner $build_dir/13_hold_$corner.spef
-}
-file delete $build_dir/13_hold_nominal.spef
+read_parasitics
 
 # Report both corners on the extracted wires
 proc report_corners {label} {
@@ -113,16 +112,7 @@ write_db $build_dir/13_hold.odb
 write_def $build_dir/13_hold.def
 
 # Report both corners on the wires as routed now
-dict for {layer ohms} $cut_resistances {
-    [$tech findLayer $layer] setResistance $ohms
-}
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/13_hold_nominal.spef
-dict for {corner scale} $corner_capacitance {
-    scale_spef $build_dir/13_hold_nominal.spef $build_dir/13_hold_$corner.spef $scale
-    read_spef -corner $corner $build_dir/13_hold_$corner.spef
-}
-file delete $build_dir/13_hold_nominal.spef
+read_parasitics
 report_corners "repaired"
 report_design_area
 report_checks -path_delay min -group_path_count 10 -format end
