@@ -110,7 +110,14 @@ set cts_cluster_size 8
 set sram_clock_early 0.4
 set sram_clock_buffer sg13g2_buf_8
 set sram_tap_distance 500.0
-set hold_margin 0.2
+# Hold margins of the repairs by class, until the gaps to sign-off are measured
+# Paths into the SRAMs get their extra margin as hold uncertainty on the macro
+# clock pins, which replaces the constraints' hold uncertainty there.
+set hold_margin 0.05
+set sram_hold_margin 0.15
+set hold_uncertainty 0.05
+# Scan links into a later leaf clock cost this many um of wire a ns
+set scan_late_cost 1000
 set repair_margin 15
 
 # Routing
@@ -118,6 +125,15 @@ set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 20
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Hold repair on the routed layout
+# setRC.tcl leaves the estimate's via resistance in the database, so every cut
+# gets back the technology LEF's own value before extraction. Capacitance is
+# scaled from the nominal rules for each corner.
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set corner_capacitance {slow 1.12 fast 0.88}
+set routed_hold_margin 0.02
 
 # Final views
 set gds_files [list \
