@@ -648,6 +648,13 @@ flops into the SRAMs, and 0.05 ns for the other port, output and removal
 checks. You should measure the gap again (``make hold-gap``)
 whenever the clock tree or the SRAM clocks change.
 
+The repair takes one margin for the whole design, so the layout applies the
+SRAM classes as added hold uncertainty on the SRAM clock pins
+(``flow/hold_margins.tcl``). Every path captured by an SRAM then gets
+0.25 ns, flops into the SRAMs too, whose measured gap needs only 0.15 and
+0.20 ns. Registers, scan data inputs and SRAM outputs are captured at the
+same flop clock pins and share the base margin.
+
 Power grid
 ^^^^^^^^^^
 

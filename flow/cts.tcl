@@ -198,6 +198,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set hold_margin $tree_hold_margin
+set sram_hold_margin $tree_sram_hold_margin
 source [file dirname [info script]]/hold_margins.tcl
 report_worst_slack -max
 report_worst_slack -min

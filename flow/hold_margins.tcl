@@ -2,9 +2,9 @@
 
 # Raise the hold requirement at the SRAM clock pins
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "is_clock"]
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin}] $sram_clock_pins
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}] $sram_clock_pins
 puts [format "hold margins: %.3f ns at %d SRAM clock pins, %.3f ns elsewhere" \
-    [expr {$hold_margin + $sram_hold_margin}] [llength $sram_clock_pins] $hold_margin]
+    $sram_hold_margin [llength $sram_clock_pins] $hold_margin]
 
 # Report one path of each class
 set sram_cells [get_cells -filter "ref_name =~ RM_IHPSG13_*"]

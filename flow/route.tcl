@@ -14,6 +14,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $rc_script
+set hold_margin $global_hold_margin
+set sram_hold_margin $global_sram_hold_margin
 source [file dirname [info script]]/hold_margins.tcl
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]

@@ -110,11 +110,13 @@ set cts_cluster_size 8
 set sram_clock_early 0.4
 set sram_clock_buffer sg13g2_buf_8
 set sram_tap_distance 500.0
-# Hold margins of the repairs by class, until the gaps to sign-off are measured
-# Paths into the SRAMs get their extra margin as hold uncertainty on the macro
-# clock pins, which replaces the constraints' hold uncertainty there.
-set hold_margin 0.05
-set sram_hold_margin 0.15
+# Hold margins of the repairs by class, from the gaps measured in holdgap1
+# Paths into the SRAMs get their margin as hold uncertainty on the macro clock
+# pins, which replaces the constraints' hold uncertainty there.
+set tree_hold_margin 0.10
+set tree_sram_hold_margin 0.25
+set global_hold_margin 0.05
+set global_sram_hold_margin 0.25
 set hold_uncertainty 0.05
 # Scan links into a later leaf clock cost this many um of wire a ns
 set scan_late_cost 1000
