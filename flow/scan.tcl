@@ -12,6 +12,9 @@ set scan_step $::env(SCAN_STEP)
 if {$scan_step eq "swap"} {
     read_db $build_dir/4_pdn.odb
 } else {
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
     read_db $build_dir/7_global.odb
 }
 set block [ord::get_db_block]
@@ -67,6 +70,20 @@ if {$scan_step eq "swap"} {
     foreach inst [$block getInsts] {
         if {[dict exists $scan_twins [[$inst getMaster] getName]]} {
             error "scan: [$inst getName] has no scan twin after the swap"
+        }
+    }
+
+    # Keep the constants and the scan enable whole until stitching
+    # Global placement would otherwise build buffer trees on them, which the
+    # stitch step replaces.
+    $scan_enable setDoNotTouch 1
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$iterm getNet] setDoNotTouch 1
+                }
+            }
         }
     }
 
@@ -281,46 +298,184 @@ proc build_chains {flops first count} {
 }
 
 
-# Buffer the scan enable as a tree of clusters by location
-proc buffer_level {net level} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend loads $iterm
+# Return the position of a point along a Hilbert curve over the die
+# Consecutive points on the curve lie close together at every scale, so
+# runs of it make compact groups for the leaves and for every level above.
+proc hilbert_index {x y} {
+    set side [expr {1 << $::hilbert_order}]
+    set cx [expr {$x / $::hilbert_cell}]
+    set cy [expr {$y / $::hilbert_cell}]
+    set index 0
+    for {set half [expr {$side / 2}]} {$half > 0} {set half [expr {$half / 2}]} {
+        set rx [expr {($cx & $half) > 0}]
+        set ry [expr {($cy & $half) > 0}]
+        incr index [expr {$half * $half * ((3 * $rx) ^ $ry)}]
+        if {$ry == 0} {
+            if {$rx == 1} {
+                set cx [expr {$side - 1 - $cx}]
+                set cy [expr {$side - 1 - $cy}]
+            }
+            lassign [list $cy $cx] cx cy
         }
     }
-    if {[llength $loads] <= $::scan_fanout} {
-        return 0
-    }
+    return $index
+}
+
+# Split items {x y ...} along the curve into groups of at most size items
+# A reach above 0 also starts a new group at an item that far from the first.
+proc group_by_location {items size reach} {
     set keyed {}
-    foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend keyed [list [expr {$y / $::strip_height}] [expr {($y / $::strip_height) % 2 ? -$x : $x}] $iterm]
+    foreach item $items {
+        lappend keyed [list [hilbert_index [lindex $item 0] [lindex $item 1]] $item]
     }
-    set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-    set buffers 0
-    for {set i 0} {$i < [llength $keyed]} {incr i $::scan_fanout} {
-        set group [lrange $keyed $i [expr {$i + $::scan_fanout - 1}]]
-        set name "scan_en_buffer_${level}_$buffers"
-        set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_buffer] $name]
-        set branch [odb::dbNet_create $::block "${name}_out"]
-        set sum_x 0
-        set sum_y 0
-        foreach item $group {
-            set iterm [lindex $item 2]
-            lassign [[$iterm getInst] getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-            $iterm disconnect
-            $iterm connect $branch
+    set groups {}
+    set group {}
+    foreach pair [lsort -integer -index 0 $keyed] {
+        lassign [lindex $pair 1] x y
+        if {[llength $group] == $size
+                || ([llength $group] > 0 && $reach > 0 && abs($x - $first_x) + abs($y - $first_y) > $reach)} {
+            lappend groups $group
+            set group {}
         }
-        [$buffer findITerm X] connect $branch
-        [$buffer findITerm A] connect $net
-        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $buffer setPlacementStatus PLACED
-        incr buffers
+        if {[llength $group] == 0} {
+            set first_x $x
+            set first_y $y
+        }
+        lappend group [lindex $pair 1]
     }
-    return [expr {$buffers + [buffer_level $net [expr {$level + 1}]]}]
+    if {[llength $group] > 0} {
+        lappend groups $group
+    }
+    return $groups
+}
+
+# Return the centroid of a group
+proc centroid {group} {
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+    }
+    return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+# Place a new cell at a point, moved out of any macro and its halo to the nearest side
+proc place_near {inst x y} {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        if {$x + $width <= $left || $x >= $right || $y + $height <= $bottom || $y >= $top} {
+            continue
+        }
+        set moves [list \
+            [list [expr {$x - ($left - $width)}] [expr {$left - $width}] $y] \
+            [list [expr {$right - $x}] $right $y] \
+            [list [expr {$y - ($bottom - $height)}] $x [expr {$bottom - $height}]] \
+            [list [expr {$top - $y}] $x $top]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] - x y
+    }
+    set core [$::block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - $width, $x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $height, $y))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Return the pins under a net through buffers and inverters, and the cells passed
+# Each pin comes with 1 where an odd number of inverters lies before it.
+proc fanout_leaves {net inverted} {
+    set leaves {}
+    set passed {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName] - kind]} {
+            lappend passed $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lassign [fanout_leaves [$output getNet] [expr {$inverted ^ ($kind eq "inv")}]] more more_passed
+                    lappend leaves {*}$more
+                    lappend passed {*}$more_passed
+                }
+            }
+        } else {
+            lappend leaves [list $iterm $inverted]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} {
+            error "scan: [$net getName] drives the port [$bterm getName]"
+        }
+    }
+    return [list $leaves $passed]
+}
+
+# Remove buffers and inverters with their output nets
+proc remove_passed {cells} {
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                odb::dbNet_destroy [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+}
+
+# Return the location of a pin
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+# Return the input capacitance of a cell pin in pF
+proc pin_capacitance {master pin} {
+    return [get_property [lindex [get_lib_pins */$master/$pin] 0] capacitance]
+}
+
+# Choose the smallest buffer that drives a group within the limits less the margin
+# The wire is taken as a star from the buffer to each load, which is longer
+# than any route that the router will build.
+proc size_buffer {x y loads} {
+    set wire 0
+    set pins 0.0
+    foreach load $loads {
+        lassign $load load_x load_y capacitance
+        set wire [expr {$wire + abs($load_x - $x) + abs($load_y - $y)}]
+        set pins [expr {$pins + $capacitance}]
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    set total [expr {$pins + $wire * $::wire_capacitance / $dbu}]
+    set keep [expr {1.0 - $::electrical_margin}]
+    foreach {master max_capacitance} $::scan_enable_buffers {
+        set resistance [get_property [lindex [get_lib_pins */$master/X] 0] drive_resistance]
+        if {$total <= $keep * $max_capacitance && $resistance * $total <= $keep * $::liberty_max_transition} {
+            return [list $master $total]
+        }
+    }
+    error "scan: no scan enable buffer drives [format %.3f $total] pF"
+}
+
+# Build one buffer that drives a group of loads {x y capacitance iterm}
+proc drive_group {name group x y} {
+    lassign [size_buffer $x $y $group] master load
+    set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    set net [odb::dbNet_create $::block "${name}_out"]
+    [$buffer findITerm X] connect $net
+    foreach item $group {
+        [lindex $item 3] connect $net
+    }
+    place_near $buffer $x $y
+    dict incr ::buffer_sizes $master
+    set ::largest_load [expr {max($::largest_load, $load)}]
+    return $buffer
 }
 
 if {$scan_step eq "stitch"} {
@@ -338,6 +493,19 @@ if {$scan_step eq "stitch"} {
         dict set flop_domain [$inst getName] $root
     }
 
+    # Release the nets kept whole since the swap
+    set tie_outputs {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $tie_outputs $master]} {
+            set net [[$inst findITerm [dict get $tie_outputs $master]] getNet]
+            if {$net ne "NULL"} {
+                $net setDoNotTouch 0
+            }
+        }
+    }
+    [port_net scan_en] setDoNotTouch 0
+
     # Stitch balanced chains
     set strip_height [expr {round(10 * $row_height * $dbu)}]
     set lockup_count 0
@@ -348,8 +516,168 @@ if {$scan_step eq "stitch"} {
     puts "scan: clk_core chains $core_lengths, pclk chain $pclk_lengths, $lockup_count lockup latches"
     puts "scan: removed $removed_buffers buffers and $removed_ties tie cells from the scan outputs"
 
-    # Buffer the scan enable
-    puts "scan: [buffer_level [port_net scan_en] 0] scan enable buffers"
+    # Set up grouping by location, on a curve of 1 um steps
+    set hilbert_cell [expr {$dbu}]
+    set die [$block getDieArea]
+    set hilbert_order 1
+    while {(1 << $hilbert_order) * $hilbert_cell < max([$die xMax], [$die yMax])} {
+        incr hilbert_order
+    }
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set halo [expr {round($macro_halo * $dbu)}]
+            lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    # Find the constants
+    # Each tie cell is followed through the buffers and inverters that
+    # placement hung on it, to the pins that it holds and their value.
+    set constant_pins [dict create 0 {} 1 {}]
+    set old_ties {}
+    set old_buffers {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $tie_outputs $master]} {
+            continue
+        }
+        set net [[$inst findITerm [dict get $tie_outputs $master]] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lassign [fanout_leaves $net 0] leaves passed
+        if {[llength $leaves] <= $tie_fanout && [llength $passed] == 0} {
+            continue
+        }
+        set value [expr {$master eq "sg13g2_tiehi"}]
+        foreach leaf $leaves {
+            lassign $leaf iterm inverted
+            dict lappend constant_pins [expr {$value ^ $inverted}] $iterm
+        }
+        lappend old_ties $inst
+        lappend old_buffers {*}$passed
+    }
+    puts "scan: [llength $old_ties] tie cells and [llength $old_buffers] buffers and inverters hold\
+        [llength [dict get $constant_pins 1]] pins high and [llength [dict get $constant_pins 0]] low"
+    remove_passed [concat $old_buffers $old_ties]
+
+    # Tie the constant pins from cells beside them
+    # A tie drives at most tie_fanout cell pins within tie_reach of each
+    # other, so no constant needs a buffer or a long wire. Every SRAM pin
+    # gets a tie of its own, because repair splits shared ties at macro pins.
+    set tie_count 0
+    set farthest 0
+    foreach {value master prefix} {1 sg13g2_tiehi tie_high 0 sg13g2_tielo tie_low} {
+        set items {}
+        set groups {}
+        foreach iterm [dict get $constant_pins $value] {
+            set item [concat [pin_location $iterm] [list $iterm]]
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend groups [list $item]
+            } else {
+                lappend items $item
+            }
+        }
+        set macro_pins [llength $groups]
+        lappend groups {*}[group_by_location $items $tie_fanout [expr {round($tie_reach * $dbu)}]]
+        set index 0
+        foreach group $groups {
+            set name "${prefix}_$index"
+            set tie [odb::dbInst_create $block [$db findMaster $master] $name]
+            set net [odb::dbNet_create $block "${name}_net"]
+            [$tie findITerm [dict get $tie_outputs $master]] connect $net
+            lassign [centroid $group] x y
+            foreach item $group {
+                [lindex $item 2] connect $net
+                set farthest [expr {max($farthest, abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y))}]
+            }
+            place_near $tie $x $y
+            $tie setDoNotTouch 1
+            $net setDoNotTouch 1
+            incr index
+        }
+        puts "scan: $index $master cells, $macro_pins for SRAM pins and the rest for [llength $items] cell pins"
+        incr tie_count $index
+    }
+    puts [format "scan: %d tie cells, farthest pin %.1f um from its group's centre" $tie_count [expr {double($farthest) / $dbu}]]
+
+    # Take down any scan enable buffers that placement added
+    set scan_enable [port_net scan_en]
+    lassign [fanout_leaves $scan_enable 0] leaves passed
+    remove_passed $passed
+    set items {}
+    foreach leaf $leaves {
+        lassign $leaf iterm inverted
+        if {$inverted} {
+            error "scan: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes scan_en inverted"
+        }
+        $iterm disconnect
+        lappend items [concat [pin_location $iterm] \
+            [list [pin_capacitance [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]] $iterm]]
+    }
+    puts "scan: removed [llength $passed] scan enable buffers, [llength $items] scan enable pins"
+
+    # Build the scan enable tree from the leaves up
+    # Each level groups what it drives by location into as few groups of at
+    # most scan_enable_fanout as will do, evened out so that no small group
+    # is left at the end, and places a buffer at the centroid of each.
+    set buffer_sizes [dict create]
+    set largest_load 0.0
+    set level 0
+    while {[llength $items] > $scan_enable_fanout || $level == 0} {
+        set count [expr {([llength $items] + $scan_enable_fanout - 1) / $scan_enable_fanout}]
+        set size [expr {([llength $items] + $count - 1) / $count}]
+        set next {}
+        set index 0
+        foreach group [group_by_location $items $size 0] {
+            lassign [centroid $group] x y
+            set buffer [drive_group "scan_en_buffer_${level}_$index" $group $x $y]
+            set input [$buffer findITerm A]
+            lappend next [concat [$buffer getLocation] \
+                [list [pin_capacitance [[$buffer getMaster] getName] A] $input]]
+            incr index
+        }
+        puts "scan: level $level of the scan enable tree has $index buffers"
+        set items $next
+        incr level
+    }
+
+    # Drive the top of the tree from a buffer beside the port
+    set pin_box [lindex [[lindex [[$block findBTerm scan_en] getBPins] 0] getBoxes] 0]
+    set root [drive_group "scan_en_buffer_root" $items [$pin_box xMin] [$pin_box yMin]]
+    [$root findITerm A] connect $scan_enable
+
+    # Keep the tree from repair
+    foreach inst [$block getInsts] {
+        if {[string match scan_en_buffer_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+            [[$inst findITerm X] getNet] setDoNotTouch 1
+        }
+    }
+    $scan_enable setDoNotTouch 1
+    set buffer_total 0
+    dict for {master count} $buffer_sizes {
+        incr buffer_total $count
+    }
+    puts [format "scan: %d scan enable buffers (%s), largest estimated load %.3f pF" \
+        $buffer_total [join [lmap {master count} $buffer_sizes {string cat "$count $master"}] ", "] $largest_load]
+
+    # Check the tree with the timer at the slow corner
+    source $rc_script
+    estimate_parasitics -placement
+    set worst_slew 0.0
+    foreach net [get_nets scan_en_buffer_*_out] {
+        foreach pin [get_pins -of_objects $net] {
+            set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+        }
+    }
+    set slew_bound [expr {(1.0 - $electrical_margin) * $liberty_max_transition}]
+    puts [format "scan: worst slew in the scan enable tree %.3f ns, bound %.3f ns" $worst_slew $slew_bound]
+    if {$worst_slew > $slew_bound} {
+        error "scan: the scan enable tree exceeds its slew bound"
+    }
 
     write_db $build_dir/8_scan_stitch.odb
     write_def $build_dir/8_scan_stitch.def

@@ -66,9 +66,20 @@ set scan_twins {
 set core_chain_count 7
 set pclk_chain 7
 set lockup_master sg13g2_dllrq_1
-set scan_buffer sg13g2_buf_8
-set scan_fanout 16
 set scan_out_buffer sg13g2_buf_2
+
+# Constant ties and scan enable tree
+# Both are built at stitching and kept from repair. Every corner's Liberty
+# gives a fanout limit of 8 and a max_transition of 2.5074 ns, and the
+# buffers' max_capacitance in pF is listed with each. The wire capacitance
+# is the platform's signal estimate in pF/um.
+set tie_fanout 8
+set tie_reach 80.0
+set scan_enable_fanout 8
+set scan_enable_buffers {sg13g2_buf_1 0.3 sg13g2_buf_2 0.6 sg13g2_buf_4 1.2 sg13g2_buf_8 2.4}
+set liberty_max_transition 2.5074
+set electrical_margin 0.25
+set wire_capacitance 0.000173
 
 # Bit slice
 # One column a pipeline stage, west to east, each listing the register base names that it holds
