@@ -8,8 +8,13 @@ import sys
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\((.*)$")
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
-# Name prefixes of the cells that the layout steps add
+# Names of the cells that the layout steps add
+# The stitch step builds the scan enable tree and the constant ties, one tie
+# for every SRAM pin and one for up to eight cell pins. Tie cells under
+# other names are split off a shared tie by repair.
 ORIGINS = [
+    ("scan enable tree", re.compile(r"^scan_en_buffer_(\d+_\d+|root)$")),
+    ("constant ties", re.compile(r"^tie_(high|low)_\d+$")),
     ("clock tree", re.compile(r"^(clkbuf|clkload|sram_clock_buffer)")),
     ("hold delay cells", re.compile(r"^hold\d+$")),
     ("timing repair buffers", re.compile(r"^(rebuffer|split)\d+$")),
@@ -19,6 +24,21 @@ ORIGINS = [
     ("scan lockup latches and ties", re.compile(r"^scan_lockup_\d+(_tie)?$")),
     ("antenna diodes", re.compile(r"^ANTENNA")),
 ]
+CATEGORIES = """origins:
+  synthesis                      cells of the synthesized netlist, under their own names
+  scan enable tree               buffers of scan_en, built by location at stitching
+  constant ties                  tie cells built at stitching, one for each SRAM pin
+                                 held constant and one for up to eight cell pins
+  tie cells split by repair      tie cells that repair splits off a shared tie
+  clock tree                     clock buffers and the SRAM clock buffers
+  hold delay cells               delay cells of hold repair
+  timing repair buffers          buffers of setup repair and timing-driven placement
+  timing repair gate remaps      gates rebuilt by setup repair
+  electrical repair buffers      buffers for slew, capacitance, fanout and wire length
+  port buffers                   buffers on the ports, scan outputs included
+  scan lockup latches and ties   lockup latches between clock domains on a chain
+  antenna diodes                 diodes of antenna repair
+"""
 BUFFERS = re.compile(r"^sg13g2_(buf|dlygate|inv)_")
 
 
@@ -48,7 +68,9 @@ def read_netlist(path):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(
+        description="Sort the cells of a layout netlist by the step that made them.",
+        epilog=CATEGORIES, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--synth", required=True)
     parser.add_argument("--final", required=True)
     args = parser.parse_args()
@@ -66,10 +88,10 @@ def main():
             continue
         if name in synth:
             origin = "synthesis"
-        elif master.startswith("sg13g2_tie"):
-            origin = "tie cells for unused reset and set pins"
         else:
             origin = next((label for label, pattern in ORIGINS if pattern.match(name)), None)
+            if origin is None and master.startswith("sg13g2_tie"):
+                origin = "tie cells split by repair"
             if origin is None:
                 print(f"cell_origins: FAIL, no origin for {name} ({master})")
                 return 1
@@ -92,10 +114,12 @@ def main():
                 return f"port {source}"
             name = driver_of[source]
         master = final[name][0]
+        if master.startswith("sg13g2_tie"):
+            return "constant"
         if name in added:
             return "logic added in layout"
         if name.startswith("_"):
-            return "constant" if master.startswith("sg13g2_tie") else "combinational logic"
+            return "combinational logic"
         return "register " + re.sub(r"(\[\d+\])+$", "", name.split("$")[0])
 
     # Sort hold delay cells by the pin that they delay
@@ -113,7 +137,7 @@ def main():
 
     served = {}
     for name, origin in added.items():
-        if origin in ("clock tree", "port buffers") or not BUFFERS.match(final[name][0]):
+        if origin in ("clock tree", "port buffers", "scan enable tree") or not BUFFERS.match(final[name][0]):
             continue
         key = (origin, root(name))
         served[key] = served.get(key, 0) + 1
