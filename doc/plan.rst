@@ -697,7 +697,72 @@ Scan
 Every flop is a scan flop. There are seven ``clk_core`` chains and one
 ``pclk`` chain, stitched by location after the first global placement and
 balanced to within one flop. No chain ends on the first stage of a
-synchronizer, and ``scan_en`` has its own buffer tree.
+synchronizer.
+
+The same step builds the two nets that reach nearly every flop, the
+constants and ``scan_en``, from the placed locations. Both are kept whole
+from the scan swap on, and their cells and nets are marked dont_touch once
+built, so placement and repair add no buffer to them.
+
+Synthesis ties the reset pins of the flops without a reset and the SRAM
+pins held high or low to one tie cell of each value, 5,825 pins in all. The
+stitch step replaces these with tie cells beside their loads. Each SRAM pin
+gets a tie cell of its own outside the macro halo, because repair splits a
+tie that is shared at macro pins. The cell pins are taken in order along a
+Hilbert curve over the die, in runs of at most eight (the fanout limit),
+and a run also ends at a pin more than 80 um from its first pin. Each tie
+cell is placed at the centroid of its run. The layout then has 1,145 tie
+cells (405 of them at SRAM pins), and no constant net is longer than
+161 um.
+
+``scan_en`` drives 6,102 pins, the SCE pins of the 6,098 flops and of the
+four clock gates. Case analysis holds it in both modes, so only the
+Liberty limits bound its tree. Every corner's Liberty sets a fanout limit
+of 8 and a max_transition of 2.5 ns, and gives ``sg13g2_buf_N`` a
+max_capacitance of 0.3·N pF with a drive resistance of about 6.3/N kΩ at
+the slow corner. A buffer at its capacitance limit has a slew of about
+1.9 ns, so capacitance binds before slew. You size each buffer to 75% of
+its max_capacitance, with the wire counted as a star from the buffer to
+each load at 0.173 fF/um, which is longer than the route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flops below one buffer
+     - Spread
+     - Load
+     - Buffer
+   * - Leaf
+     - 8 (SCE pins of 4.8 fF)
+     - 46 um square, 180 um of star wire
+     - 70 fF
+     - ``sg13g2_buf_1``
+   * - 1
+     - 64
+     - 130 um square, 520 um
+     - 110 fF
+     - ``sg13g2_buf_1``
+   * - 2
+     - 512
+     - 370 um square, 1,500 um
+     - 280 fF
+     - ``sg13g2_buf_2``
+   * - 3
+     - up to 3,072
+     - half the core, 3,000 um
+     - 0.54 pF
+     - ``sg13g2_buf_4``
+
+The spread follows from the 1.62 mm² of core outside the macros, about
+266 um² for each flop. The fanout limit, not slew or capacitance, sets
+the leaf at eight pins and the smallest buffer. Each level is grouped
+along the same curve into as few even groups as the fanout limit allows,
+so the 6,102 pins need 763 leaf buffers, then 96, 12 and 2, and one buffer
+beside the port drives the top: 874 buffers. The script sizes each buffer
+from its own group, and the layout has 857 ``sg13g2_buf_1``, 15
+``sg13g2_buf_2`` and 2 ``sg13g2_buf_4``. At stitching the timer gives a
+worst slew of 1.06 ns in the tree at the slow corner (run ties1).
 
 References
 ----------
