@@ -18,3 +18,4 @@ full1,f1,signoff,0.498,0.00,0.132,0,0,774791,59.7
 release0,rel0,refused before the checks,,,,,,,
 signoff2,s2,signoff,0.498,0.00,0.132,0,0,774791,59.7
 release1,rel1,signoff,0.498,0.00,0.132,0,0,774791,59.7
+ties1,t1,signoff slack and electrical,0.728,0.00,0.154,,0,768879,59.5
