@@ -14,11 +14,11 @@ SRAM pins held high or low, to one ``sg13g2_tiehi`` and one
 timing-driven global placement buffered all three nets for the fanout limit
 of 8, and repair then split the ties at the SRAM pins. In signoff2 the
 constants took 1,111 repair buffers and 405 split tie cells, and
-``scan_en`` took 1,170 buffers, none placed by the scan step::
+``scan_en`` took 1,170 buffers, none placed by the scan step. The
+timing-driven placement grew the cell area by 10.8% with its buffers, and
+the stitch step found nothing left to buffer::
 
-   [INFO GPL-0107] Timing-driven: repair_design delta area: 70732.571 um^2 (+10.84%)
    scan: 0 scan enable buffers
-   [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 405, moved 0, removed 89 buffers behind them.
 
 Fix
 ---
@@ -39,8 +39,8 @@ cells are dont_touch::
 In the databases of 9_detail, 10_cts, 11_global and final, every tie and
 tree net keeps its own driver, at most eight loads and no other cell, and
 ``scripts/cell_origins.py`` finds no repair buffer behind a constant or
-``scan_en``. Repair no longer warns about the ties. The timing-driven
-placement now spends +6.9% of area in place of +10.8%.
+``scan_en``. Repair no longer splits or reports the ties. The
+timing-driven placement now grows the cell area by 6.9%.
 
 Results
 -------
