@@ -46,7 +46,7 @@ $(eval $(call layout_stage,9_detail,flow/place.tcl,PLACE_STEP=detail,8_scan_stit
 $(eval $(call layout_stage,10_cts,flow/cts.tcl,,9_detail,$(PNR_SDC) flow/read_corners.tcl flow/scan_order.tcl flow/hold_margins.tcl))
 $(eval $(call layout_stage,11_global,flow/route.tcl,ROUTE_STEP=global,10_cts,$(PNR_SDC) flow/read_corners.tcl flow/hold_margins.tcl))
 $(eval $(call layout_stage,12_route,flow/route.tcl,ROUTE_STEP=detail,11_global,$(PNR_SDC) flow/read_corners.tcl flow/hold_margins.tcl))
-$(eval $(call layout_stage,13_hold,flow/hold.tcl,,12_route,$(PNR_SDC) flow/read_corners.tcl))
+$(eval $(call layout_stage,13_hold,flow/hold.tcl,,12_route,$(PNR_SDC) flow/read_corners.tcl flow/extract.tcl))
 $(eval $(call layout_stage,final,flow/finish.tcl,,13_hold,scripts/def_to_gds.py scripts/layout_picture.tcl))
 
 $(PNR_DIR)/final.gds $(PNR_DIR)/final.v $(PNR_DIR)/final.png: $(PNR_DIR)/final.odb

@@ -7,30 +7,15 @@ read_db $build_dir/12_route.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+source [file dirname [info script]]/extract.tcl
+
 # Extract the routed wires and give each corner its own capacitance
 proc read_parasitics {} {
-    dict for {layer ohms} $::cut_resistances {
-        [$::tech findLayer $layer] setResistance $ohms
+    set pattern $::build_dir/13_hold_CORNER.spef
+    write_corner_spefs {slow fast} $pattern
+    foreach corner {slow fast} {
+        read_spef -corner $corner [string map [list CORNER $corner] $pattern]
     }
-    extract_parasitics -ext_model_file $::rcx_rules
-    set nominal $::build_dir/13_hold_nominal.spef
-    write_spef $nominal
-    dict for {corner scale} $::corner_capacitance {
-        set in [open $nominal r]
-        set out [open $::build_dir/13_hold_$corner.spef w]
-        while {[gets $in line] >= 0} {
-            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-                puts $out "*C_UNIT [expr {$value * $scale}] $unit"
-                break
-            }
-            puts $out $line
-        }
-        fcopy $in $out
-        close $in
-        close $out
-        read_spef -corner $corner $::build_dir/13_hold_$corner.spef
-    }
-    file delete $nominal
 }
 define_process_corner -ext_model_index 0 X
 set ::clock_tree_built 1

@@ -140,12 +140,6 @@ set antenna_margin 20
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Hold repair on the routed layout
-# setRC.tcl leaves the estimate's via resistance in the database, so every cut
-# gets back the technology LEF's own value before extraction. Capacitance is
-# scaled from the nominal rules for each corner.
-set rcx_rules $platform_dir/IHP_rcx_patterns.rules
-set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-set corner_capacitance {slow 1.12 fast 0.88}
 set routed_hold_margin 0.02
 
 # Final views

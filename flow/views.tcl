@@ -59,11 +59,10 @@ puts $sdc_out [join $sdc_lines "\n"]
 close $sdc_out
 read_sdc $sdc_copy
 
-# Extract parasitics
-# The platform's rules hold one model, so every corner gets the same wires.
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $view_dir/${design_name}_$corner.spef
+# Extract parasitics with the corner's capacitance
+source [file dirname [info script]]/extract.tcl
+define_process_corner -ext_model_index 0 X
+write_corner_spefs [list $corner] $view_dir/${design_name}_CORNER.spef
 read_spef $view_dir/${design_name}_$corner.spef
 
 # Write the timing view of the corner
