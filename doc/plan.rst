@@ -643,17 +643,29 @@ time as well. Paths into the SRAMs differ by up to 0.212 ns, because the
 global-route estimate overstates the long wires to the memories and places
 the SRAM clock late. Rounding up to the next 0.05 ns gives 0.10 ns after the
 tree and 0.05 ns on the global routes for registers, scan data inputs and
-SRAM outputs, 0.25 ns for ports into the SRAMs, and 0.15 and 0.20 ns for
-flops into the SRAMs, and 0.05 ns for the other port, output and removal
-checks. You should measure the gap again (``make hold-gap``)
+SRAM outputs, 0.25 ns for ports into the SRAMs, 0.15 and 0.20 ns for flops
+into the SRAMs, and 0.05 ns for the other port, output and removal checks. You should measure the gap again (``make hold-gap``)
 whenever the clock tree or the SRAM clocks change.
 
+The paths into the SRAMs are the exception. Their ports carry a 4.2 ns
+budget and the SRAM input needs a long hold time, so their setup and hold
+share a narrow window, and each delay cell added for hold at the fast corner
+costs about three times its delay in setup at the slow corner. With 0.25 ns
+before routing, the bit-line data inputs of the BIST port into stations S2
+and S3 ended at +0.398 ns of setup (run merge1c), below the 0.45 ns that the
+block keeps. Since the hold stage after routing repairs on extracted wires,
+within 0.012 ns of sign-off (run record chain1), the SRAM classes take
+0.15 ns before routing, and that stage adds what the extracted wires still
+need. In merge2c it added 22 cells and the setup slack came back to
++0.689 ns, with the hold at +0.107 ns.
+
 The repair takes one margin for the whole design, so the layout applies the
-SRAM classes as added hold uncertainty on the SRAM clock pins
-(``flow/hold_margins.tcl``). Every path captured by an SRAM then gets
-0.25 ns, flops into the SRAMs too, whose measured gap needs only 0.15 and
-0.20 ns. Registers, scan data inputs and SRAM outputs are captured at the
-same flop clock pins and share the base margin.
+SRAM class as added hold uncertainty on the SRAM clock pins
+(``flow/hold_margins.tcl``). Every path captured by an SRAM, flops into the
+SRAMs too, then gets 0.15 ns. Registers, scan data inputs and SRAM outputs
+are captured at the same flop clock pins and share the base margin. The hold
+stage after routing aims 0.02 ns past every hold requirement, which covers
+the 0.012 ns between its figures and sign-off's.
 
 Power grid
 ^^^^^^^^^^

@@ -123,11 +123,12 @@ set sram_clock_buffer sg13g2_buf_8
 set sram_tap_distance 500.0
 # Hold margins of the repairs by class, from the gaps measured in holdgap1
 # Paths into the SRAMs get their margin as hold uncertainty on the macro clock
-# pins, which replaces the constraints' hold uncertainty there.
+# pins. It stays below their measured gap, because their setup and hold share
+# a narrow window, and the hold stage after routing adds what they still need.
 set tree_hold_margin 0.10
-set tree_sram_hold_margin 0.25
+set tree_sram_hold_margin 0.15
 set global_hold_margin 0.05
-set global_sram_hold_margin 0.25
+set global_sram_hold_margin 0.15
 set hold_uncertainty 0.05
 # Scan links into a later leaf clock cost this many um of wire a ns
 set scan_late_cost 1000
