@@ -62,7 +62,7 @@ puts "cts: took [llength [concat {*}[dict values $sram_clock_pins]]] SRAM clock 
 
 # Build the trees
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -sink_clustering_size $cts_cluster_size
+    -sink_clustering_size $cts_cluster_size -max_slew $cts_max_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
