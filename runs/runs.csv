@@ -18,3 +18,4 @@ full1,f1,signoff,0.498,0.00,0.132,0,0,774791,59.7
 release0,rel0,refused before the checks,,,,,,,
 signoff2,s2,signoff,0.498,0.00,0.132,0,0,774791,59.7
 release1,rel1,signoff,0.498,0.00,0.132,0,0,774791,59.7
+ctsp1,c1,gds,0.426,0.00,0.147,0,0,771775,59.6
