@@ -691,6 +691,37 @@ clock pins are clocked early by up to 0.5 ns, within the skew window
 allowed at macros, which helps the read paths and the input hold above.
 ``pclk`` serves only the north-east corner.
 
+Each leaf buffer drives up to eight register clock pins, the fanout limit
+of the cell library, which sign-off holds on clock nets too. The largest
+cluster is also the cheapest, because the sinks share the leaf buffer's
+internal power and input capacitance. At the typical corner and on the
+workload run, leaf nets switch at about 0.12 uW per fF, a clock pin has
+3.0 fF and leaf wire 0.124 fF/um. An ``sg13g2_buf_4`` leaf buffer takes
+3.2 uW of internal power, as much as 27 fF or 215 um of leaf wire, and an
+``sg13g2_buf_2`` takes 1.8 uW. You should therefore drive the leaves with
+the smallest buffer that meets the slew.
+
+No limit is set on the cluster diameter. Splitting a cluster adds a leaf
+buffer worth about 145 um of wire and saves at most half of the cluster's
+own wire, so it pays only on clusters with more than about 290 um of wire.
+The placed clusters have a median of 93 um, and 99% of them stay under
+236 um (release 1.0).
+
+The clock slew limit is 150 ps at the typical corner, and the slow corner
+has no tighter Liberty limit. The slow corner gives about 1.66 times the
+typical slew (106 ps against 64 ps in release 1.0), so the tree aims at
+160 ps at the slow corner, about 96 ps at typical, which keeps a third of
+the limit for routing. At that aim an ``sg13g2_buf_2`` can drive a full
+leaf. Skew is bounded by hold. Before hold repair the worst
+register-to-register hold slack at the fast corner is +0.076 ns, so about
+75 ps of added local skew costs no delay cells beyond those that repair
+inserts for its 0.2 ns margin.
+
+With these settings the trees take 7.12 mW of the 40.13 mW of the workload
+run, against 8.32 mW before, with a clock skew of 0.268 ns and a clock slew
+of 99 ps at typical (run ctsp1). The registers' own clock pins take about
+10.5 mW more, which no tree setting changes.
+
 Scan
 ----
 
