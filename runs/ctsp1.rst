@@ -194,7 +194,9 @@ Timing is met, but S3 is no longer clocked early, and the plan's 0.4 ns
 lead is not reached anywhere.
 
 The registers' clock-pin power is a Liberty estimate and was not split
-out of the simulated power. The whole sign-off (equivalence, gate-level
-simulation, DRC, LVS, drop and routing checks) and the project's own
-layout checks were not run on this layout. Dynamic drop and clock-net
+out of the simulated power. The floorplan and bit-slice checks passed on
+the routed DEF (``make final-checks``, 2,080 of 2,080 lane registers at
+0.000 um). The rest of the sign-off (equivalence, gate-level simulation,
+DRC, LVS, drop and routing checks) and the project's simulations were not
+run on this layout. Dynamic drop and clock-net
 electromigration were not analysed.
