@@ -19,6 +19,6 @@ release0,rel0,refused before the checks,,,,,,,
 signoff2,s2,signoff,0.498,0.00,0.132,0,0,774791,59.7
 release1,rel1,signoff,0.498,0.00,0.132,0,0,774791,59.7
 holdgap1,hg1,slack on release1's layout,0.498,0.00,0.132,,,774791,59.7
-chain1,c1,slack electrical clocks,0.833,0.00,0.069,,0,749407,58.7
+chain1,ch1,slack electrical clocks,0.833,0.00,0.069,,0,749407,58.7
 ties1,t1,signoff slack and electrical,0.728,0.00,0.154,,0,768879,59.5
-ctsp1,c1,gds,0.426,0.00,0.147,0,0,771775,59.6
+ctsp1,ct1,gds,0.426,0.00,0.147,0,0,771775,59.6
