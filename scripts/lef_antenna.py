@@ -698,8 +698,11 @@ def main():
         if pin_layer is None:
             failures.append(f"pin {name} of the abstract has no port shape")
             continue
-        tool_gate = sum(v for v, _ in pin.get("gate_entries", []))
-        tool_diff = sum(v for v, _ in pin.get("diff_entries", []))
+        # A net that climbs through several layers gets one figure a layer,
+        # each counting the area joined up to that layer, so the largest is
+        # the whole net's.
+        tool_gate = max((v for v, _ in pin.get("gate_entries", [])), default=0.0)
+        tool_diff = max((v for v, _ in pin.get("diff_entries", [])), default=0.0)
         source = "none"
         if pin["antenna"]:
             source = "kept"
