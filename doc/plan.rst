@@ -752,12 +752,21 @@ the limit for routing. At that aim an ``sg13g2_buf_2`` can drive a full
 leaf. Skew is bounded by hold. Before hold repair the worst
 register-to-register hold slack at the fast corner is +0.076 ns, so about
 75 ps of added local skew costs no delay cells beyond those that repair
-inserts for its 0.2 ns margin.
+inserts for its margin after the tree.
 
 With these settings the trees take 7.12 mW of the 40.13 mW of the workload
 run, against 8.32 mW before, with a clock skew of 0.268 ns and a clock slew
 of 99 ps at typical (run ctsp1). The registers' own clock pins take about
 10.5 mW more, which no tree setting changes.
+
+The smaller leaves cost the SRAM clocks part of their lead. The tree step
+hangs each SRAM on a free-running tap within 500 um that has room for one
+more load, and the taps early enough lie farther out in the new tree. In
+merge2c the road table leads the register mean by 0.39 ns, stations S0 and
+S1 by 0.27 ns and S2 and S3 by 0.10 ns. A longer reach did not help: taps
+900 um away put the long wire into the SRAM clock, which then came 0.26 to
+0.36 ns late (run record area1). The smaller lead at S2 and S3 adds delay
+cells on the BIST inputs, and their setup and hold still hold.
 
 Scan
 ----

@@ -13,10 +13,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Buffer every input and keep its buffer
+# Buffer every input at its pin and keep its buffer
 # Scan inputs get their loads only at stitching, after the ports were
 # buffered, and timing repair removes a port buffer that placement repair
-# added, so each input buffer is kept from later repairs.
+# added, so each input buffer is kept from later repairs. A single buffer
+# that repair put far from the pin leaves a long wire on the port, so the
+# port then gets a buffer of its own.
 set bare_inputs 0
 set kept_buffers 0
 foreach bterm [$block getBTerms] {
@@ -28,8 +30,12 @@ foreach bterm [$block getBTerms] {
     if {[llength $loads] == 0} {
         continue
     }
+    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set first [[lindex $loads 0] getInst]
-    if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [[$first getMaster] getName]]} {
+    lassign [$first getLocation] first_x first_y
+    set distance [expr {abs($first_x - [$pin_box xMin]) + abs($first_y - [$pin_box yMin])}]
+    if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [[$first getMaster] getName]]
+            && $distance <= $port_buffer_reach * $dbu} {
         set_dont_touch [get_cells [$first getName]]
         incr kept_buffers
         continue
@@ -37,6 +43,14 @@ foreach bterm [$block getBTerms] {
     set buffer [insert_buffer -buffer_cell $port_buffer -net [$bterm getName] \
         -buffer_name port_buffer -net_name port_buffer_net]
     set_dont_touch $buffer
+
+    # Put the buffer at the pin, so that the port drives no long wire
+    set inst [$block findInst [get_full_name $buffer]]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], [$pin_box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], [$pin_box yMin]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
     incr bare_inputs
 }
 puts "cts: buffered $bare_inputs bare inputs, kept $kept_buffers input buffers"

@@ -114,6 +114,7 @@ set signal_layers {Metal2 Metal5}
 
 # Clock tree
 set port_buffer sg13g2_buf_2
+set port_buffer_reach 40.0
 set unbuffered_inputs {clk_core pclk scan_en test_mode}
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16

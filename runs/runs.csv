@@ -22,3 +22,14 @@ holdgap1,hg1,slack on release1's layout,0.498,0.00,0.132,,,774791,59.7
 chain1,ch1,slack electrical clocks,0.833,0.00,0.069,,0,749407,58.7
 ties1,t1,signoff slack and electrical,0.728,0.00,0.154,,0,768879,59.5
 ctsp1,ct1,gds,0.426,0.00,0.147,0,0,771775,59.6
+merge1,m1,slack power,0.496,0.00,0.102,,,,
+merge1c,m1c,slack power,0.398,0.00,0.101,,,,
+merge2,m2,slack power,0.611,0.00,0.081,,,,
+merge2c,m2c,slack power placement,0.689,0.00,0.107,,,740720,
+area1,a1,slack power placement,0.282,0.00,0.119,,,742810,
+area2,a2,slack power placement,0.416,0.00,0.118,,,742790,
+tap1,tp1,slack power placement,0.196,0.00,0.111,,,747730,
+tap2,tp2,slack power placement,0.581,0.00,0.111,,,742860,
+place2,p2,slack power placement,0.452,0.00,0.113,,,745980,
+merge3,m3,slack power placement,0.181,0.00,0.107,,,747160,
+merge4,m4,slack power placement,0.788,0.00,0.118,,,741520,
