@@ -9,7 +9,7 @@ per station, keeps the combination with the lowest chi-square and decides
 from it whether the candidate is a slow particle. The block is one flat
 level, ``fedaia_tof``, in IHP SG13G2 at 120.24 MHz, with five SRAM macros.
 It was planned at about 32,000 placed cells and has 37,330 synthesized and
-48,635 placed (section Size by unit). Its fit datapath is placed in bit slices.
+44,771 placed in release 1.1 (section Size by unit). Its fit datapath is placed in bit slices.
 
 What you see at the ports and in the registers is fixed in the interface
 specification (Fedaia-TOF interface). This plan describes how the block
@@ -319,46 +319,70 @@ station for four candidates, and the hit-select muxes pick each lane's
 operands from the bank every cycle. The lanes came out smaller than
 estimated. Nothing was added or removed to move the count.
 
-Layout adds cells to the 37,330 of synthesis. The signed-off layout has
-48,635 placed cells besides the macros. Repair removed or merged 2,663
-synthesis cells and added 13,973:
+Layout adds cells to the 37,330 of synthesis. Release 1.0 placed 48,635
+cells besides the macros, and release 1.1 places 44,771 (run merge4), with
+the same RTL, outline and pins. In release 1.1 repair removed or merged
+2,692 synthesis cells, and layout added 10,138:
 
 .. list-table::
    :header-rows: 1
 
    * - Added in layout
-     - Cells
-     - Mostly serving
+     - Release 1.0
+     - Release 1.1
+     - Mostly serving, in release 1.1
    * - Timing repair buffers
      - 6,798
-     - ``scan_en`` (1,162), the constant high on the reset pins of flops without reset (1,111), the hit-select control (623), combinational nets (2,313)
+     - 4,312
+     - Combinational nets (2,322), the hit-select control (601). In release
+       1.0 also ``scan_en`` (1,162) and the constant on the reset pins
+       (1,111), which release 1.1 builds at stitching instead
    * - Hold delay cells
      - 4,152
-     - Scan data inputs (3,071), data inputs (407), chains of delay cells (674)
+     - 936
+     - Chains on the BIST inputs into the SRAMs (813), data inputs (117),
+       scan data inputs (6, against 3,071 in release 1.0)
+   * - Constant ties
+     - 409
+     - 1,145
+     - One tie for each SRAM pin held constant and one for up to eight
+       reset pins of flops without reset, beside their loads
+   * - Scan enable tree
+     -
+     - 874
+     - ``scan_en``, at most eight loads a buffer, built at stitching
    * - Clock tree
      - 964
+     - 937
      - Both clocks, with the SRAM clock buffers
-   * - Electrical repair buffers
-     - 625
-     - Slew and fanout of wide nets
    * - Port buffers
      - 590
-     - Every signal port, scan outputs included
-   * - Tie cells
-     - 409
-     - Reset pins of scan flops without reset
+     - 717
+     - Every signal port, a buffer at the pin
+   * - Electrical repair buffers
+     - 625
+     - 672
+     - Slew and fanout of wide nets
    * - Timing repair gate remaps
      - 409
+     - 536
      - Gates rebuilt by timing repair
    * - Antenna diodes and scan lockup latches
      - 26
+     - 9
+     -
+   * - Placed cells
+     - 48,635
+     - 44,771
      -
 
-The operand broadcast to both lanes costs few added cells: 833 repair
-buffers serve the hit-select control (665) and the road coefficient and
-alignment registers (168) that feed every lane. The largest shares are the scan
-shift paths and the two high-fanout constant and enable nets. The figures
-come from ``scripts/cell_origins.py`` on the routed netlist.
+The operand broadcast to both lanes costs few added cells: in release 1.0,
+833 repair buffers served the hit-select control (665) and the road
+coefficient and alignment registers (168) that feed every lane. Release 1.1
+removes the repairs of the two high-fanout constant and enable nets and
+most of the hold delay cells on the scan chains (sections Scan and Hold
+repair margins). The figures come from ``scripts/cell_origins.py`` on
+the routed netlists of signoff2 and merge4.
 
 Memories and BIST
 -----------------
