@@ -58,8 +58,10 @@ the two files differ only in the library name and the time stamps.
      - The bit-slice placement script, its site and register tables, and each register's distance from its site after routing
      - Copies, and the report run on the routed DEF
 
-Use your own extraction corners for chip sign-off, since the SPEF files
-hold the nominal wiring.
+Each corner's SPEF is extracted as the block's sign-off extracts it: the
+kit's extraction rules with the technology LEF's via resistance, and the
+nominal capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
+one.
 
 Constraints
 ^^^^^^^^^^^
@@ -70,8 +72,8 @@ environment works out on the loaded layout. The hand-off copies do not need
 that library. Each port delay names, with ``-reference_pin``, the register
 clock pin whose arrival was nearest the mean at the slow corner, and every
 clock is propagated. The header of each file gives the mean arrival of each
-clock and its reference register (``clk_core`` 1.569 ns, ``pclk``
-0.385 ns). The reference pins are inside the block, so a chip session that
+clock and its reference register (``clk_core`` 1.673 ns, ``pclk``
+0.435 ns). The reference pins are inside the block, so a chip session that
 reads the block flat must prefix them with the block's instance path. Use
 ``fedaia_tof_func.sdc`` for functional timing and ``fedaia_tof_shift.sdc``
 for scan shift, at block level or flat in the chip. With the Liberty
@@ -90,8 +92,10 @@ cut areas of the block's own wire, and the block's cumulative ratios. The
 abstract writer puts them in, and the views step sums them again from the
 routed DEF and the kit's LEFs and fails on any difference. Input gate
 areas range from 0.109 to 1.451 um² (``clk_core`` and ``pclk``, behind
-``sg13g2_buf_16``), and output diffusion areas from 0.632 to 0.709 um².
-Twenty-eight BIST and scan inputs carry a 2.015 um² diode. The inputs
+``sg13g2_buf_16``), and output diffusion areas from 0.707 to 0.709 um².
+``test_mode`` carries a 2.015 um² diode. Where a net climbs through several
+layers, the abstract gives one figure a layer, each counting the area
+joined up to that layer, and the largest is the net's. The inputs
 ``hit*_data[31:24]``, ``cand_data[15:10]`` and ``apb_penable`` reach no
 cell in the block and carry no figure. Every other input enters through
 one buffer or delay cell, except ``scan_en`` and ``test_mode``.
@@ -102,7 +106,7 @@ Clock insertion
 The Liberty models give the clock insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core`` and
 ``pclk``. The table gives the rising edge at zero input transition, in the
-views of signoff2.
+views of merge4.
 
 .. list-table::
    :header-rows: 1
@@ -113,20 +117,20 @@ views of signoff2.
      - ``pclk`` min (ns)
      - ``pclk`` max (ns)
    * - slow
-     - 0.945
-     - 1.471
-     - 0.319
-     - 0.331
+     - 1.216
+     - 1.808
+     - 0.359
+     - 0.374
    * - typ
-     - 0.622
-     - 0.960
-     - 0.204
-     - 0.212
+     - 0.783
+     - 1.149
+     - 0.230
+     - 0.242
    * - fast
-     - 0.437
-     - 0.666
-     - 0.142
-     - 0.148
+     - 0.528
+     - 0.775
+     - 0.161
+     - 0.171
 
 Checking the views
 ^^^^^^^^^^^^^^^^^^
@@ -162,20 +166,20 @@ of the port's ``sg13g2_buf_4`` and are printed by ``make view-checks``.
      - Early (ns)
    * - ``clk_core``
      - slow
-     - 1.669
-     - 1.469
+     - 1.780
+     - 1.565
    * - ``clk_core``
      - fast
-     - 0.733
-     - 0.638
+     - 0.793
+     - 0.686
    * - ``pclk``
      - slow
-     - 0.411
-     - 0.360
+     - 0.465
+     - 0.406
    * - ``pclk``
      - fast
-     - 0.179
-     - 0.156
+     - 0.202
+     - 0.175
 
 Apply your on-chip variation derates to the block's instance as well. The
 models' setup and hold arcs already hold the block's 5% derates, which cell
@@ -190,14 +194,15 @@ because a register outside the block shares none of it (up to 58 ps at the
 slow corner). What remains is the port driver and the tables. The model
 gives each pin one capacitance with its wire lumped in, and the driver sees
 all of it, where the flat block gives the driver a resistive net. This
-makes the ``clk_core`` driver about 10 ps slower and the driver of the
-longest input net (``scan_in[0]``) about 34 ps slower, and the two partly
-cancel in a group's slack. Reading the tables between their points adds at
-most 5 ps. The largest difference measured is 18 ps, which leaves 12 ps for
-a changed layout. A model that counts the port drivers into its arcs
+makes the ``clk_core`` driver about 10 ps slower. An input whose port drives
+a long wire, as ``scan_in[0]`` did to a buffer that placement repair had put
+at its chain's first flop, differs by up to 44 ps, which is why every input
+gets its buffer at the pin. Reading the tables between their points adds at
+most 5 ps. The largest difference measured in the views of merge4 is 7 ps
+(18 ps in release 1.0), which leaves room for a changed layout. A model that counts the port drivers into its arcs
 differs by 0.18 to 0.31 ns.
 
-.. list-table:: View against flat block, worst slack (ns), views of signoff2
+.. list-table:: View against flat block, worst slack (ns), views of merge4
    :header-rows: 1
 
    * - Group
@@ -206,55 +211,55 @@ differs by 0.18 to 0.31 ns.
      - Fast setup
      - Fast hold
    * - ``hit*``
-     - 1.692 / 1.679
-     - 0.578 / 0.592
-     - 3.517 / 3.507
-     - 0.205 / 0.218
+     - 1.544 / 1.540
+     - 0.209 / 0.215
+     - 3.520 / 3.517
+     - 0.083 / 0.087
    * - ``cand_*`` inputs
-     - 1.492 / 1.479
-     - 0.611 / 0.625
-     - 2.887 / 2.876
-     - 0.222 / 0.234
+     - 1.475 / 1.471
+     - 0.498 / 0.503
+     - 2.877 / 2.873
+     - 0.168 / 0.172
    * - ``cand_ready``
-     - 2.156 / 2.172
-     - 1.018 / 1.006
-     - 3.133 / 3.145
-     - 0.390 / 0.379
+     - 1.880 / 1.887
+     - 1.212 / 1.207
+     - 3.154 / 3.158
+     - 0.350 / 0.347
    * - ``res_*``
-     - 2.964 / 2.983
-     - 0.466 / 0.454
-     - 3.757 / 3.770
-     - 0.161 / 0.150
+     - 3.306 / 3.313
+     - 0.267 / 0.262
+     - 3.946 / 3.950
+     - 0.050 / 0.047
    * - ``apb_*`` inputs
-     - 7.036 / 7.037
-     - 0.565 / 0.567
-     - 8.619 / 8.620
-     - 0.201 / 0.202
+     - 7.313 / 7.310
+     - 0.355 / 0.360
+     - 8.770 / 8.768
+     - 0.113 / 0.116
    * - ``apb_*`` outputs
-     - 8.822 / 8.824
-     - 0.510 / 0.508
-     - 9.365 / 9.366
-     - 0.179 / 0.178
+     - 9.006 / 9.011
+     - 0.379 / 0.375
+     - 9.453 / 9.457
+     - 0.120 / 0.118
    * - ``bist_*`` inputs
-     - 0.710 / 0.697
-     - 0.311 / 0.308
-     - 2.488 / 2.477
-     - 0.133 / 0.132
+     - 0.745 / 0.741
+     - 0.317 / 0.323
+     - 2.499 / 2.496
+     - 0.105 / 0.110
    * - ``bist_*`` outputs
-     - 1.775 / 1.791
-     - 0.490 / 0.477
-     - 3.300 / 3.313
-     - 0.168 / 0.157
+     - 1.263 / 1.270
+     - 0.590 / 0.585
+     - 3.281 / 3.286
+     - 0.137 / 0.134
    * - ``scan_in``
-     - 2.132 / 2.150
-     - 0.575 / 0.588
-     - 3.121 / 3.136
-     - 0.179 / 0.191
+     - 1.876 / 1.871
+     - 0.363 / 0.368
+     - 3.146 / 3.143
+     - 0.082 / 0.087
    * - ``scan_out``
-     - 2.540 / 2.555
-     - 0.567 / 0.566
-     - 3.598 / 3.611
-     - 0.205 / 0.201
+     - 2.136 / 2.142
+     - 0.427 / 0.424
+     - 3.510 / 3.515
+     - 0.135 / 0.133
 
 Pins and layers
 ---------------
