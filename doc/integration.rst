@@ -351,7 +351,7 @@ The block is delivered without metal or active fill, and its density was
 not checked against the kit's rules. Density is left to the chip's fill
 and the chip's density check. As delivered, the block's GDS has these
 global densities (the kit's density deck, run alone on the GDS of
-signoff2 by ``make density``):
+merge4 by ``make density``):
 
 .. list-table::
    :header-rows: 1
@@ -360,25 +360,25 @@ signoff2 by ``make density``):
      - Density
      - Kit limits
    * - Activ
-     - 33.9%
+     - 33.8%
      - 35% to 55%
    * - GatPoly
-     - 22.5%
+     - 22.8%
      - at least 15%
    * - Metal1
-     - 27.1%
+     - 26.7%
      - 35% to 60%
    * - Metal2
-     - 16.8%
+     - 16.7%
      - 35% to 60%
    * - Metal3
-     - 19.9%
+     - 19.6%
      - 35% to 60%
    * - Metal4
-     - 20.3%
+     - 20.4%
      - 35% to 60%
    * - Metal5
-     - 11.0%
+     - 10.6%
      - 35% to 60%
    * - TopMetal1
      - 11.9%
