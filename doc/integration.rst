@@ -307,16 +307,16 @@ chip's budget, because the drop in the chip's grid and the drop in the
 block add. The chip's grid, from the pads to the block's pins, must keep
 its own drop within the chip budget minus the block's 3%. The block's
 analysis feeds every TopMetal1 strap along its whole length, as if the
-chip's TopMetal2 grid reached it everywhere, and measures 0.90 mV (0.075%)
-at the workload's 41.5 mW (sign-off run signoff2). A chip grid that lands on the straps at a coarse
+chip's TopMetal2 grid reached it everywhere, and measures 0.75 mV (0.062%)
+at the workload's 39.7 mW (sign-off run signoff3). A chip grid that lands on the straps at a coarse
 pitch moves part of the drop into the block, so tell the block's owners
 before you widen it.
 
 The grid meets the DC current density limits of the technology LEF, read
 per um of width for the metals and per cut for the vias. The worst ratio of
 current to limit on each layer is given below, from
-``scripts/check_current_density.py`` on the drop analysis of signoff2.
-Each TopMetal1 strap delivers at most 3.2 mA, well within its limit
+``scripts/check_current_density.py`` on the drop analysis of signoff3.
+Each TopMetal1 strap delivers at most 3.1 mA, well within its limit
 wherever you feed it, and one TopVia2 cut (10 mA) can carry it.
 
 .. list-table::
@@ -326,11 +326,11 @@ wherever you feed it, and one TopVia2 cut (10 mA) can carry it.
      - Worst part
      - Ratio
    * - Metal1
-     - Cell supply pins at minimum width (rails 0.146)
-     - 0.292
+     - Cell supply pins at minimum width (rails 0.171)
+     - 0.412
    * - Via1 to Via4
      - Rail via stacks
-     - 0.013
+     - 0.014
    * - Metal2 to Metal4
      - Via stack pads, SRAM supply pins on Metal4
      - 0.061
@@ -342,7 +342,7 @@ wherever you feed it, and one TopVia2 cut (10 mA) can carry it.
      - 0.009
    * - TopMetal1
      - Strap, all the current that it delivers
-     - 0.036
+     - 0.034
 
 Fill and density
 ----------------

@@ -33,3 +33,4 @@ tap2,tp2,slack power placement,0.581,0.00,0.111,,,742860,
 place2,p2,slack power placement,0.452,0.00,0.113,,,745980,
 merge3,m3,slack power placement,0.181,0.00,0.107,,,747160,
 merge4,m4,slack power placement,0.788,0.00,0.118,,,741520,
+signoff3,s3,signoff (open: cell area goal),0.788,0.00,0.118,0,0,741516,58.4

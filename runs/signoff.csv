@@ -1,16 +1,16 @@
 name,figure,value
 fedaia_tof,bench_latency_cycles,69
 fedaia_tof,bench_loop_cycles,41
-fedaia_tof,cell_area_um2,774791
+fedaia_tof,cell_area_um2,741516
 fedaia_tof,core_area_um2,2.46166e+06
 fedaia_tof,die_area_um2,2.55978e+06
 fedaia_tof,excepted_endpoints,342
 fedaia_tof,exceptions,16
-fedaia_tof,hold_slack_ns,0.131913
+fedaia_tof,hold_slack_ns,0.117889
 fedaia_tof,max_delays_ns,8
 fedaia_tof,period_ns,8.316
-fedaia_tof,power_mw,41.5182
-fedaia_tof,setup_slack_ns,0.498194
+fedaia_tof,power_mw,39.6789
+fedaia_tof,setup_slack_ns,0.787566
 fedaia_tof,synth_cells,37325
 fedaia_tof,timed_endpoints,27807
-fedaia_tof,wire_length_um,3.1345e+06
+fedaia_tof,wire_length_um,3.05683e+06

@@ -9,77 +9,80 @@ pipelined fit lanes, keeps the lowest chi-square, and reports the inverse
 velocity and the time at the interaction point with a pass or fail
 decision. Roads, thresholds and counters are reached over APB.
 
-This is release 1.0, built from commit `5b9efa6`. Its figures come from the
-release run `release1` (`make signoff` with the release bars, then
-`make views`, on a clean checkout of that commit), which ended in
-`SIGNOFF PASS` and gave the same layout and figures as the sign-off run
-`signoff2`. The record is [runs/release1.rst](runs/release1.rst).
+This is release 1.1. It keeps the RTL, the outline and every pin of
+release 1.0 and recovers area and power in layout. Its figures come from
+the whole sign-off run `signoff3` (`make signoff` on a clean checkout of
+commit `77f41ee`); the record is [runs/signoff3.rst](runs/signoff3.rst).
+The release is not fully signed off: every check passed but the cell area
+goal, which stays open (below), so the verdict is `SIGNOFF OPEN`.
 
-![Routed layout: station memories on the west, road table on the north edge, gather and fit lanes east of them](runs/signoff2.png)
+![Routed layout: station memories on the west, road table on the north edge, gather and fit lanes east of them](runs/signoff3.png)
 
 ## Targets and results
 
-The block is signed off: the whole sign-off run `signoff2`, made with
-`make signoff` from a clean checkout of commit `e67dd96`, ended in
-`SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels, faults and
-record not applicable), and every own check of the project passed with it.
-Later commits add documents, run records, the record of figures, a picture
-target and a `make density` step, and share the synthesis settings between
-two scripts with the netlist unchanged byte for byte. The release run on
-commit `5b9efa6` repeated the sign-off. The record is
-[runs/signoff2.rst](runs/signoff2.rst).
-
-| Target | Specification | Result | Source |
+| Target | Specification or goal | Release 1.0 (signoff2) | Release 1.1 (signoff3) |
 |---|---|---|---|
-| Setup, func, slow corner with 5% OCV | met at 8.316 ns | +0.498 ns | signoff2 |
-| Hold, slow corner with OCV / fast corner | met | +0.350 / +0.132 ns | signoff2 |
-| Setup and hold, shift (40 ns) | met | +6.792 / +0.132 ns | signoff2 |
-| Throughput, 81-combination candidates | at most 41 cycles | 41 (mean rounded up; exact mean 41.000) | signoff2, bench workload |
-| Latency, candidate to result | at most 72 cycles | 69 | signoff2, bench workload |
-| Utilization at RTL freeze | 56% | 55.9% at the floorplan, 59.7% routed | signoff2, `check_floorplan.py` |
-| Aspect | at most 1.6 | 1.456 (core 1,893.12 x 1,300.32 um) | signoff2 |
-| Die (frozen) | at most 2,559,785 um² | 1,923.84 x 1,330.56 um, 2,559,785 um² | signoff2 |
-| Fit-lane registers at their bit-slice sites | within 2 um | 2,080 of 2,080 placed by the script, all at 0.000 um | `make final-checks` in signoff2 |
-| Static IR drop | 3% per rail | 0.075% (0.90 mV), fed at the TopMetal1 pins | signoff2 |
-| DC current density, supply grid | technology LEF limits | worst ratio 0.292 (Metal1 cell pins; rails 0.146, vias 0.013, TopMetal1 0.036) | `check_current_density.py` in signoff2 |
-| Port budgets, drivers, loads, derates | as specified | `sdc` and `constrained` pass | signoff2 |
-| DRC (with the kit's extra rules), LVS | clean | 0 violations, LVS match | signoff2 |
-| Cells | about 32,000 planned | 37,325 synthesized, 48,635 placed | signoff2 |
-| Power on the workload run | | 41.5 mW | signoff2 |
-| Mutants caught, all / control logic | 85% / 70% | 100% / 100% | signoff2 |
-| Coverage, lines / branches | 90% | 99.4% / 99.3% | signoff2 |
-| Scan shift through every chain | every flop on a chain | 8 chains (7 of 858 to 859 flops, 1 of 88), 6,098 flops | `make final-sims` in signoff2 |
-| Control outputs known after reset | no X | none unknown on RTL, synthesized, placed and routed netlists | `make own-sims final-sims` in signoff2 |
-| Hand-off views read back | models within 30 ps of the flat block | every port group within 18 ps at the slow and fast corners, GDS pins and outline equal to the abstract | `make views` on signoff2's layout |
+| Setup, func, slow corner with 5% OCV | met at 8.316 ns; goal at least +0.45 ns | +0.498 ns | +0.788 ns |
+| Hold, slow corner with OCV / fast corner | met | +0.350 / +0.132 ns | +0.262 / +0.118 ns |
+| Setup, shift (40 ns) | met | +6.792 ns | +6.647 ns |
+| Placed cells (goal) | at most 45,000 | 48,635 | 44,771 |
+| Cell area (goal) | at most 735,000 um² | 774,791 um² | 741,516 um², **open** |
+| Power on the workload run (goal) | at most 41.0 mW | 41.5 mW | 39.7 mW (clock trees 7.0) |
+| Throughput, 81-combination candidates | at most 41 cycles | 41 | 41 (exact mean 41.000) |
+| Latency, candidate to result | at most 72 cycles | 69 | 69 |
+| Utilization at RTL freeze | 56% | 55.9% floorplan, 59.7% routed | 55.9% floorplan, 58.4% routed |
+| Aspect, die (frozen) | at most 1.6, at most 2,559,785 um² | 1.456, 1,923.84 x 1,330.56 um | the same |
+| Outline, ports, pins and pin order of release 1.0 | unchanged | | unchanged (`frozen` passes) |
+| Fit-lane registers at their bit-slice sites | within 2 um | 2,080 of 2,080 at 0.000 um | 2,080 of 2,080 at 0.000 um |
+| Static IR drop | 3% per rail | 0.075% (0.90 mV) | 0.062% (0.75 mV) |
+| DC current density, supply grid | technology LEF limits | worst ratio 0.292 | worst ratio 0.412 (Metal1 cell pins) |
+| Clock skew, port skew | within sign-off's limits | 0.184 ns, 0.086 ns | 0.397 ns, 0.220 ns |
+| DRC (with the kit's extra rules), LVS | clean | 0, match | 0, match |
+| Mutants caught, all / control logic | 85% / 70% | 100% / 100% | 100% / 100% |
+| Coverage, lines / branches | 90% | 99.4% / 99.3% | 99.4% / 99.3% |
+| Scan shift through every chain | every flop on a chain | 8 chains, 6,098 flops | 8 chains, 6,098 flops |
+| Control outputs known after reset | no X | none unknown | none unknown |
+| Hand-off views read back | within 30 ps of the flat block | 18 ps | 7 ps (views of merge4) |
+
+Release 1.0 is commit `5b9efa6` (release run `release1`, signed off with
+`SIGNOFF PASS`). The hold delay cells fell from 4,152 to 936, the repair
+buffers on `scan_en` and on the constant of the reset pins from 2,273 to
+none, and the clock trees from 8.3 to 7.0 mW. The plan's section Size by
+unit gives the cells added in layout for both releases, and the runs
+merge1 to merge4 and area1 record how the layout was chosen.
 
 ## Status
 
 Closed: every sign-off check, and the project's own checks of the targets
 that the sign-off command does not measure (floorplan and scan targets,
 bit-slice placement and distances, supply connections, current density of
-the supply grid, reset four-state and scan shift simulations, and the
-read-back of the hand-off views). Each own check is seen to fail on a bad
-input kept in `tests/cases/`.
+the supply grid, reset four-state and scan shift simulations, the frozen
+case and the read-back of the hand-off views). Each own check is seen to
+fail on a bad input kept in `tests/cases/`.
 
 Open, or not checked:
 
-- The layout has 48,635 placed cells against about 32,000 planned placed
+- Cell area: 741,516 um² against the goal of 735,000 (0.9% over), listed
+  in `signoff/pending`. Five attempts missed it (run record area1). The
+  rest is held by the delay cells on the BIST inputs into the station
+  SRAMs, whose setup and hold share a narrow window, and by about 2,200
+  buffers of timing-driven placement.
+- The layout has 44,771 placed cells against about 32,000 planned placed
   cells. By unit, synthesis gives the gather 19,893 cells against the
   plan's 8,500 (operand banks, queue hit lists and hit-select muxes), and
-  each fit lane about 6,708 against 9,500. Layout adds 13,973 cells, most
-  of them for scan (the `scan_en` tree and hold delay cells on the chains)
-  and for the constant on the reset pins of flops without reset. The
-  plan's size table gives each unit. Nothing was cut to close the gap.
-- The SRAM clock pins lead the register mean by 0.33 to 0.43 ns at the
-  clock tree stage (the road table most), within the plan's 0.5 ns.
-  Timing is met with this lead.
+  each fit lane about 6,708 against 9,500. Nothing was cut to close the gap.
+- The SRAM clocks of stations S2 and S3 lead the register mean by only
+  0.10 ns at the clock tree stage, against the plan's 0.4 ns, because the
+  smaller leaf buffers leave no early tap within reach. Timing is met.
 - The static drop is fed at every TopMetal1 strap of the block, so the
   chip grid's own drop comes on top. The block is delivered without metal
-  or active fill, and its density is left to the chip's fill and checks
-  (every metal is below its minimum as delivered).
+  or active fill (every metal is below its minimum density as delivered).
 - Scan capture is not timed as a mode of its own, no test patterns are
   generated, and signal-net electromigration and dynamic drop were not
-  analysed. The integration notes list these with their reasons.
+  analysed. The flow reads the kit's cell Liberty files, and sign-off the
+  flow platform's copies, whose hold figures differ by up to 54 ps at the
+  fast corner (run record holdgap1). The integration notes list these with
+  their reasons.
 
 ## Using the repository
 
@@ -100,6 +103,7 @@ tools, their versions and the step each runs are listed in
 | `make views` | Hand-off views in `build/views/` with `MANIFEST.tsv`: GDS, LEF abstract with antenna figures, netlist, Liberty and SPEF for each corner, one self-contained SDC per mode, the bit-slice script and its report; then `make view-checks` reads them back and each view check is shown failing on its bad inputs |
 | `make unit-sizes` | Each unit's synthesized size, for the plan |
 | `make density` | The kit's density figures of the routed GDS, for the integration notes (the block has no fill) |
+| `make hold-gap` | The gap between the flow's hold figures and sign-off's, per path class, after `make hold-gap-signoff` (plan, section Hold repair margins) |
 
 `build/` is a link to a folder under `/var/cache`, which the Makefile makes
 on first use. A stage is redone when the content of its inputs changes.
@@ -112,9 +116,7 @@ chip has placed the block from the release 1.0 abstract, so that DEF
 table. It keeps the ports, the outline, the shape and layer of every pin
 and the order of the pins on each edge. `make signoff` builds the release
 first, and `make frozen-case` shows the check failing on the release
-layout with one pin moved. While the routed layout is still that of
-release 1.0 byte for byte, the sign-off command does not compare it with
-itself and reports the frozen check as an error.
+layout with one pin moved.
 
 ## Documents
 
