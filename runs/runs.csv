@@ -34,3 +34,4 @@ place2,p2,slack power placement,0.452,0.00,0.113,,,745980,
 merge3,m3,slack power placement,0.181,0.00,0.107,,,747160,
 merge4,m4,slack power placement,0.788,0.00,0.118,,,741520,
 signoff3,s3,signoff (open: cell area goal),0.788,0.00,0.118,0,0,741516,58.4
+release2,rel2,signoff (release bars: cell area goal fails) and views,0.788,0.00,0.118,0,0,741516,58.4

@@ -9,12 +9,18 @@ pipelined fit lanes, keeps the lowest chi-square, and reports the inverse
 velocity and the time at the interaction point with a pass or fail
 decision. Roads, thresholds and counters are reached over APB.
 
-This is release 1.1. It keeps the RTL, the outline and every pin of
-release 1.0 and recovers area and power in layout. Its figures come from
-the whole sign-off run `signoff3` (`make signoff` on a clean checkout of
-commit `77f41ee`); the record is [runs/signoff3.rst](runs/signoff3.rst).
-The release is not fully signed off: every check passed but the cell area
-goal, which stays open (below), so the verdict is `SIGNOFF OPEN`.
+This is release 1.1, built from commit `ac07c33`. It keeps the RTL, the
+outline and every pin of release 1.0 and recovers area and power in
+layout. It is not fully signed off: every check passed but the cell area
+goal, which stays open (below). The whole sign-off run `signoff3` (`make
+signoff` on a clean checkout of commit `77f41ee`) ended in `SIGNOFF OPEN`
+with that goal pending, and the release run `release2` (`make signoff`
+with the release bars, then `make views`, on a clean checkout of
+`ac07c33`) ended in `SIGNOFF FAIL` on that goal alone, with the same
+layout and figures, and wrote and read back every view. The records are
+[runs/signoff3.rst](runs/signoff3.rst) and
+[runs/release2.rst](runs/release2.rst). Later commits add only these
+records and documents.
 
 ![Routed layout: station memories on the west, road table on the north edge, gather and fit lanes east of them](runs/signoff3.png)
 
@@ -42,7 +48,7 @@ goal, which stays open (below), so the verdict is `SIGNOFF OPEN`.
 | Coverage, lines / branches | 90% | 99.4% / 99.3% | 99.4% / 99.3% |
 | Scan shift through every chain | every flop on a chain | 8 chains, 6,098 flops | 8 chains, 6,098 flops |
 | Control outputs known after reset | no X | none unknown | none unknown |
-| Hand-off views read back | within 30 ps of the flat block | 18 ps | 7 ps (views of merge4) |
+| Hand-off views read back | within 30 ps of the flat block | 18 ps | 7 ps (release2) |
 
 Release 1.0 is commit `5b9efa6` (release run `release1`, signed off with
 `SIGNOFF PASS`). The hold delay cells fell from 4,152 to 936, the repair
@@ -53,7 +59,7 @@ merge1 to merge4 and area1 record how the layout was chosen.
 
 ## Status
 
-Closed: every sign-off check, and the project's own checks of the targets
+Closed: every sign-off check but the cell area goal, and the project's own checks of the targets
 that the sign-off command does not measure (floorplan and scan targets,
 bit-slice placement and distances, supply connections, current density of
 the supply grid, reset four-state and scan shift simulations, the frozen
