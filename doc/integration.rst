@@ -106,7 +106,7 @@ Clock insertion
 The Liberty models give the clock insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core`` and
 ``pclk``. The table gives the rising edge at zero input transition, in the
-views of merge4.
+views of release2.
 
 .. list-table::
    :header-rows: 1
@@ -198,11 +198,11 @@ makes the ``clk_core`` driver about 10 ps slower. An input whose port drives
 a long wire, as ``scan_in[0]`` did to a buffer that placement repair had put
 at its chain's first flop, differs by up to 44 ps, which is why every input
 gets its buffer at the pin. Reading the tables between their points adds at
-most 5 ps. The largest difference measured in the views of merge4 is 7 ps
+most 5 ps. The largest difference measured in the views of release2 is 7 ps
 (18 ps in release 1.0), which leaves room for a changed layout. A model that counts the port drivers into its arcs
 differs by 0.18 to 0.31 ns.
 
-.. list-table:: View against flat block, worst slack (ns), views of merge4
+.. list-table:: View against flat block, worst slack (ns), views of release2
    :header-rows: 1
 
    * - Group
