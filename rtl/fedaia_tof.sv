@@ -110,6 +110,8 @@ module fedaia_tof #(
     logic [15:0]       chi2_max;
     logic [11:0]       slope_min;
     logic [11:0]       slope_max;
+    logic [9:0]        t0_min;
+    logic [9:0]        t0_max;
 
     logic              apb_req;
     logic              apb_write;
@@ -307,6 +309,8 @@ module fedaia_tof #(
         .slope_min    (slope_min),
         .slope_max    (slope_max),
         .age_limit    (age_limit),
+        .t0_min       (t0_min),
+        .t0_max       (t0_max),
         .road_req     (road_req),
         .road_write   (road_write),
         .road_addr    (road_addr),
@@ -426,6 +430,8 @@ module fedaia_tof #(
         .chi2_max    (chi2_max),
         .slope_min   (slope_min),
         .slope_max   (slope_max),
+        .t0_min      (t0_min),
+        .t0_max      (t0_max),
         .info_load   (info_load),
         .info_bank   (info_bank),
         .info_tag    (info_tag),

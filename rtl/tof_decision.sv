@@ -11,6 +11,8 @@ module tof_decision #(
     input  logic [15:0]                    chi2_max,
     input  logic [11:0]                    slope_min,
     input  logic [11:0]                    slope_max,
+    input  logic [9:0]                     t0_min,
+    input  logic [9:0]                     t0_max,
 
     // candidate of one operand bank
     input  logic                           info_load,
@@ -170,6 +172,7 @@ module tof_decision #(
     // Form t0 and the result word
     logic [18:0] t0_value;
     logic [9:0]  t0_limited;
+    logic        t0_inside;
 
     assign t0_value = {{7{check_icpt_q[11]}}, check_icpt_q} - check_prod_q;
 
@@ -183,6 +186,9 @@ module tof_decision #(
         end
     end
 
+    // Accept only a t0 inside the window, compared after the limit
+    assign t0_inside = ($signed(t0_limited) >= $signed(t0_min)) && ($signed(t0_limited) <= $signed(t0_max));
+
     always_ff @(posedge decision_clk or negedge rst_n) begin
         if (!rst_n) begin
             res_valid_q <= 1'b0;
@@ -190,7 +196,7 @@ module tof_decision #(
         end else begin
             res_valid_q <= check_valid_q;
             if (check_valid_q) begin
-                res_data_q[31] <= check_accept_q;
+                res_data_q[31] <= check_accept_q & t0_inside;
                 res_data_q[30] <= check_fitted_q;
                 res_data_q[29:26] <= check_tag_q;
                 res_data_q[25:20] <= check_road_q;

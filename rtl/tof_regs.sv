@@ -29,6 +29,8 @@ module tof_regs (
     output logic [11:0] slope_min,
     output logic [11:0] slope_max,
     output logic [5:0]  age_limit,
+    output logic [9:0]  t0_min,
+    output logic [9:0]  t0_max,
 
     // road table port
     output logic        road_req,
@@ -46,6 +48,8 @@ module tof_regs (
     localparam logic [11:0] ADDR_SLOPE_MIN  = 12'h00C;
     localparam logic [11:0] ADDR_SLOPE_MAX  = 12'h010;
     localparam logic [11:0] ADDR_AGE_LIMIT  = 12'h014;
+    localparam logic [11:0] ADDR_T0_MIN     = 12'h018;
+    localparam logic [11:0] ADDR_T0_MAX     = 12'h01C;
     localparam logic [11:0] ADDR_HIT_DROPS  = 12'h020;
     localparam logic [11:0] ADDR_CANDIDATES = 12'h024;
     localparam logic [11:0] ADDR_ACCEPTED   = 12'h028;
@@ -82,6 +86,8 @@ module tof_regs (
     logic [11:0] slope_min_q;
     logic [11:0] slope_max_q;
     logic [5:0]  age_limit_q;
+    logic [9:0]  t0_min_q;
+    logic [9:0]  t0_max_q;
     logic [31:0] hit_drops_q;
     logic [31:0] candidates_q;
     logic [31:0] accepted_q;
@@ -166,6 +172,8 @@ module tof_regs (
             ADDR_SLOPE_MIN:  register_value = {20'd0, slope_min_q};
             ADDR_SLOPE_MAX:  register_value = {20'd0, slope_max_q};
             ADDR_AGE_LIMIT:  register_value = {26'd0, age_limit_q};
+            ADDR_T0_MIN:     register_value = {22'd0, t0_min_q};
+            ADDR_T0_MAX:     register_value = {22'd0, t0_max_q};
             ADDR_HIT_DROPS:  register_value = hit_drops_q;
             ADDR_CANDIDATES: register_value = candidates_q;
             ADDR_ACCEPTED:   register_value = accepted_q;
@@ -233,6 +241,22 @@ module tof_regs (
     // Write the settings
     assign write_strobe = state_q == EXECUTE && cmd_write_q && !is_road;
 
+    // The t0 window has registers of its own, so that release 1.1's
+    // settings registers keep their logic
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            t0_min_q <= 10'h200;
+            t0_max_q <= 10'h1FF;
+        end else if (write_strobe) begin
+            if (cmd_addr_q == ADDR_T0_MIN) begin
+                t0_min_q <= cmd_wdata_q[9:0];
+            end
+            if (cmd_addr_q == ADDR_T0_MAX) begin
+                t0_max_q <= cmd_wdata_q[9:0];
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             chi2_max_q  <= 16'h0400;
@@ -294,6 +318,8 @@ module tof_regs (
     assign slope_min  = slope_min_q;
     assign slope_max  = slope_max_q;
     assign age_limit  = age_limit_q;
+    assign t0_min     = t0_min_q;
+    assign t0_max     = t0_max_q;
     assign road_req   = road_req_q;
     assign road_write = cmd_write_q;
     assign road_addr  = cmd_addr_q[10:3];
