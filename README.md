@@ -121,8 +121,7 @@ chip has placed the block from the release 1.0 abstract, so that DEF
 (`build/release-1.0/final.def`) is the start of the sign-off's frozen
 table. It keeps the ports, the outline, the shape and layer of every pin
 and the order of the pins on each edge. `make signoff` builds the release
-first, and `make frozen-case` shows the check failing on the release
-layout with one pin moved.
+first.
 
 ## Documents
 
