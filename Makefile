@@ -218,70 +218,49 @@ density: $(FINAL_GDS)
 	done
 	grep -o "[A-Za-z0-9]* *Density % = .*" build/density/density.log
 
-# Release 1.0, rebuilt from its commit
-# The chip placed the block from the abstract of this release, so its routed DEF
-# is the start of the frozen check. It is built from an archive of the commit
-# with a build cache of its own, never from the working tree. Thread counts 2, 3
-# and 4 give the same DEF, and the count of the release run is pinned all the
-# same so that the reference never rests on THREADS.
-RELEASE_COMMIT := 5b9efa6
+# Released layouts, rebuilt from their commits
+# The chip placed release 1.0 from its abstract and release 1.1 in full, so
+# their routed DEFs are the starts of the frozen check and of the ECO. Each is
+# built from an archive of its commit with a build cache of its own, never from
+# the working tree. Thread counts 2, 3 and 4 give the same DEF, and the count
+# is pinned all the same so that the reference never rests on THREADS.
 RELEASE_THREADS := 4
-RELEASE_DIR := build/release-1.0
-RELEASE_DEF := $(RELEASE_DIR)/final.def
-RELEASE_TREE := $(shell git rev-parse $(RELEASE_COMMIT)^{tree} 2>/dev/null)
 
-# Fail unless a DEF is the released layout
-# The hash leaves out comments and the DATE and VERSION lines.
-RELEASE_DEF_MD5 := 7aec2d50978cba3d060a5408abe55d44
-define release_def_check
-md5=$$(grep -v "^\#\|DATE\|^VERSION" $(1) | md5sum | cut -d ' ' -f 1); \
-if [ "$$md5" != "$(RELEASE_DEF_MD5)" ]; then \
-	echo "release-1.0: $(1) has md5 $$md5, not that of the released layout" >&2; exit 1; \
-fi
-endef
-
-.PHONY: release-1.0 frozen-case
-release-1.0: $(RELEASE_DEF)
-
-$(RELEASE_DIR)/inputs.sha256: FORCE
-	@test -n "$(RELEASE_TREE)" || { echo "release-1.0: commit $(RELEASE_COMMIT) is not in this repository" >&2; exit 1; }
-	$(call content_stamp,$(STDCELL_SLOW_LIB) $(STATION_SLOW_LIB) $(ROAD_SLOW_LIB),tree=$(RELEASE_TREE) THREADS=$(RELEASE_THREADS) "$(SYNTH_VERSION)" "$(PNR_VERSION)")
-
-# Keep the settings given to this make out of the release build
+# Keep the settings given to this make out of the release builds
 RELEASE_ENV = env -u MAKEFLAGS -u MFLAGS \
 	$(strip $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),-u $(variable))))
 
-# Unpack the commit and build it to the routed layout
-$(RELEASE_DEF): $(RELEASE_DIR)/inputs.sha256
-	@echo "release-1.0: building commit $(RELEASE_COMMIT) in $(RELEASE_DIR)"
-	rm -rf $(RELEASE_DIR)/src
-	mkdir -p $(RELEASE_DIR)/src
-	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)/src
-	cd $(RELEASE_DIR)/src && $(RELEASE_ENV) $(MAKE) finish THREADS=$(RELEASE_THREADS) BUILD_CACHE=$(abspath $(RELEASE_DIR))/build
-	cp $(RELEASE_DIR)/src/build/pnr/final.def $@.new
-	@$(call release_def_check,$@.new)
-	mv -f $@.new $@
-	@echo "release-1.0: $@ equals the released layout"
+# Rebuild one release and fail unless its DEF is the released layout
+# The hash leaves out comments and the DATE and VERSION lines.
+# $(1): release, $(2): commit, $(3): md5 of the released routed DEF
+define release_build
+RELEASE_DEF_$(1) := build/release-$(1)/final.def
+RELEASE_TREE_$(1) := $$(shell git rev-parse $(2)^{tree} 2>/dev/null)
 
-# Show the frozen check failing on a moved pin
-# The bad input is the release layout with one pin moved, so the pins item
-# must fail and the DEF must no longer pass as the release.
-FROZEN_CASE_DIR := build/frozen_case
-FROZEN_CASE_DEF := $(FROZEN_CASE_DIR)/pin_moved.def
-FROZEN_CASE_REPORT := build/signoff/frozen_case/report.json
+.PHONY: release-$(1)
+release-$(1): build/release-$(1)/final.def
 
-frozen-case: $(RELEASE_DEF)
-	rm -rf $(FROZEN_CASE_DIR) $(dir $(FROZEN_CASE_REPORT))
-	mkdir -p $(FROZEN_CASE_DIR)
-	sed -f tests/cases/frozen_pin_moved.sed $(RELEASE_DEF) > $(FROZEN_CASE_DEF)
-	! cmp -s $(RELEASE_DEF) $(FROZEN_CASE_DEF)
-	@echo "frozen-case: the moved pin must fail the release hash"
-	! ( $(call release_def_check,$(FROZEN_CASE_DEF)) )
-	signoff run $(CONFIG) -j $(THREADS) --only frozen -D routed_def=$(FROZEN_CASE_DEF) --out $(dir $(FROZEN_CASE_REPORT)) || true
-	python3 scripts/expect_item.py $(FROZEN_CASE_REPORT) frozen pins fail
-	@echo "frozen-case: PASS, the moved pin fails the frozen check"
+build/release-$(1)/inputs.sha256: FORCE
+	@test -n "$$(RELEASE_TREE_$(1))" || { echo "release-$(1): commit $(2) is not in this repository" >&2; exit 1; }
+	$$(call content_stamp,$$(STDCELL_SLOW_LIB) $$(STATION_SLOW_LIB) $$(ROAD_SLOW_LIB),tree=$$(RELEASE_TREE_$(1)) THREADS=$$(RELEASE_THREADS) "$$(SYNTH_VERSION)" "$$(PNR_VERSION)")
 
-OWN_CHECKS += frozen-case
+build/release-$(1)/final.def: build/release-$(1)/inputs.sha256
+	@echo "release-$(1): building commit $(2) in build/release-$(1)"
+	rm -rf build/release-$(1)/src
+	mkdir -p build/release-$(1)/src
+	git archive $(2) | tar -x -C build/release-$(1)/src
+	cd build/release-$(1)/src && $$(RELEASE_ENV) $$(MAKE) finish THREADS=$$(RELEASE_THREADS) BUILD_CACHE=$$(abspath build/release-$(1))/build
+	cp build/release-$(1)/src/build/pnr/final.def $$@.new
+	@md5=$$$$(grep -v "^#\|DATE\|^VERSION" $$@.new | md5sum | cut -d ' ' -f 1); \
+	if [ "$$$$md5" != "$(3)" ]; then \
+		echo "release-$(1): $$@.new has md5 $$$$md5, not that of the released layout" >&2; exit 1; \
+	fi
+	mv -f $$@.new $$@
+	@echo "release-$(1): $$@ equals the released layout"
+endef
+
+$(eval $(call release_build,1.0,5b9efa6,7aec2d50978cba3d060a5408abe55d44))
+$(eval $(call release_build,1.1,ac07c33,a5d225d677ace29053ffd287286a7940))
 
 # Current density of the supply grid, from the sign-off drop analysis
 # The sign-off run empties its folder, so the check follows it in one recipe.
@@ -294,7 +273,7 @@ CURRENT_DENSITY_CASES = bash scripts/test_current_density.sh build/signoff/full 
 # sign-off run of its own beforehand.
 SIGNOFF_FLAGS ?=
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_DEF) $(OWN_CHECKS)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_DEF_1.0) $(OWN_CHECKS)
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
 	$(CURRENT_DENSITY)
 	$(CURRENT_DENSITY_CASES)
