@@ -894,6 +894,96 @@ changed nets are then routed again, and the stage fails if the router
 leaves a violation. In chain1 its hold figures were within 12 ps of
 sign-off's at both corners.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the t0 window (``T0_MIN``, ``T0_MAX`` and the window term
+of result bit 31) to the routed release 1.1 layout. Every release 1.1 cell
+stays where it is, the new logic goes into free sites, and only new and
+changed nets are routed.
+
+Patch
+~~~~~
+
+No tool computes a functional patch, so the patch is written once as a
+small module (``eco/t0_window_patch.sv``) that restates the RTL change in
+terms of signals that release 1.1 already has. It is derived from the RTL
+difference as follows.
+
+* The new RTL differs from release 1.1 in four places: the two window
+  registers, the read data of the two addresses, the error flag of the two
+  addresses, and result bit 31. No other register's next state changes.
+* Release 1.1 answers 0x018 and 0x01C with read data 0 and an error. The
+  next state of ``rdata_q[9:0]`` therefore only needs an OR with the new
+  register in the execute state of a read, and the error's next state an
+  AND with the inverse of the new address decode.
+* Result bit 31 needs the window compare on the limited t0. Release 1.1
+  forms the limited t0 only merged with the fitted flag, so the patch takes
+  the difference bits 0 to 8, the sign (bit 18) and two range terms (bits
+  17 to 9 all 0, not all 1) from release 1.1's subtraction and limits t0
+  itself. In range, bits 18 to 9 are equal, so bit 18 is also bit 9 of the
+  limited value.
+* The taps (``eco/t0_window_taps.tsv``) were found by simulating release
+  1.1's routed netlist against the RTL's subtraction on random states.
+  ``make eco-taps`` repeats that on 4,096 states, half of them near the
+  limits, and also checks that release 1.1's read data is 0 and its error 1
+  at both addresses. A tap moved to the wrong bit fails
+  (``make eco-cases``). Sign-off's equivalence check proves the result
+  against the synthesized new RTL.
+
+The module is synthesized for area with the block's register rules, and
+``scripts/eco_patch.py`` turns the netlist and the taps into the readable
+patch ``eco/t0_window.patch``, whose new registers take the names that the
+block's synthesis gives them. ``make eco-patch`` fails unless the committed
+patch is the one that the module gives.
+
+The patch holds 148 cells, 20 of them registers. It is the smallest one
+found because it adds only the new function. Copying the fan-in cones of
+the changed registers from the synthesized new RTL, the usual method, would
+bring the whole read multiplexer of ``rdata_q[9:0]`` and the t0 subtraction
+and limit of result bit 31 again, and would remove their release 1.1 cells.
+
+Estimate and goals
+~~~~~~~~~~~~~~~~~~
+
+The goals of release 1.2 were set from this estimate before the first ECO
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Item
+     - Estimate
+     - Basis
+   * - Patch cells
+     - 148
+     - the synthesized patch
+   * - Repair cells
+     - 20
+     - hold delay cells on the scan links and taps, buffers on long nets
+   * - New nets of the patch
+     - 150
+     - one a patch output, and the rewired register inputs
+   * - Release 1.1 nets that gain or lose a pin
+     - 80
+     - 51 taps, up to 20 clock nets, reset, scan enable and one chain link
+   * - Nets of the spare cells
+     - 230
+     - one tie net for up to 8 spare inputs, about 113 islands of 14 inputs
+   * - Nets that the router moves besides
+     - 100
+     - neighbours of the new pins
+   * - Power on the workload run
+     - +0.1 mW
+     - 20 flops and 128 gates, against 44,771 cells
+
+The goals in ``signoff/fedaia_tof.toml`` follow from it: at most 170 cells
+added by the patch and its repair (148 + 20, spare cells apart), at most
+600 nets routed again (150 + 80 + 230 + 100 = 560, rounded up), and power
+and setup as in release 1.1 (at most 41.0 mW, at least +0.45 ns at the slow
+corner).
+
 References
 ----------
 

@@ -5,23 +5,26 @@ design = "design.json"
 
 # Routed layout, replaced with -D routed_def=... to check another DEF
 [vars]
-routed_def = "build/pnr/final.def"
+routed_def = "build/eco/final.def"
+# Spare cells of the ECO, from the island grid in the plan (Spare cells)
+spare_cells = "791"
 
 [files]
 synth = "build/syn/fedaia_tof.v"
 def = "$routed_def"
-gds = "build/pnr/final.gds"
+gds = "build/eco/final.gds"
 
-# Release 1.1 goals: area and power recovered in layout
-# Release 1.0 placed 48,635 cells on 774,791 um2 and drew 41.5 mW on the
-# workload run. The setup slack at the slow corner keeps its margin.
+# Release 1.2 goals: the t0 window as an ECO on release 1.1
+# Set from the plan's estimate (Release 1.2 ECO, Estimate and goals) before
+# the first ECO run. Spare cells are left out of the cells added.
 [[goal]]
-figure = "placed_cells"
-max = 45000
+figure = "eco_cells_added"
+value = "cells_added - $spare_cells"
+max = 170
 
 [[goal]]
-figure = "cell_area_um2"
-max = 735000
+figure = "nets_rerouted"
+max = 600
 
 [[goal]]
 figure = "power_mw"
@@ -31,11 +34,11 @@ max = 41.0
 figure = "setup_slack_ns"
 min = 0.45
 
-# Abstract of release 1.0
+# Layout of release 1.1
 [frozen]
-start = "build/release-1.0/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the chip placed the block from the abstract of release 1.0, so every later layout keeps its outline, its ports and the shape, layer, edge and order of every pin"
+start = "build/release-1.1/final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+reason = "the chip has placed release 1.1, so the ECO keeps every one of its cells where it is, and its outline, ports and the shape, layer, edge and order of every pin"
 
 # Modes
 [[mode]]
