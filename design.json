@@ -62,7 +62,8 @@
       "+test=apb_reset",
       "+test=bist",
       "+test=stamp",
-      "+test=directed"
+      "+test=directed",
+      "+test=window"
     ]
   },
   "spec": "doc/interface.rst",

@@ -239,7 +239,7 @@ sum(w u) = 0. ``ref_delay`` and ``abscissa`` hold that mean and u_n
 rounded to whole LSB. Centring on the rounded mean instead would bias the
 slope. The slope *b* is then 1/beta - 1 in units of 1/64, and the inverse
 velocity is 1 + b/64. With evenly spaced stations that span W LSB, the
-largest |s_n| is 57.6 / W, so any span of 58 LSB (5.7 ns) or more fits the
+largest \|s_n\| is 57.6 / W, so any span of 58 LSB (5.7 ns) or more fits the
 format. Stations from 7.8 to 10.3 m span about 86 LSB and give 0.67.
 
 Fit arithmetic
@@ -289,8 +289,29 @@ the lowest chi-square, and of equal ones the lowest index, so the result
 does not depend on the number of lanes or the order of issue.
 
 A candidate with no hit in some station is not fitted. Otherwise it is
-accepted when chi2 <= ``CHI2_MAX`` and ``SLOPE_MIN`` <= b <= ``SLOPE_MAX``
-(signed compare).
+accepted when all of these hold (signed compares for b and t0):
+
+* chi2 <= ``CHI2_MAX``,
+* ``SLOPE_MIN`` <= b <= ``SLOPE_MAX``,
+* ``T0_MIN`` <= t0 <= ``T0_MAX``, where t0 is the value of the result
+  word's ``t0`` field, limited to -512 to 511.
+
+The t0 window is compared after the limit, so a window whose edge is at
+-512 or 511 also accepts every t0 beyond that edge. With the reset values
+of ``T0_MIN`` and ``T0_MAX`` (-512 and 511) every t0 lies in the window, and
+every result equals that of release 1.1. When ``T0_MIN`` is above
+``T0_MAX`` the window is empty and no candidate is accepted. The window
+never wraps around the ends of the range.
+
+The thresholds act at the end of the pipeline. A result that leaves in
+cycle *n* is decided on ``CHI2_MAX``, ``SLOPE_MIN`` and ``SLOPE_MAX`` as they
+are in cycle *n* - 2, and on ``T0_MIN`` and ``T0_MAX`` as they are in cycle
+*n* - 1. A register write takes effect after the slave has taken the
+transfer and before ``apb_pready`` rises for it. A result that leaves
+before the transfer is taken is therefore decided on the old value, one
+that leaves after the transfer completes on the new value, and one in
+between on either. Moving the window takes two writes, and the results
+that leave between them are decided on a window with one edge moved.
 
 Result word
 -----------
@@ -303,7 +324,7 @@ Result word
      - Meaning
    * - 31
      - ``accepted``
-     - Fitted and within the chi-square threshold and slope window
+     - Fitted and within the chi-square threshold, the slope window and the t0 window
    * - 30
      - ``fitted``
      - Every station had a hit
@@ -384,6 +405,16 @@ The counters wrap at 2^32 and are cleared by a write of any value.
      - RW
      - 40
      - 5:0 age limit in cycles
+   * - 0x018
+     - ``T0_MIN``
+     - RW
+     - 0x200
+     - 9:0 lower t0 bound, signed (reset -512)
+   * - 0x01C
+     - ``T0_MAX``
+     - RW
+     - 0x1FF
+     - 9:0 upper t0 bound, signed (reset 511)
    * - 0x020
      - ``HIT_DROPS``
      - WC
@@ -407,8 +438,10 @@ The counters wrap at 2^32 and are cleared by a write of any value.
 
 WC means that a write of any value clears the counter. An address whose
 two low bits are not 0 is not listed. Each write
-to ``ROAD`` changes only its half of the word. Unwritten bits of RW
-registers read as 0.
+to ``ROAD`` changes only its half of the word. A write to an RW register
+takes only the bits that the table gives, and the other bits read as 0.
+Signed fields are not sign-extended on read, so ``T0_MIN`` reads
+0x00000200 after reset.
 
 Shared resources
 ----------------
@@ -438,6 +471,8 @@ Shared resources
      - The candidate uses the words as read when it enters its operand bank, which may mix old and new station words. Change a road only while no candidate uses it
    * - A counter increment and a clearing write in one cycle
      - The counter holds only the events of the write's own cycle
+   * - A threshold write while candidates are in flight
+     - Results that leave before the slave takes the transfer use the old value, and results that leave after it completes use the new one. See `Combinations and decision`_ for the cycles
    * - Hits and candidates around a ``bist_en`` change
      - See `BIST`_
 
