@@ -21,9 +21,9 @@ set_register_policy keep
 set_keep_registers
 set_thread_count $::env(THREADS)
 
-# Build for area
-# The patch sits on paths with several nanoseconds to spare.
-synthesize -goal area -effort max
+# Build to the patch's budgets
+read_sdc $::env(PATCH_SDC)
+synthesize -effort max
 write_netlist $out/$::env(PATCH_TOP).v
 report_cell_usage > $out/cells.rpt
 puts "patch: [llength [get_cells *]] cells"
