@@ -36,9 +36,10 @@ module t0_window_patch (
     logic       select_max;
     logic [9:0] t0_min_q;
     logic [9:0] t0_max_q;
-    logic       over;
-    logic       under;
-    logic [9:0] t0_limited;
+    logic       inside_positive;
+    logic       inside_negative;
+    logic       inside_top;
+    logic       inside_bottom;
     logic       t0_inside;
 
     // Decode the two new addresses
@@ -71,15 +72,19 @@ module t0_window_patch (
                        | ({10{execute && !cmd_write_q && select_max}} & t0_max_q);
     assign err_d_new = err_d && !(execute && t0_address);
 
-    // Limit t0 from the subtraction's range
-    // In range, bits 18 to 9 of the difference are equal, so bit 18 is the
-    // sign of the limited value in every case.
-    assign over       = !t0_sign && !t0_upper_zero;
-    assign under      = t0_sign && t0_upper_not_ones;
-    assign t0_limited = {t0_sign, over ? 9'h1FF : under ? 9'h000 : t0_low};
+    // Compare the window for either sign of t0
+    // The sign and range bits of release 1.1's subtraction arrive last, so
+    // they only pick among compares made on the low bits beforehand. In
+    // range, bits 18 to 9 of the difference are equal, so bit 18 is also bit
+    // 9 of the limited t0.
+    assign inside_positive = ($signed({1'b0, t0_low}) >= $signed(t0_min_q)) && ($signed({1'b0, t0_low}) <= $signed(t0_max_q));
+    assign inside_negative = ($signed({1'b1, t0_low}) >= $signed(t0_min_q)) && ($signed({1'b1, t0_low}) <= $signed(t0_max_q));
+    assign inside_top      = t0_max_q == 10'h1FF;
+    assign inside_bottom   = t0_min_q == 10'h200;
+    assign t0_inside = t0_sign ? (t0_upper_not_ones ? inside_bottom : inside_negative)
+                               : (t0_upper_zero ? inside_positive : inside_top);
 
     // Accept only inside the window
-    assign t0_inside    = ($signed(t0_limited) >= $signed(t0_min_q)) && ($signed(t0_limited) <= $signed(t0_max_q));
     assign accept_d_new = accept_d && !(check_valid_q && !t0_inside);
 
 endmodule
