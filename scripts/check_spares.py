@@ -1,0 +1,212 @@
+#!/usr/bin/env python3
+"""Spare cell check"""
+
+import argparse
+import os
+import re
+import sys
+
+from defread import KIT_LEFS, read_def, read_settings
+
+
+def read_rows(path):
+    rows = []
+    for line in open(path):
+        if line.startswith("ROW "):
+            words = line.split()
+            rows.append((int(words[3]), int(words[4]), int(words[7]), int(words[11]) if len(words) > 11 else 0))
+        elif line.startswith("COMPONENTS"):
+            break
+    return rows
+
+
+def read_cells(paths):
+    cells = {}
+    master = None
+    pin = None
+    for path in paths:
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+                cells[master] = {"size": None, "pins": {}}
+            elif master is None:
+                continue
+            elif words[:1] == ["SIZE"]:
+                cells[master]["size"] = (float(words[1]), float(words[3]))
+            elif words[:1] == ["PIN"]:
+                pin = words[1]
+                cells[master]["pins"][pin] = {"direction": None, "use": "SIGNAL"}
+            elif words[:1] == ["DIRECTION"] and pin:
+                cells[master]["pins"][pin]["direction"] = words[1]
+            elif words[:1] == ["USE"] and pin:
+                cells[master]["pins"][pin]["use"] = words[1]
+            elif words[:1] == ["END"] and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == master:
+                    master = None
+    return cells
+
+
+def fail(message):
+    print(f"check_spares: FAIL {message}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--lef", action="append")
+    parser.add_argument("--reach", type=float, required=True)
+    parser.add_argument("--step", type=float, default=10.0)
+    args = parser.parse_args()
+
+    # Read the inputs
+    lefs = args.lef
+    if not lefs:
+        root = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
+        lefs = [os.path.join(root, KIT_LEFS[0])]
+    for path in [args.def_file, args.settings] + lefs:
+        if not os.path.isfile(path):
+            fail(f"input: {path} is missing")
+            return 1
+    print(f"check_spares: reading {args.def_file}")
+    settings = read_settings(args.settings)
+    design = read_def(args.def_file)
+    rows = read_rows(args.def_file)
+    cells = read_cells(lefs)
+    for key in ("spare_masters", "spare_tie_master", "tie_fanout"):
+        if key not in settings:
+            fail(f"input: {key} is not set in {args.settings}")
+            return 1
+    if "dbu" not in design or not rows or not design["components"] or not design["nets"]:
+        fail(f"input: {args.def_file} has no units, rows, components or nets")
+        return 1
+    spare_masters = settings["spare_masters"]
+    tie_master = settings["spare_tie_master"]
+    tie_fanout = int(settings["tie_fanout"])
+    for master in spare_masters + [tie_master]:
+        if master not in cells or cells[master]["size"] is None:
+            fail(f"input: {master} is not in the cell LEF")
+            return 1
+    dbu = design["dbu"]
+    failures = 0
+
+    # Count the spares by kind
+    spares = {master: [] for master in spare_masters}
+    ties = []
+    strays = []
+    for name, component in design["components"].items():
+        if not name.startswith("spare"):
+            continue
+        master = component["master"]
+        if component["x"] is None:
+            fail(f"placed: {name} is not placed")
+            failures += 1
+            continue
+        width, height = cells[master]["size"] if master in cells else (0.0, 0.0)
+        centre = (component["x"] / dbu + width / 2, component["y"] / dbu + height / 2)
+        if master in spares:
+            spares[master].append((name, centre))
+        elif master == tie_master:
+            ties.append(name)
+        else:
+            strays.append(name)
+    for master in spare_masters:
+        print(f"check_spares: {master:18s} {len(spares[master])}")
+    print(f"check_spares: {tie_master:18s} {len(ties)}")
+    for name in strays:
+        fail(f"kind: {name} is of no spare kind ({design['components'][name]['master']})")
+        failures += 1
+
+    # Find each pin's net
+    pin_net = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            pin_net[(instance, pin)] = net
+    net_driver = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            component = design["components"].get(instance)
+            if component and component["master"] == tie_master:
+                net_driver[net] = instance
+
+    # Check the inputs and outputs of every spare
+    for master, placed in spares.items():
+        for name, _ in placed:
+            for pin, info in cells[master]["pins"].items():
+                if info["use"] != "SIGNAL":
+                    continue
+                net = pin_net.get((name, pin))
+                if info["direction"] == "INPUT" and (net is None or net not in net_driver):
+                    fail(f"tie: {name}/{pin} is on {net or 'no net'}, which no {tie_master} drives")
+                    failures += 1
+                elif info["direction"] == "OUTPUT" and net is not None:
+                    fail(f"output: {name}/{pin} drives {net}")
+                    failures += 1
+
+    # Check the tie fanout
+    for net, driver in net_driver.items():
+        loads = len(design["nets"][net]) - 1
+        if loads > tie_fanout:
+            fail(f"fanout: {net} from {driver} has {loads} loads, over {tie_fanout}")
+            failures += 1
+
+    # Sample the rows on a fine grid
+    origin_x = min(row[0] for row in rows) / dbu
+    origin_y = min(row[1] for row in rows) / dbu
+    site = cells[tie_master]["size"]
+    samples = []
+    for row_x, row_y, count, step in rows:
+        x0 = row_x / dbu
+        y0 = row_y / dbu
+        x1 = x0 + count * (step / dbu if step else site[0])
+        j = int(-(-(y0 - origin_y - args.step / 2) // args.step))
+        y = origin_y + args.step / 2 + j * args.step
+        if y >= y0 + site[1]:
+            continue
+        i = int(-(-(x0 - origin_x - args.step / 2) // args.step))
+        x = origin_x + args.step / 2 + i * args.step
+        while x <= x1:
+            samples.append((x, y))
+            x += args.step
+    print(f"check_spares: {len(samples)} sample points on a {args.step:g} um grid over the rows")
+
+    # Find the farthest sample from each kind
+    for master, placed in spares.items():
+        if not placed:
+            fail(f"reach: no {master} spare")
+            failures += 1
+            continue
+        worst = (-1.0, None, None)
+        beyond = []
+        for x, y in samples:
+            best = None
+            for name, (cx, cy) in placed:
+                distance = abs(cx - x) + abs(cy - y)
+                if best is None or distance < best[0]:
+                    best = (distance, name)
+            if best[0] > worst[0]:
+                worst = (best[0], (x, y), best[1])
+            if best[0] > args.reach:
+                beyond.append((x, y))
+        ok = worst[0] <= args.reach
+        point = f"({worst[1][0]:.2f}, {worst[1][1]:.2f})"
+        message = f"reach: {master} {worst[0]:.1f} um at {point}, nearest {worst[2]}"
+        if ok:
+            print(f"check_spares: PASS {message}")
+        else:
+            box = (min(x for x, y in beyond), min(y for x, y in beyond),
+                   max(x for x, y in beyond), max(y for x, y in beyond))
+            fail(message + f", over {args.reach:g}; {len(beyond)} of {len(samples)} samples over it, "
+                 f"within x {box[0]:.0f} to {box[2]:.0f} and y {box[1]:.0f} to {box[3]:.0f}")
+            failures += 1
+
+    print(f"check_spares: {sum(len(placed) for placed in spares.values())} spares, "
+          f"{len(ties)} ties, {failures} failures")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,3 @@
+# reach: 1000
+# expect: FAIL input:
+/^NETS /,/^END NETS/d
