@@ -7,7 +7,13 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
-read_db $build_dir/13_hold.odb
+
+# Read the last repair, of the flow or of an ECO
+set final_stage 13_hold
+if {[info exists ::env(FINISH_FROM)]} {
+    set final_stage $::env(FINISH_FROM)
+}
+read_db $build_dir/$final_stage.odb
 
 # Write the database, DEF and netlist
 write_db $build_dir/final.odb

@@ -26,9 +26,9 @@ views: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
 	done
 	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
 	cp $(FINAL_NETLIST) $(VIEWS_DIR)/$(TOP).v
-	cp flow/bitslice.tcl $(PNR_DIR)/bitslice_sites.tsv $(PNR_DIR)/bitslice_registers.tsv $(VIEWS_DIR)/
-	python3 scripts/bitslice_report.py --def $(FINAL_DEF) --sites $(PNR_DIR)/bitslice_sites.tsv \
-		--registers $(PNR_DIR)/bitslice_registers.tsv --limit 2.0 > $(VIEWS_DIR)/bitslice_report.txt
+	cp flow/bitslice.tcl $(BITSLICE_DIR)/bitslice_sites.tsv $(BITSLICE_DIR)/bitslice_registers.tsv $(VIEWS_DIR)/
+	python3 scripts/bitslice_report.py --def $(FINAL_DEF) --sites $(BITSLICE_DIR)/bitslice_sites.tsv \
+		--registers $(BITSLICE_DIR)/bitslice_registers.tsv --limit 2.0 > $(VIEWS_DIR)/bitslice_report.txt
 	python3 scripts/lef_antenna.py --abstract $(VIEWS_WORK)/$(TOP).abstract.lef --def $(FINAL_DEF) $(VIEW_LEFS) \
 		--out $(VIEWS_DIR)/$(TOP).lef --table $(VIEWS_WORK)/antenna.tsv
 	for mode in func shift; do \

@@ -110,6 +110,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--chain-spread", type=int, default=1,
+                        help="largest difference between clk_core chain lengths")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.def_file}")
@@ -243,12 +245,14 @@ def main():
         inversions += inverted
         lengths.append(len(flops))
         on_chain.update(flops)
-    scan_flops = [n for n, c in design["components"].items() if c["master"] in scan_masters]
+    # Spare flops stay off the chains until a change uses them
+    scan_flops = [n for n, c in design["components"].items()
+                  if c["master"] in scan_masters and not n.startswith("spare_")]
     core_lengths = lengths[:int(settings["core_chain_count"])]
-    balanced = bool(core_lengths) and max(core_lengths) - min(core_lengths) <= 1
+    balanced = bool(core_lengths) and max(core_lengths) - min(core_lengths) <= args.chain_spread
     checker.check("scan chains", complete and balanced and len(on_chain) == len(scan_flops),
                   f"lengths {lengths}, {len(on_chain)} of {len(scan_flops)} scan flops on chains, "
-                  f"all reach scan_out {complete}, clk_core chains within one flop {balanced}, {inversions} inverting hops")
+                  f"all reach scan_out {complete}, clk_core chains within {args.chain_spread} flops {balanced}, {inversions} inverting hops")
 
     print(f"check_floorplan: {checker.passes} passed, {checker.failures} failed")
     return 1 if checker.failures else 0
