@@ -622,19 +622,6 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route"
 global_route -end_incremental
 
-# Keep the router off every other net
-# The router moves neighbours to make way unless they are dont_touch, and the
-# chip keeps release 1.1's wires where the ECO does not need them changed.
-set held [list]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net isDoNotTouch]} {
-        continue
-    }
-    $net setDoNotTouch 1
-    lappend held $net
-}
-puts "eco: [llength $held] nets held"
-
 # Route the changes
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
     -output_drc $build_dir/14_eco_drc.rpt -verbose 1
@@ -646,9 +633,6 @@ if {[check_antennas -report_file $build_dir/14_eco_antenna.rpt] > 0} {
 }
 if {[file size $build_dir/14_eco_drc.rpt] > 0} {
     error "eco: the router left violations, see $build_dir/14_eco_drc.rpt"
-}
-foreach net $held {
-    $net setDoNotTouch 0
 }
 
 # Fill the rows again
