@@ -14,8 +14,14 @@ plan (Fedaia-TOF design plan).
 Hand-off views
 --------------
 
+Release 1.2 is an ECO on the routed release 1.1 layout. Every release 1.1
+cell keeps its place, and the outline, the ports and every pin shape and
+order are those of release 1.1 and release 1.0, so the block's abstract
+does not change for the chip. The ECO adds cells, so the base layers
+change and the chip must take the whole new GDS, not a metal mask set.
+
 ``make views`` writes the views below into ``build/views/`` from the routed
-block (``build/pnr/final.def``, ``final.gds`` and ``final.v``), and then
+block (``build/eco/final.def``, ``final.gds`` and ``final.v``), and then
 runs the read-back checks of the next section. ``MANIFEST.tsv`` lists every
 file with its size and SHA-256. Its header names the commit that the views
 were built from (marked ``-dirty`` when the checkout had changes), the
@@ -414,9 +420,11 @@ relation between their phases.
 Scan
 ----
 
-Every flop of the block is a scan flop, 6,098 in all, on eight chains.
-Chains 0 to 6 are on ``clk_core`` and hold 858 or 859 flops each, and
-chain 7 is on ``pclk`` and holds 88. Chain *n* runs from ``scan_in[n]`` to
+Every flop of the block is a scan flop, 6,118 in all, on eight chains.
+Chains 0 to 6 are on ``clk_core`` and hold 858 or 859 flops each, except
+chain 6, which holds 878 since the release 1.2 ECO stitched its 20 new
+flops into it. Chain 7 is on ``pclk`` and holds 88. The spare flops are on
+no chain (section Spare cells). Chain *n* runs from ``scan_in[n]`` to
 ``scan_out[n]``, and each scan output is driven by a buffer beside its pin.
 Four lockup latches (``sg13g2_dllrq_1``, transparent while the clock is
 low) sit on the ``clk_core`` chains where a chain passes from one clock
@@ -450,6 +458,26 @@ which are on the chains themselves. The block's constraints time shift
 only; capture at 25 MHz is covered by the functional timing at
 120.24 MHz. The chains were shifted end to end in simulation of the routed
 netlist (``make final-sims``).
+
+Spare cells
+-----------
+
+The block holds 113 islands of spare cells for metal-only fixes, on a
+checkerboard of about 110 um over the standard-cell rows. Each island holds
+one ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``,
+``sg13g2_mux2_1`` and ``sg13g2_sdfrbpq_1`` (565 cells) and two
+``sg13g2_tielo`` (226). Their names begin with ``spare``, followed by the
+island's grid row and column and the kind (``spare_6_8_xor2``, for example),
+so that a metal-only change can list them. Every spare input is tied low
+through a tie cell of its island (nets ``spare_ROW_COLUMN_low0`` and
+``low1``), and every output is open. The spare flop sits in reset without a
+clock. Spares and their tie nets are dont_touch: clear that on a spare
+before you use it.
+
+A spare flop that a later change uses must be put on a scan chain in the
+same change, and its clock taken from a ``clk_core`` leaf with a free sink.
+Where the rows are full, mostly under the road table, a spare of some kind
+can lie up to 242 um away (design plan, section Spare cells).
 
 Resets
 ------

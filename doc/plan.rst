@@ -931,13 +931,22 @@ difference as follows.
   (``make eco-cases``). Sign-off's equivalence check proves the result
   against the synthesized new RTL.
 
-The module is synthesized for area with the block's register rules, and
-``scripts/eco_patch.py`` turns the netlist and the taps into the readable
-patch ``eco/t0_window.patch``, whose new registers take the names that the
-block's synthesis gives them. ``make eco-patch`` fails unless the committed
-patch is the one that the module gives.
+The module is synthesized with the block's register rules to the budgets
+of ``eco/t0_window_patch.sdc``, and ``scripts/eco_patch.py`` turns the
+netlist and the taps into the readable patch ``eco/t0_window.patch``, whose
+new registers take the names that the block's synthesis gives them.
+``make eco-patch`` fails unless the committed patch is the one that the
+module gives.
 
-The patch holds 148 cells, 20 of them registers. It is the smallest one
+Release 1.1's subtraction gives the low bits of t0 0.9 to 2.6 ns after the
+clock and the sign and range bits 5.1 to 5.4 ns after it, at the slow
+corner. A first patch built for area limited t0 first and compared after
+it, so the late bits rippled through the whole compare, and result bit 31
+missed setup by 1.9 ns on the routed layout. The patch now compares the
+low bits against the window for either sign and lets the late bits only
+pick the result, and its SDC gives synthesis those arrivals.
+
+The patch holds 147 cells, 20 of them registers. It is the smallest one
 found because it adds only the new function. Copying the fan-in cones of
 the changed registers from the synthesized new RTL, the usual method, would
 bring the whole read multiplexer of ``rdata_q[9:0]`` and the t0 subtraction
@@ -983,6 +992,221 @@ added by the patch and its repair (148 + 20, spare cells apart), at most
 600 nets routed again (150 + 80 + 230 + 100 = 560, rounded up), and power
 and setup as in release 1.1 (at most 41.0 mW, at least +0.45 ns at the slow
 corner).
+
+The patch later lost one cell (147), when it was rebuilt to its timing
+budgets.
+
+Release 1.1 clock tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+The new flops join release 1.1's ``clk_core`` tree, so its skew was traced
+first, in the sign-off runs signoff2 (release 1.0) and signoff3 (release
+1.1), from their sink arrivals and routed databases.
+
+Clock skew rose from 0.184 to 0.397 ns (slow corner) at both ends. At the
+late end, release 1.1 allowed ``sg13g2_buf_2`` in the tree, and the tree
+builder used one on a trunk net as well as on the leaves:
+``clkbuf_2_2_0_clk_core`` drives 571 um of wire with a slew of 0.315 ns and
+takes 0.349 ns, and the ``buf_8`` after it adds 0.324 ns. The 298
+free-running sinks below it (227 in ``u_regs`` and 63 ``u_road_mem.rdata_q``)
+arrive 0.174 ns after the clock mean on average, and the latest at 1.886 ns
+against 1.765 ns in release 1.0. At the early end sits ``scan_lockup_1``,
+a latch that sign-off times on the falling edge, alone on a leaf of the
+decision unit's gated branch, which has one buffer stage fewer than before.
+Without the lockup latches the spread is 0.271 ns (0.136 ns in release
+1.0).
+
+Port skew rose from 0.086 to 0.220 ns (bar 0.5 ns) for the same reason:
+in both releases it is set by ``bist_rt_dout``, launched by
+``u_road_mem.rdata_q`` on the late branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure, slow corner, ``clk_core``
+     - signoff2
+     - signoff3
+   * - Clock skew
+     - 0.184 ns
+     - 0.397 ns
+   * - Earliest sink, ``scan_lockup_1``
+     - 1.581 ns
+     - 1.490 ns
+   * - Latest sink
+     - 1.765 ns
+     - 1.886 ns
+   * - Free-running sinks, mean
+     - 1.705 ns
+     - 1.779 ns
+   * - Port skew
+     - 0.086 ns
+     - 0.220 ns
+
+The cure is a tree without ``buf_2`` on its trunk, which changes the tree
+and is left to the next full layout. For the ECO it means that the
+registers that the patch taps are late (``u_regs``, about 0.17 ns after the
+mean) or early (``u_decision``, behind its gate), and that the leaves near
+them are nearly all full.
+
+New registers on the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 has 120 free leaf sinks, nearly all far from the patch: near
+``u_regs`` four leaves have one free sink each. The ECO therefore takes each
+new flop's clock from an ungated ``clk_core`` net with a free sink, within
+700 um, whose arrival lies within 0.45 ns of the mean arrival of the 39
+registers that the patch taps, at least cost (the arrival difference plus
+1 ps a um). Four flops take the free ``u_regs`` leaves, 15 the nets that
+feed leaf buffers one level up (``clknet_4_*__f``, about 0.2 ns earlier, as
+early as the decision unit's flops), and one ``clknet_3_3_0``, 0.42 ns
+earlier. The flops are then placed beside their clock nets' drivers, so the
+clock wires stay short, and the patch's gates at the mean of the pins they
+join. No clock buffer is added.
+
+The other connections follow the neighbours. Each new flop is reset from a
+reset net of a ``u_regs`` register with a free sink, and enabled for scan
+by one of three new ``scan_en`` leaf buffers on the tree's root net, since
+the tree's leaves near it are full. The 20 flops are stitched, in order of
+distance, between the two ungated flops of the nearest chain link
+(``u_regs.chi2_max_q[12]`` and ``[13]``), which makes chain 6 878 flops long
+against 858 and 859. A tap net with no free sink (``cmd_addr_q[2]``) gets a
+buffer that takes its farthest load and the patch's.
+
+New cells are legalised with every release 1.1 cell locked, and the spare
+cells then take free sites. Only nets with a new or moved pin lose their
+wires and are routed again. The router still moves neighbours to make
+way, dont_touch or not. Stage ``15_eco_timing`` extracts the layout as
+sign-off does, with sign-off's Liberty files, and repairs setup to
+0.55 ns and hold to 0.02 ns on changed paths only: every release 1.1 cell
+is kept from the repair, and the stage fails if an untouched path is under
+either margin.
+
+Current density
+~~~~~~~~~~~~~~~
+
+The worst current-density ratio of the grid rose from 0.292 (signoff2) to
+0.412 (signoff3), on a Metal1 segment at the west end of a VDD rail at
+(69.73, 480.06) um. The check judges it as a cell pin, because the drop
+analysis joins the rail 0.013 um outside it, so the figure is really the
+rail's current: 65.8 uA, the sum of the 22 cells west of it. The core
+begins at x = 15 um and the first VDD strap is at x = 90.36 um, so that
+part of each rail is fed from one side. In release 1.1, 42% of the current
+is one cell, ``clkbuf_leaf_5_clk_core``, a ``buf_16`` leaf that draws
+27.4 uA where ``buf_4`` leaves drew 8.4 uA in release 1.0. Judged as a
+rail, the segment reads 0.150.
+
+A new cell raises the figure only on a rail end west of x = 90 um, by its
+own current (a scan flop about +0.04). The ECO's logic lies at x > 1,500
+um, and the spare cells are held in reset or tied and draw leakage only.
+
+SRAM clock lead and BIST delay cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM clocks of stations S2 and S3 lead by 0.11 ns against the plan's
+0.4 ns (signoff3). The 813 cells named with the cell-area goal are hold
+cells that drive further delay cells or logic. Traced from their loads,
+release 1.1's 936 hold cells (11,732 um2) are 164 on the station BIST
+ports, 337 from flops into the station SRAMs, 237 on the road table BIST
+ports, 43 from flops into the road table, 133 from other ports into flops
+and 22 elsewhere.
+
+Each 0.1 ns of lead adds 0.1 ns of hold slack and takes 0.1 ns of setup
+slack at the slow corner, and adds 0.044 to 0.057 ns of hold slack at the
+fast corner, where hold binds. The S2 and S3 BIST pins keep 0.79 ns of
+setup slack, so about 0.45 ns of lead is the most that setup allows. A
+first-order estimate, removing hold cells nearest the SRAM first wherever
+every SRAM pin below keeps 0.15 ns of hold margin at both corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clocks
+     - BIST ports into station SRAMs
+     - Flops into station SRAMs
+   * - As built
+     - 93 cells, 833 um2
+     - 38 cells, 303 um2
+   * - S2 and S3 lead 0.4 ns
+     - 98 cells, 887 um2
+     - 95 to 103 cells, 909 to 1,038 um2
+   * - All stations lead 0.4 ns
+     - 121 to 130 cells, 1,194 to 1,328 um2
+     - 147 to 167 cells, 1,325 to 1,608 um2
+
+A branch of its own for the S2 and S3 clocks would save about 62 to 70
+cells (0.7k um2) beyond those removable today, and one for all four
+stations about 137 to 166 (1.4k to 1.8k um2). The estimate ignores slew
+changes, the repair's own margins, placement changes and the new branch's
+buffers, and its uncertainty is about a third. No case closes the 6,516
+um2 between release 1.1's 741,516 um2 and its 735,000 um2 goal. It was not
+checked by a layout run.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 adds islands of spare cells so that a later fix can be made in
+metal alone. A fix should find a spare of each kind within about 110 um of
+routing (Manhattan) distance.
+
+Islands on a checkerboard of pitches px and py reach every point within
+(px + py) / 2, so a lattice of reach R needs A / (2 R^2) islands. The
+standard-cell rows cover 1,721,310 um2 of the 2,461,662 um2 core, which
+gives 71 islands at R = 110 um for an ideal lattice. A lattice that reaches
+the core's edges and the channels west of the station SRAMs needs more: at
+110 um it has 124 points, each moved to the nearest row. Four islands are
+added where holes remained beside the macros, and 15 are dropped because
+every row point within reach of them has another island, which leaves 113.
+
+Each island holds one cell of each kind below, for the usual metal fixes,
+and two tie cells, because the fanout limit of 8 binds them and an island
+has 14 inputs. An inverter is left out: a NAND or NOR with its inputs
+joined serves as one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cell
+     - Count
+     - Serves
+   * - ``sg13g2_nand2_1``
+     - 113
+     - gated or inverted condition
+   * - ``sg13g2_nor2_1``
+     - 113
+     - gated or inverted condition
+   * - ``sg13g2_xor2_1``
+     - 113
+     - changed compare bit
+   * - ``sg13g2_mux2_1``
+     - 113
+     - mux select
+   * - ``sg13g2_sdfrbpq_1``
+     - 113
+     - one more flop with reset, the registers' scan flop
+   * - ``sg13g2_tielo``
+     - 226
+     - ties, 8 and 6 loads
+
+The 565 spare cells are 1.26% of release 1.1's 44,771 placed cells (1.77%
+with their ties). The spare flop has D, SCD, SCE, CLK and RESET_B tied
+low, so it sits in reset without a clock. Spares and tie nets are
+dont_touch.
+
+The spares take free sites only, the widest cell first, nearest the
+island's centre within 30 um and 4 rows, a reach that doubles where nothing
+fits. Where an island's cells would spread over more than 10 um, its centre
+may shift by 15 um.
+
+The reach is missed where full rows spread an island's cells. On the
+release 1.2 layout the worst points lie under the road table, and 1% to
+5% of the row area is beyond 110 um of some kind (the flop most, whose
+16.8 um needs the longest free stretch). ``make spares-check`` gives the
+figures, and the README lists the miss. Meeting the reach there takes
+islands planned from the free stretches, or sites kept free at the next
+placement.
 
 References
 ----------
