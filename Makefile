@@ -276,17 +276,6 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CURRENT_DENSITY = python3 scripts/check_current_density.py build/signoff/full --def $(FINAL_DEF) --lef $(TECH_LEF)
 CURRENT_DENSITY_CASES = bash scripts/test_current_density.sh build/signoff/full $(FINAL_DEF) $(TECH_LEF)
 
-# SIGNOFF_FLAGS=--release gives the release run, followed by make views
-# The command refuses --record with --release, so the record is written in a
-# sign-off run of its own beforehand.
-SIGNOFF_FLAGS ?=
-
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_DEF_1.1) $(OWN_CHECKS)
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
-	$(CURRENT_DENSITY)
-	$(CURRENT_DENSITY_CASES)
-	$(SPARES_CHECK) || echo "spares: the reach is missed, which the README lists as open"
-
 # Spare cells of the ECO
 # Their reach is missed where full rows spread the islands, so its check is
 # a listed miss and does not stop the sign-off. Its bad inputs must fail.
@@ -300,6 +289,17 @@ spares-cases: $(FINAL_DEF)
 	bash scripts/test_spares.sh $(FINAL_DEF)
 
 OWN_CHECKS += spares-cases
+
+# SIGNOFF_FLAGS=--release gives the release run, followed by make views
+# The command refuses --record with --release, so the record is written in a
+# sign-off run of its own beforehand.
+SIGNOFF_FLAGS ?=
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_DEF_1.1) $(OWN_CHECKS)
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
+	$(CURRENT_DENSITY)
+	$(CURRENT_DENSITY_CASES)
+	$(SPARES_CHECK) || echo "spares: the reach is missed, which the README lists as open"
 
 .PHONY: current-density
 current-density:
