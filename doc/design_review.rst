@@ -128,28 +128,28 @@ passed in the sign-off run that the README names.
      - high
      - Two signed compares on the limited t0. The specification states that a window with ``T0_MIN`` above ``T0_MAX`` is empty and accepts nothing, and that the other result fields do not change
      - ``+test=window``, the empty-window case (``T0_MIN`` = ``T0_MAX`` + 1) for a track inside the range, a negative one and tracks limited to 511 and -512
-     - open
+     - passes
    * - T2
      - ``T0_MIN`` = 300 and ``T0_MAX`` = -300 (0x12C and 0x2D4). Compared unsigned, this is the window 300 to 724, which wraps and accepts a t0 of 400 or -400. The ordinary window -20 to 40 reads as 1004 to 40 and accepts nothing
      - high
      - Signed compares. The specification states that the window never wraps and is empty when ``T0_MIN`` is above ``T0_MAX``
      - ``+test=window``, windows 300 to -300 and 511 to -512 for every track, edges on negative t0, and windows across 0 in the writes under traffic
-     - open
+     - passes
    * - T3
      - ``T0_MAX`` is lowered from 511 to 0 while three candidates are in flight. The t0 compare sits one stage after the chi-square and slope compares, and the specification did not say which results the write reaches, so the host cannot tell which results and which ``ACCEPTED`` counts used the old window
      - medium
      - The specification gives the cycle in which each threshold acts (*n* - 2 for chi-square and slope, *n* - 1 for the t0 window, for a result in cycle *n*) and, at APB, the old value before the slave takes the transfer and the new value after it completes. The model decides every result as it leaves
      - ``+test=window``, five window writes each with a candidate in flight and every result before and after a write checked against its side. ``+test=random``, window writes under traffic in bursts 4 and 5
-     - open
+     - passes
    * - T4
      - At the reset window of -512 to 511 a candidate with t0 = 735 must be accepted with the field 511, as in release 1.1. A compare on the unlimited 19-bit t0 rejects it, and so changes release 1.1 results at reset values. ``T0_MIN`` read back sign-extended would give 0xFFFFFE00 where the register map gives 0x200
      - high
      - The compare uses the limited ``t0`` field. ``T0_MIN`` and ``T0_MAX`` reset to -512 and 511 with the core reset alone, take bits 9:0 of a write and read back with bits 31:10 at 0. The specification states that every result at reset values equals release 1.1's
      - ``+test=window``, reset values read back, writes with bits above 9 set, and the reset-window case for tracks limited to 511 and -512. ``+test=core_reset``, the window read back at reset values after a core reset in mid-traffic. ``+test=apb_reset``, the window kept through APB resets. Every release 1.1 run at reset values
-     - open
+     - passes
    * - T5
      - Found by the testbench. The release 1.1 random run reads address 0x018 and expects ``apb_pslverr``, because the address was not listed. Release 1.2 places ``T0_MIN`` there, so the check fails on a correct block
      - low
      - The check reads 0x030 instead, which stays unlisted. The window run reads 0x018 and 0x01C as registers and checks the unlisted 0x01A and 0x01F
      - ``+test=random``, ``+test=window``
-     - open
+     - passes

@@ -88,3 +88,36 @@ The goal stays open in ``signoff/pending`` with its best figure.
 Not tried: holding every other net as special wiring while the changed
 nets are routed and splicing their wiring back into the DEF, which is the
 remaining cure.
+
+eco2: whole sign-off on the working tree
+----------------------------------------
+
+``signoff run signoff/fedaia_tof.toml -j 4 --out build/signoff/eco2`` on the
+eco1e layout without its padding (routed DEF md5 96c895eb..., the same
+after the dont_touch hold was taken out of the stage) passed 29 checks,
+with equivalence against the synthesized new RTL, rtl, crossings, frozen,
+DRC and LVS among them. It failed the nets goal and the record, which was
+not written in this run::
+
+   PASS  frozen       5 of 5 items passed, 323 s
+   PASS  equiv        6 of 6 items passed, 155 s
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 745 (at most 600)
+   figures: ... cell_area_um2=7.5819e+05 power_mw=39.815 setup_slack_ns=0.62401 hold_slack_ns=0.087837 ... eco_cells_added=151
+
+The current density check read the same worst ratio as release 1.1
+(0.412), so the new cells did not raise it. Clock skew rose from 0.397 to
+0.503 ns: the new flop ``u_regs.t0_min_q[8]`` on ``clknet_3_3_0_clk_core``
+is the earliest sink (1.447 ns), and ``u_road_mem.rdata_q[34]`` and the new
+``u_regs.t0_min_q[9]`` the latest (1.950 ns), since the new sinks load the
+late branch's nets.
+
+place3: the full flow of the new RTL
+------------------------------------
+
+``make place own-sims THREADS=4`` ran the full flow on the release 1.2 RTL
+(37,488 cells from synthesis) to detailed placement, as CI does, so a later
+full layout starts from a working flow. It placed 42,887 cells and 5
+macros at 57.5% utilization with +0.10 ns of setup on estimated wires, and
+the floorplan, scan, bit-slice (2,080 of 2,080 at their sites) and scan
+shift checks passed. It was not routed.

@@ -35,3 +35,11 @@ merge3,m3,slack power placement,0.181,0.00,0.107,,,747160,
 merge4,m4,slack power placement,0.788,0.00,0.118,,,741520,
 signoff3,s3,signoff (open: cell area goal),0.788,0.00,0.118,0,0,741516,58.4
 release2,rel2,signoff (release bars: cell area goal fails) and views,0.788,0.00,0.118,0,0,741516,58.4
+place3,p3,9_detail (full flow of the release 1.2 RTL),0.10,0.00,,,,,57.5
+eco1a,e1a,15_eco_timing (patch built for area),-1.887,,0.088,,0,,
+eco1b,e1b,frozen placement slack clocks electrical power goals,0.751,0.00,0.090,,,758180,
+eco1c,e1c,15_eco_timing (tap buffer),0.546,0.00,0.088,,0,,
+eco1d,e1d,15_eco_timing (other nets dont_touch),0.546,0.00,0.088,,0,,
+eco1e,e1e,15_eco_timing (spares after the patch and padded),0.561,0.00,0.087,,0,,
+eco2,e2,signoff on the working tree (open: nets goal),0.624,0.00,0.088,0,0,758185,59.1
+signoff4,s4,signoff (open: nets goal),0.624,0.00,0.088,0,0,758185,59.1
