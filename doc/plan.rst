@@ -1057,10 +1057,10 @@ Release 1.1 has 120 free leaf sinks, nearly all far from the patch: near
 new flop's clock from an ungated ``clk_core`` net with a free sink, within
 700 um, whose arrival lies within 0.45 ns of the mean arrival of the 39
 registers that the patch taps, at least cost (the arrival difference plus
-1 ps a um). Four flops take the free ``u_regs`` leaves, 15 the nets that
-feed leaf buffers one level up (``clknet_4_*__f``, about 0.2 ns earlier, as
-early as the decision unit's flops), and one ``clknet_3_3_0``, 0.42 ns
-earlier. The flops are then placed beside their clock nets' drivers, so the
+1 ps a um). Five flops take free leaf sinks (the four ``u_regs`` leaves
+and a road table leaf about 570 um away), 14 the nets that feed leaf
+buffers one level up (``clknet_4_*__f``, about 0.2 ns earlier, as early as
+the decision unit's flops), and one ``clknet_3_3_0``, 0.42 ns earlier. The flops are then placed beside their clock nets' drivers, so the
 clock wires stay short, and the patch's gates at the mean of the pins they
 join. No clock buffer is added.
 
