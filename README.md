@@ -16,9 +16,15 @@ and the outline and every pin are those of release 1.1. It is not fully
 signed off: every check passed but the goal on the nets routed again,
 which stays open (below). The whole sign-off run `signoff4` (`make
 signoff` on a clean checkout of commit `73241ea`) ended in `SIGNOFF OPEN`
-with that goal pending. The record is [runs/signoff4.rst](runs/signoff4.rst),
-and the ECO runs are in [runs/eco1.rst](runs/eco1.rst). The release run
-follows on the release commit.
+with that goal pending. The release run `release3` (`make signoff` with
+the release bars, then `make views`, on a clean checkout of the release
+commit `3266600`) ended in `SIGNOFF FAIL` on that goal alone, with the same
+layout (GDS SHA-256 `55ab870f5074...`) and figures, compared signoff4's
+record, and wrote and read back every view. The records are
+[runs/signoff4.rst](runs/signoff4.rst) and
+[runs/release3.rst](runs/release3.rst), and the ECO runs are in
+[runs/eco1.rst](runs/eco1.rst). Later commits add only these records and
+documents.
 
 ![Routed layout of release 1.2: station memories on the west, road table on the north edge, gather and fit lanes east of them](runs/signoff4.png)
 
@@ -53,7 +59,7 @@ with `SIGNOFF PASS`).
 | Coverage, lines / branches | 90% | 99.4% / 99.3% | 99.4% / 99.3% | 99.4% / 99.4% |
 | Scan shift through every chain | every flop on a chain | 8 chains, 6,098 flops | 8 chains, 6,098 flops | 8 chains, 6,118 flops |
 | Control outputs known after reset | no X | none unknown | none unknown | none unknown |
-| Hand-off views read back | within 30 ps of the flat block | 18 ps | 7 ps (release2) | 7 ps (eco2 layout, working tree) |
+| Hand-off views read back | within 30 ps of the flat block | 18 ps | 7 ps (release2) | 7 ps (release3) |
 
 ## What the ECO added
 
