@@ -112,7 +112,9 @@ Clock insertion
 The Liberty models give the clock insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core`` and
 ``pclk``. The table gives the rising edge at zero input transition, in the
-views of release2.
+views of release3 (release 1.2). The ECO's new sinks on the late branch
+raised the ``clk_core`` maximum by 0.06 ns at the slow corner against
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -123,18 +125,18 @@ views of release2.
      - ``pclk`` min (ns)
      - ``pclk`` max (ns)
    * - slow
-     - 1.216
-     - 1.808
+     - 1.215
+     - 1.871
      - 0.359
-     - 0.374
+     - 0.375
    * - typ
      - 0.783
-     - 1.149
+     - 1.192
      - 0.230
-     - 0.242
+     - 0.243
    * - fast
      - 0.528
-     - 0.775
+     - 0.795
      - 0.161
      - 0.171
 
@@ -204,11 +206,11 @@ makes the ``clk_core`` driver about 10 ps slower. An input whose port drives
 a long wire, as ``scan_in[0]`` did to a buffer that placement repair had put
 at its chain's first flop, differs by up to 44 ps, which is why every input
 gets its buffer at the pin. Reading the tables between their points adds at
-most 5 ps. The largest difference measured in the views of release2 is 7 ps
-(18 ps in release 1.0), which leaves room for a changed layout. A model that counts the port drivers into its arcs
+most 5 ps. The largest difference measured in the views of release3 (release
+1.2) is 7 ps, as in release 1.1 (18 ps in release 1.0), which leaves room for a changed layout. A model that counts the port drivers into its arcs
 differs by 0.18 to 0.31 ns.
 
-.. list-table:: View against flat block, worst slack (ns), views of release2
+.. list-table:: View against flat block, worst slack (ns), views of release3
    :header-rows: 1
 
    * - Group
@@ -217,54 +219,54 @@ differs by 0.18 to 0.31 ns.
      - Fast setup
      - Fast hold
    * - ``hit*``
-     - 1.544 / 1.540
-     - 0.209 / 0.215
-     - 3.520 / 3.517
+     - 1.542 / 1.537
+     - 0.211 / 0.216
+     - 3.519 / 3.516
      - 0.083 / 0.087
    * - ``cand_*`` inputs
-     - 1.475 / 1.471
-     - 0.498 / 0.503
-     - 2.877 / 2.873
-     - 0.168 / 0.172
+     - 1.472 / 1.467
+     - 0.486 / 0.492
+     - 2.875 / 2.872
+     - 0.164 / 0.169
    * - ``cand_ready``
-     - 1.880 / 1.887
-     - 1.212 / 1.207
-     - 3.154 / 3.158
-     - 0.350 / 0.347
+     - 1.881 / 1.887
+     - 1.210 / 1.205
+     - 3.153 / 3.158
+     - 0.349 / 0.346
    * - ``res_*``
      - 3.306 / 3.313
-     - 0.267 / 0.262
-     - 3.946 / 3.950
-     - 0.050 / 0.047
+     - 0.270 / 0.265
+     - 3.945 / 3.950
+     - 0.051 / 0.048
    * - ``apb_*`` inputs
      - 7.313 / 7.310
-     - 0.355 / 0.360
-     - 8.770 / 8.768
-     - 0.113 / 0.116
+     - 0.357 / 0.361
+     - 8.769 / 8.767
+     - 0.112 / 0.115
    * - ``apb_*`` outputs
-     - 9.006 / 9.011
-     - 0.379 / 0.375
-     - 9.453 / 9.457
+     - 9.008 / 9.013
+     - 0.381 / 0.377
+     - 9.453 / 9.456
      - 0.120 / 0.118
    * - ``bist_*`` inputs
-     - 0.745 / 0.741
-     - 0.317 / 0.323
-     - 2.499 / 2.496
-     - 0.105 / 0.110
+     - 0.743 / 0.738
+     - 0.316 / 0.322
+     - 2.498 / 2.495
+     - 0.105 / 0.109
    * - ``bist_*`` outputs
-     - 1.263 / 1.270
-     - 0.590 / 0.585
-     - 3.281 / 3.286
-     - 0.137 / 0.134
+     - 1.245 / 1.252
+     - 0.612 / 0.607
+     - 3.272 / 3.277
+     - 0.144 / 0.141
    * - ``scan_in``
-     - 1.876 / 1.871
-     - 0.363 / 0.368
-     - 3.146 / 3.143
-     - 0.082 / 0.087
+     - 1.874 / 1.869
+     - 0.372 / 0.378
+     - 3.145 / 3.142
+     - 0.085 / 0.089
    * - ``scan_out``
-     - 2.136 / 2.142
-     - 0.427 / 0.424
-     - 3.510 / 3.515
+     - 2.116 / 2.122
+     - 0.429 / 0.425
+     - 3.503 / 3.508
      - 0.135 / 0.133
 
 Pins and layers
@@ -313,15 +315,17 @@ chip's budget, because the drop in the chip's grid and the drop in the
 block add. The chip's grid, from the pads to the block's pins, must keep
 its own drop within the chip budget minus the block's 3%. The block's
 analysis feeds every TopMetal1 strap along its whole length, as if the
-chip's TopMetal2 grid reached it everywhere, and measures 0.75 mV (0.062%)
-at the workload's 39.7 mW (sign-off run signoff3). A chip grid that lands on the straps at a coarse
+chip's TopMetal2 grid reached it everywhere, and measures 0.74 mV (0.062%)
+at the workload's 39.8 mW (sign-off run signoff4, release 1.2). A chip grid that lands on the straps at a coarse
 pitch moves part of the drop into the block, so tell the block's owners
 before you widen it.
 
 The grid meets the DC current density limits of the technology LEF, read
 per um of width for the metals and per cut for the vias. The worst ratio of
 current to limit on each layer is given below, from
-``scripts/check_current_density.py`` on the drop analysis of signoff3.
+``scripts/check_current_density.py`` on the drop analysis of signoff3
+(release 1.1). On signoff4 (release 1.2) the worst ratio is the same, 0.412,
+on the same Metal1 segment, so the ECO's cells did not raise it.
 Each TopMetal1 strap delivers at most 3.1 mA, well within its limit
 wherever you feed it, and one TopVia2 cut (10 mA) can carry it.
 
@@ -356,8 +360,8 @@ Fill and density
 The block is delivered without metal or active fill, and its density was
 not checked against the kit's rules. Density is left to the chip's fill
 and the chip's density check. As delivered, the block's GDS has these
-global densities (the kit's density deck, run alone on the GDS of
-merge4 by ``make density``):
+global densities (the kit's density deck, run alone on the release 1.2
+GDS of signoff4 and release3 by ``make density``):
 
 .. list-table::
    :header-rows: 1
@@ -366,22 +370,22 @@ merge4 by ``make density``):
      - Density
      - Kit limits
    * - Activ
-     - 33.8%
+     - 33.9%
      - 35% to 55%
    * - GatPoly
-     - 22.8%
+     - 22.7%
      - at least 15%
    * - Metal1
-     - 26.7%
+     - 26.9%
      - 35% to 60%
    * - Metal2
-     - 16.7%
+     - 16.8%
      - 35% to 60%
    * - Metal3
-     - 19.6%
+     - 19.7%
      - 35% to 60%
    * - Metal4
-     - 20.4%
+     - 20.5%
      - 35% to 60%
    * - Metal5
      - 10.6%
