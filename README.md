@@ -57,7 +57,7 @@ with `SIGNOFF PASS`).
 | DRC (with the kit's extra rules), LVS | clean | 0, match | 0, match | 0, match |
 | Mutants caught, all / control logic | 85% / 70% | 100% / 100% | 100% / 100% | 100% / 100% |
 | Coverage, lines / branches | 90% | 99.4% / 99.3% | 99.4% / 99.3% | 99.4% / 99.4% |
-| Scan shift through every chain | every flop on a chain | 8 chains, 6,098 flops | 8 chains, 6,098 flops | 8 chains, 6,118 flops |
+| Scan shift through every chain | every flop on a chain (spare flops apart) | 8 chains, 6,098 flops | 8 chains, 6,098 flops | 8 chains, 6,118 flops (chain 6: 878) |
 | Control outputs known after reset | no X | none unknown | none unknown | none unknown |
 | Hand-off views read back | within 30 ps of the flat block | 18 ps | 7 ps (release2) | 7 ps (release3) |
 
@@ -86,6 +86,11 @@ nets routed again: 377 new nets (151 of the patch, 226 spare tie nets), 79
 release 1.1 nets that gained or lost a pin, and about 289 that the router
 moved to make way. Sign-off's equivalence check proves the layout against
 the synthesized new RTL, and its rtl check against the RTL.
+
+The full flow also runs on the release 1.2 RTL, so that a later full layout
+starts from a working flow: CI takes it through detailed placement (run
+place3 in the run table: 42,887 cells, 57.5% utilization, +0.10 ns of setup
+on estimated wires).
 
 The spare cells sit on a checkerboard of about 110 um, named
 `spare_ROW_COLUMN_KIND`, with every input tied low and every output open.
