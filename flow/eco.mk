@@ -10,7 +10,7 @@ RELEASE_1.1_NETLIST := build/release-1.1/build/pnr/final.v
 SIGNOFF_STDCELL_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_ENV = PNR_DIR=$(ECO_DIR) PNR_NETLIST=$(SYNTH_NETLIST) PNR_SDC=$(FUNC_SDC) \
 	ECO_START=$(RELEASE_1.1_DB) ECO_PATCH=$(ECO_PATCH)
-ECO_SCRIPTS := flow/settings.tcl flow/eco_settings.tcl flow/extract.tcl
+ECO_SCRIPTS := flow/settings.tcl flow/eco_settings.tcl flow/extract.tcl flow/read_signoff_corners.tcl
 
 .PHONY: eco eco-taps eco-patch eco-cases
 eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds

@@ -4,18 +4,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/eco_settings.tcl
 
 # Read release 1.1 with sign-off's libraries
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-    read_lef $lef
-}
-define_corners slow fast
-foreach lib $signoff_slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $signoff_fast_libs {
-    read_liberty -corner fast $lib
-}
+source [file dirname [info script]]/read_signoff_corners.tcl
 read_db $release_db
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -78,6 +67,48 @@ proc sinks {net} {
 }
 proc distance {a b} {
     return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / 1000.0}]
+}
+
+# Move each cell to the mean of the pins it joins, a few rounds over
+# A pin of a cell without a place yet counts for nothing, and the cells in
+# $fixed keep theirs.
+proc average_positions {cells fixed} {
+    for {set round 0} {$round < $::eco_place_rounds} {incr round} {
+        foreach inst $cells {
+            if {[lsearch -exact $fixed $inst] >= 0} {
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} {
+                        continue
+                    }
+                    if {[dict exists $::position [$neighbour getName]]} {
+                        set place [dict get $::position [$neighbour getName]]
+                        if {$place eq {}} {
+                            continue
+                        }
+                    } else {
+                        set place [center $neighbour]
+                    }
+                    incr sum_x [lindex $place 0]
+                    incr sum_y [lindex $place 1]
+                    incr count
+                }
+            }
+            if {$count > 0} {
+                dict set ::position [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+            }
+        }
+    }
 }
 
 # Prepare the incremental routing
@@ -244,39 +275,7 @@ lappend new_cells {*}$tap_buffers
 foreach inst $new_cells {
     dict set position [$inst getName] {}
 }
-for {set round 0} {$round < $eco_place_rounds} {incr round} {
-    foreach inst $new_cells {
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst} {
-                    continue
-                }
-                if {[dict exists $position [$neighbour getName]]} {
-                    set place [dict get $position [$neighbour getName]]
-                    if {$place eq {}} {
-                        continue
-                    }
-                } else {
-                    set place [center $neighbour]
-                }
-                incr sum_x [lindex $place 0]
-                incr sum_y [lindex $place 1]
-                incr count
-            }
-        }
-        if {$count > 0} {
-            dict set position [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-        }
-    }
-}
+average_positions $new_cells {}
 foreach inst $new_cells {
     set place [dict get $position [$inst getName]]
     if {$place eq {}} {
@@ -348,37 +347,7 @@ foreach inst $new_flops {
     set source [driver [[$inst findITerm CLK] getNet]]
     dict set position [$inst getName] [center [$source getInst]]
 }
-for {set round 0} {$round < $eco_place_rounds} {incr round} {
-    foreach inst $new_cells {
-        if {[lsearch -exact $new_flops $inst] >= 0} {
-            continue
-        }
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst} {
-                    continue
-                }
-                if {[dict exists $position [$neighbour getName]]} {
-                    set place [dict get $position [$neighbour getName]]
-                } else {
-                    set place [center $neighbour]
-                }
-                incr sum_x [lindex $place 0]
-                incr sum_y [lindex $place 1]
-                incr count
-            }
-        }
-        dict set position [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    }
-}
+average_positions $new_cells $new_flops
 foreach inst $new_cells {
     $inst setLocation {*}[dict get $position [$inst getName]]
 }

@@ -4,43 +4,19 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/eco_settings.tcl
 
 # Read the routed ECO with sign-off's libraries
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-    read_lef $lef
-}
-define_corners slow fast
-foreach lib $signoff_slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $signoff_fast_libs {
-    read_liberty -corner fast $lib
-}
+source [file dirname [info script]]/read_signoff_corners.tcl
 read_db $build_dir/14_eco.odb
 set block [ord::get_db_block]
 source [file dirname [info script]]/extract.tcl
 
 # Extract the routed wires and give each corner its own capacitance
-proc read_parasitics {} {
-    set pattern $::build_dir/15_eco_timing_CORNER.spef
-    write_corner_spefs {slow fast} $pattern
-    foreach corner {slow fast} {
-        read_spef -corner $corner [string map [list CORNER $corner] $pattern]
-    }
-}
 define_process_corner -ext_model_index 0 X
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_parasitics
-
-proc report_corners {label} {
-    foreach corner {slow fast} {
-        puts [format "eco-timing: %s, %s corner: setup %.3f ns, hold %.3f ns" $label $corner \
-            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-    }
-}
-report_corners "routed ECO"
+set spef_pattern $build_dir/15_eco_timing_CORNER.spef
+read_corner_spefs $spef_pattern
+report_corner_slacks eco-timing "routed ECO"
 
 # Read the cells and pins that the ECO added or moved
 set changed [dict create]
@@ -202,8 +178,8 @@ write_db $build_dir/15_eco_timing.odb
 write_def $build_dir/15_eco_timing.def
 
 # Report both corners on the wires as routed now
-read_parasitics
-report_corners "repaired"
+read_corner_spefs $spef_pattern
+report_corner_slacks eco-timing "repaired"
 report_design_area
 report_checks -path_delay max -through [get_cells eco_t0_*] -format end -group_path_count 5
 report_checks -path_delay min -through [get_cells eco_t0_*] -format end -group_path_count 5

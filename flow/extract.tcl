@@ -39,3 +39,19 @@ proc write_corner_spefs {corners spef_pattern} {
     }
     file delete $nominal
 }
+
+# Extract both corners and read their SPEFs
+proc read_corner_spefs {spef_pattern} {
+    write_corner_spefs {slow fast} $spef_pattern
+    foreach corner {slow fast} {
+        read_spef -corner $corner [string map [list CORNER $corner] $spef_pattern]
+    }
+}
+
+# Report both corners' worst slacks
+proc report_corner_slacks {tag label} {
+    foreach corner {slow fast} {
+        puts [format "%s: %s, %s corner: setup %.3f ns, hold %.3f ns" $tag $label $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+}

@@ -10,27 +10,13 @@ set tech [ord::get_db_tech]
 source [file dirname [info script]]/extract.tcl
 
 # Extract the routed wires and give each corner its own capacitance
-proc read_parasitics {} {
-    set pattern $::build_dir/13_hold_CORNER.spef
-    write_corner_spefs {slow fast} $pattern
-    foreach corner {slow fast} {
-        read_spef -corner $corner [string map [list CORNER $corner] $pattern]
-    }
-}
 define_process_corner -ext_model_index 0 X
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_parasitics
-
-# Report both corners on the extracted wires
-proc report_corners {label} {
-    foreach corner {slow fast} {
-        puts [format "hold: %s, %s corner: setup %.3f ns, hold %.3f ns" $label $corner \
-            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-    }
-}
-report_corners "routed"
+set spef_pattern $build_dir/13_hold_CORNER.spef
+read_corner_spefs $spef_pattern
+report_corner_slacks hold "routed"
 report_checks -path_delay min -group_path_count 10 -format end
 
 # Remember every cell's master and place
@@ -97,8 +83,8 @@ write_db $build_dir/13_hold.odb
 write_def $build_dir/13_hold.def
 
 # Report both corners on the wires as routed now
-read_parasitics
-report_corners "repaired"
+read_corner_spefs $spef_pattern
+report_corner_slacks hold "repaired"
 report_design_area
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -group_path_count 10 -format end
