@@ -121,3 +121,17 @@ full layout starts from a working flow. It placed 42,887 cells and 5
 macros at 57.5% utilization with +0.10 ns of setup on estimated wires, and
 the floorplan, scan, bit-slice (2,080 of 2,080 at their sites) and scan
 shift checks passed. It was not routed.
+
+full3: the full flow of the new RTL to GDS
+------------------------------------------
+
+After the hold stage's extraction procs moved into ``flow/extract.tcl``,
+``make finish THREADS=4`` took place3 on to GDS in about a minute, to check
+the shared code. On the flow's own extraction it read setup +0.745 ns and
+hold +0.300 / +0.091 ns (slow / fast), and the hold stage had nothing to
+repair::
+
+   hold: routed, fast corner: setup 2.466 ns, hold 0.091 ns
+   hold: 0 cells new, resized or moved, 0 nets to route again
+
+It was not signed off, and its cell count and area were not recorded.

@@ -44,3 +44,4 @@ eco1e,e1e,15_eco_timing (spares after the patch and padded),0.561,0.00,0.087,,0,
 eco2,e2,signoff on the working tree (open: nets goal),0.624,0.00,0.088,0,0,758185,59.1
 signoff4,s4,signoff (open: nets goal),0.624,0.00,0.088,0,0,758185,59.1
 release3,rel3,signoff (release bars: nets goal fails) and views,0.624,0.00,0.088,0,0,758185,59.1
+full3,f3,final (full flow of the release 1.2 RTL; flow extraction),0.745,,0.091,,,,

@@ -23,8 +23,9 @@ layout (GDS SHA-256 `55ab870f5074...`) and figures, compared signoff4's
 record, and wrote and read back every view. The records are
 [runs/signoff4.rst](runs/signoff4.rst) and
 [runs/release3.rst](runs/release3.rst), and the ECO runs are in
-[runs/eco1.rst](runs/eco1.rst). Later commits add only these records and
-documents.
+[runs/eco1.rst](runs/eco1.rst). Later commits add these records and
+documents, and share code between the ECO and hold stages; the ECO then
+gives the same DEF and GDS (commit `863afe5`).
 
 ![Routed layout of release 1.2: station memories on the west, road table on the north edge, gather and fit lanes east of them](runs/signoff4.png)
 
@@ -90,7 +91,8 @@ the synthesized new RTL, and its rtl check against the RTL.
 The full flow also runs on the release 1.2 RTL, so that a later full layout
 starts from a working flow: CI takes it through detailed placement (run
 place3 in the run table: 42,887 cells, 57.5% utilization, +0.10 ns of setup
-on estimated wires).
+on estimated wires). `make finish` takes it on to GDS (run full3: setup
++0.745 ns and hold +0.091 ns fast on the flow's extraction, not signed off).
 
 The spare cells sit on a checkerboard of about 110 um, named
 `spare_ROW_COLUMN_KIND`, with every input tied low and every output open.
