@@ -112,6 +112,7 @@ module fedaia_tof #(
     logic [11:0]       slope_max;
     logic [9:0]        t0_min;
     logic [9:0]        t0_max;
+    logic              t0_outside;
 
     logic              apb_req;
     logic              apb_write;
@@ -311,6 +312,7 @@ module fedaia_tof #(
         .age_limit    (age_limit),
         .t0_min       (t0_min),
         .t0_max       (t0_max),
+        .t0_outside   (t0_outside),
         .road_req     (road_req),
         .road_write   (road_write),
         .road_addr    (road_addr),
@@ -432,6 +434,7 @@ module fedaia_tof #(
         .slope_max   (slope_max),
         .t0_min      (t0_min),
         .t0_max      (t0_max),
+        .t0_outside  (t0_outside),
         .info_load   (info_load),
         .info_bank   (info_bank),
         .info_tag    (info_tag),

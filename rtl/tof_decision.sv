@@ -13,6 +13,7 @@ module tof_decision #(
     input  logic [11:0]                    slope_max,
     input  logic [9:0]                     t0_min,
     input  logic [9:0]                     t0_max,
+    input  logic                           t0_outside,
 
     // candidate of one operand bank
     input  logic                           info_load,
@@ -173,6 +174,7 @@ module tof_decision #(
     logic [18:0] t0_value;
     logic [9:0]  t0_limited;
     logic        t0_inside;
+    logic        t0_pass;
 
     assign t0_value = {{7{check_icpt_q[11]}}, check_icpt_q} - check_prod_q;
 
@@ -189,6 +191,9 @@ module tof_decision #(
     // Accept only a t0 inside the window, compared after the limit
     assign t0_inside = ($signed(t0_limited) >= $signed(t0_min)) && ($signed(t0_limited) <= $signed(t0_max));
 
+    // Invert the window for out-of-time triggers
+    assign t0_pass = t0_inside ^ t0_outside;
+
     always_ff @(posedge decision_clk or negedge rst_n) begin
         if (!rst_n) begin
             res_valid_q <= 1'b0;
@@ -196,7 +201,7 @@ module tof_decision #(
         end else begin
             res_valid_q <= check_valid_q;
             if (check_valid_q) begin
-                res_data_q[31] <= check_accept_q & t0_inside;
+                res_data_q[31] <= check_accept_q & t0_pass;
                 res_data_q[30] <= check_fitted_q;
                 res_data_q[29:26] <= check_tag_q;
                 res_data_q[25:20] <= check_road_q;

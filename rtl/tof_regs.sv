@@ -31,6 +31,7 @@ module tof_regs (
     output logic [5:0]  age_limit,
     output logic [9:0]  t0_min,
     output logic [9:0]  t0_max,
+    output logic        t0_outside,
 
     // road table port
     output logic        road_req,
@@ -88,6 +89,7 @@ module tof_regs (
     logic [5:0]  age_limit_q;
     logic [9:0]  t0_min_q;
     logic [9:0]  t0_max_q;
+    logic        t0_outside_q;
     logic [31:0] hit_drops_q;
     logic [31:0] candidates_q;
     logic [31:0] accepted_q;
@@ -173,7 +175,7 @@ module tof_regs (
             ADDR_SLOPE_MAX:  register_value = {20'd0, slope_max_q};
             ADDR_AGE_LIMIT:  register_value = {26'd0, age_limit_q};
             ADDR_T0_MIN:     register_value = {22'd0, t0_min_q};
-            ADDR_T0_MAX:     register_value = {22'd0, t0_max_q};
+            ADDR_T0_MAX:     register_value = {15'd0, t0_outside_q, 6'd0, t0_max_q};
             ADDR_HIT_DROPS:  register_value = hit_drops_q;
             ADDR_CANDIDATES: register_value = candidates_q;
             ADDR_ACCEPTED:   register_value = accepted_q;
@@ -247,12 +249,14 @@ module tof_regs (
         if (!rst_n) begin
             t0_min_q <= 10'h200;
             t0_max_q <= 10'h1FF;
+            t0_outside_q <= 1'b0;
         end else if (write_strobe) begin
             if (cmd_addr_q == ADDR_T0_MIN) begin
                 t0_min_q <= cmd_wdata_q[9:0];
             end
             if (cmd_addr_q == ADDR_T0_MAX) begin
                 t0_max_q <= cmd_wdata_q[9:0];
+                t0_outside_q <= cmd_wdata_q[16];
             end
         end
     end
@@ -320,6 +324,7 @@ module tof_regs (
     assign age_limit  = age_limit_q;
     assign t0_min     = t0_min_q;
     assign t0_max     = t0_max_q;
+    assign t0_outside = t0_outside_q;
     assign road_req   = road_req_q;
     assign road_write = cmd_write_q;
     assign road_addr  = cmd_addr_q[10:3];
