@@ -229,12 +229,15 @@ density: $(FINAL_GDS)
 RELEASE_THREADS := 4
 
 # Keep the settings given to this make out of the release builds
-RELEASE_ENV = env -u MAKEFLAGS -u MFLAGS \
+# A release that is itself an ECO rebuilds the release before it from this
+# repository's history, so the release builds get its git folder.
+RELEASE_ENV = env -u MAKEFLAGS -u MFLAGS GIT_DIR=$(abspath $(shell git rev-parse --git-dir)) \
 	$(strip $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),-u $(variable))))
 
 # Rebuild one release and fail unless its DEF is the released layout
 # The hash leaves out comments and the DATE and VERSION lines.
-# $(1): release, $(2): commit, $(3): md5 of the released routed DEF
+# $(1): release, $(2): commit, $(3): md5 of the released routed DEF,
+# $(4): make goal of that commit, $(5): its routed DEF
 define release_build
 RELEASE_DEF_$(1) := build/release-$(1)/final.def
 RELEASE_TREE_$(1) := $$(shell git rev-parse $(2)^{tree} 2>/dev/null)
@@ -251,8 +254,8 @@ build/release-$(1)/final.def: build/release-$(1)/inputs.sha256
 	rm -rf build/release-$(1)/src
 	mkdir -p build/release-$(1)/src
 	git archive $(2) | tar -x -C build/release-$(1)/src
-	cd build/release-$(1)/src && $$(RELEASE_ENV) $$(MAKE) finish THREADS=$$(RELEASE_THREADS) BUILD_CACHE=$$(abspath build/release-$(1))/build
-	cp build/release-$(1)/src/build/pnr/final.def $$@.new
+	cd build/release-$(1)/src && $$(RELEASE_ENV) $$(MAKE) $(4) THREADS=$$(RELEASE_THREADS) BUILD_CACHE=$$(abspath build/release-$(1))/build
+	cp build/release-$(1)/src/$(5) $$@.new
 	@md5=$$$$(grep -v "^#\|DATE\|^VERSION" $$@.new | md5sum | cut -d ' ' -f 1); \
 	if [ "$$$$md5" != "$(3)" ]; then \
 		echo "release-$(1): $$@.new has md5 $$$$md5, not that of the released layout" >&2; exit 1; \
@@ -261,8 +264,9 @@ build/release-$(1)/final.def: build/release-$(1)/inputs.sha256
 	@echo "release-$(1): $$@ equals the released layout"
 endef
 
-$(eval $(call release_build,1.0,5b9efa6,7aec2d50978cba3d060a5408abe55d44))
-$(eval $(call release_build,1.1,ac07c33,a5d225d677ace29053ffd287286a7940))
+$(eval $(call release_build,1.0,5b9efa6,7aec2d50978cba3d060a5408abe55d44,finish,build/pnr/final.def))
+$(eval $(call release_build,1.1,ac07c33,a5d225d677ace29053ffd287286a7940,finish,build/pnr/final.def))
+$(eval $(call release_build,1.2,3266600,96c895eb65f8592bb84c5a423994e4eb,synth eco,build/eco/final.def))
 
 # The ECO starts from release 1.1's routed database
 RELEASE_1.1_DB := build/release-1.1/build/pnr/final.odb
