@@ -64,7 +64,3 @@ check-tools:
 		command -v $$command >/dev/null || { echo "$$command is not installed" >&2; exit 1; }; \
 	done
 	@echo "tools: $(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)"
-
-# Synthesis of an ECO patch module
-PATCH_SYNTH_RUN = PATCH_OUT=$(ECO_DIR)/patch PATCH_TOP=$(ECO_PATCH_TOP) PATCH_SOURCE=$(ECO_PATCH_SOURCE) PATCH_SDC=$(ECO_PATCH_SDC) \
-	THREADS=$(THREADS) gatesyn tools/synth_patch.tcl
