@@ -62,8 +62,8 @@ PLACED_DEF ?= build/pnr/8_scan_stitch.def
 PLACED_NETLIST ?= build/pnr/8_scan_stitch.v
 FINAL_DEF ?= build/eco/final.def
 FINAL_GDS ?= build/eco/final.gds
-# The ECO keeps release 1.1's placement, so its bit-slice tables hold
-BITSLICE_DIR ?= build/release-1.1/build/pnr
+# The ECOs keep release 1.1's placement, so its bit-slice tables hold
+BITSLICE_DIR ?= build/release-1.2/build/release-1.1/build/pnr
 
 # Equivalence of a netlist with the RTL
 EQ_NETLIST ?= $(SYNTH_NETLIST)
@@ -161,17 +161,18 @@ define sim_list
 endef
 
 # Run both simulations on one netlist
-# $(1): netlist, $(2): name
+# Spare flops are off the chains until a patch takes one into use.
+# $(1): netlist, $(2): name, $(3): spare flops in use
 define netlist_sims
 $(call sim_list,$(1) tb/reset_x_tb.sv,reset_x_$(2))
 $(OWN_SIM) reset_x_$(2) pass $(CHECK_DIR)/reset_x_$(2).f reset_x_tb "RESET X PASS"
 $(call sim_list,$(1) tb/scan_shift_tb.sv,scan_shift_$(2))
-$(OWN_SIM) scan_shift_$(2) pass $(CHECK_DIR)/scan_shift_$(2).f scan_shift_tb "SCAN PASS" +flops=$$(grep '^ *sg13g2_sdf' $(1) | grep -vc ' spare_')
+$(OWN_SIM) scan_shift_$(2) pass $(CHECK_DIR)/scan_shift_$(2).f scan_shift_tb "SCAN PASS" +flops=$$(( $$(grep '^ *sg13g2_sdf' $(1) | grep -vc ' spare_') + $(3) ))
 endef
 
 .PHONY: reset-x sim-faults own-sims final-sims
 own-sims: reset-x sim-faults
-	$(call netlist_sims,$(PLACED_NETLIST),placed)
+	$(call netlist_sims,$(PLACED_NETLIST),placed,0)
 
 reset-x: $(SYNTH_NETLIST)
 	$(call sim_list,$(RTL_SOURCES) tb/reset_x_tb.sv,reset_x_rtl)
@@ -192,7 +193,7 @@ sim-faults: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 FINAL_NETLIST ?= build/eco/final.v
 
 final-sims: $(FINAL_NETLIST)
-	$(call netlist_sims,$(FINAL_NETLIST),final)
+	$(call netlist_sims,$(FINAL_NETLIST),final,$$(grep -c '^use spare_.*_sdfrbpq' $(ECO_PATCH)))
 
 OWN_CHECKS += own-sims final-sims
 
@@ -268,10 +269,6 @@ $(eval $(call release_build,1.0,5b9efa6,7aec2d50978cba3d060a5408abe55d44,finish,
 $(eval $(call release_build,1.1,ac07c33,a5d225d677ace29053ffd287286a7940,finish,build/pnr/final.def))
 $(eval $(call release_build,1.2,3266600,96c895eb65f8592bb84c5a423994e4eb,synth eco,build/eco/final.def))
 
-# The ECO starts from release 1.1's routed database
-RELEASE_1.1_DB := build/release-1.1/build/pnr/final.odb
-$(RELEASE_1.1_DB): build/release-1.1/final.def
-
 include flow/eco.mk
 
 # Current density of the supply grid, from the sign-off drop analysis
@@ -280,33 +277,47 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CURRENT_DENSITY = python3 scripts/check_current_density.py build/signoff/full --def $(FINAL_DEF) --lef $(TECH_LEF)
 CURRENT_DENSITY_CASES = bash scripts/test_current_density.sh build/signoff/full $(FINAL_DEF) $(TECH_LEF)
 
-# Spare cells of the ECO
-# Their reach is missed where full rows spread the islands, so its check is
-# a listed miss and does not stop the sign-off. Its bad inputs must fail.
-SPARES_CHECK = python3 scripts/check_spares.py --def $(FINAL_DEF) --reach 110
+# Spare cells
+# The check takes the spares that the patch uses out of the reach, and
+# gives each one's place and the farthest pin that it joins.
+SPARES_CHECK = python3 scripts/check_spares.py --def $(FINAL_DEF) --reach 110 --used $(ECO_PATCH)
 
 .PHONY: spares-check spares-cases
 spares-check: $(FINAL_DEF)
 	$(SPARES_CHECK)
 
 spares-cases: $(FINAL_DEF)
-	bash scripts/test_spares.sh $(FINAL_DEF)
+	bash scripts/test_spares.sh $(FINAL_DEF) $(ECO_PATCH)
 
 OWN_CHECKS += spares-cases
 
 # SIGNOFF_FLAGS=--release gives the release run, followed by make views
 # The command refuses --record with --release, so the record is written in a
-# sign-off run of its own beforehand.
+# sign-off run of its own beforehand. Every own check runs whatever the
+# command's verdict, and the recipe fails at the end on any failure that
+# signoff/pending does not list.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS = $(OWN_CHECKS) current-density spares-check
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_DEF_1.1) $(OWN_CHECKS)
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
-	$(CURRENT_DENSITY)
-	$(CURRENT_DENSITY_CASES)
-	$(SPARES_CHECK) || echo "spares: the reach is missed, which the README lists as open"
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_DEF_1.2)
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	summary=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+		echo "own check: $$check"; \
+		if $(MAKE) --no-print-directory $$check; then \
+			summary="$$summary$$check: PASS\n"; \
+		elif grep -q "^$$check " signoff/pending; then \
+			summary="$$summary$$check: FAIL, listed in signoff/pending\n"; \
+		else \
+			summary="$$summary$$check: FAIL\n"; status=1; \
+		fi; \
+	done; \
+	printf "own checks after the sign-off run:\n$$summary"; \
+	exit $$status
 
 .PHONY: current-density
-current-density:
+current-density: $(FINAL_DEF)
 	$(CURRENT_DENSITY)
 	$(CURRENT_DENSITY_CASES)
 

@@ -1,64 +1,71 @@
-# ECO stages on the routed release 1.1 layout
+# Metal-only ECO on the routed release 1.2 layout
 
 ECO_DIR := build/eco
-ECO_PATCH := eco/t0_window.patch
-ECO_TAPS := eco/t0_window_taps.tsv
-ECO_PATCH_SOURCE := eco/t0_window_patch.sv
-ECO_PATCH_TOP := t0_window_patch
-ECO_PATCH_SDC := eco/t0_window_patch.sdc
-RELEASE_1.1_NETLIST := build/release-1.1/build/pnr/final.v
-SIGNOFF_STDCELL_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_PATCH := eco/outside_mode.patch
+RELEASE_1.2_DB := build/release-1.2/build/eco/final.odb
 ECO_ENV = PNR_DIR=$(ECO_DIR) PNR_NETLIST=$(SYNTH_NETLIST) PNR_SDC=$(FUNC_SDC) \
-	ECO_START=$(RELEASE_1.1_DB) ECO_PATCH=$(ECO_PATCH)
+	ECO_START=$(RELEASE_1.2_DB) ECO_PATCH=$(ECO_PATCH)
 ECO_SCRIPTS := flow/settings.tcl flow/eco_settings.tcl flow/extract.tcl flow/read_signoff_corners.tcl
 
-.PHONY: eco eco-taps eco-patch eco-cases
+$(RELEASE_1.2_DB): build/release-1.2/final.def
+
+.PHONY: eco
 eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
 
-# Check the taps on release 1.1's routed netlist, and a wrong tap failing
-eco-taps: $(RELEASE_1.1_DB)
-	python3 scripts/eco_taps.py --netlist $(RELEASE_1.1_NETLIST) --liberty $(SIGNOFF_STDCELL_SLOW_LIB) --taps $(ECO_TAPS)
+# Reconnect the spare cells and take the changed nets' wires away
+$(ECO_DIR)/16_metal.sha256: FORCE build/release-1.2/inputs.sha256
+	$(call content_stamp,flow/eco_metal.tcl $(ECO_SCRIPTS) $(ECO_PATCH) build/release-1.2/inputs.sha256,"$(PNR_VERSION)")
 
-eco-cases: $(RELEASE_1.1_DB)
-	mkdir -p $(ECO_DIR)/cases
-	sed -f tests/cases/eco_taps_wrong_bit.sed $(ECO_TAPS) > $(ECO_DIR)/cases/wrong_bit.tsv
-	! cmp -s $(ECO_TAPS) $(ECO_DIR)/cases/wrong_bit.tsv
-	! python3 scripts/eco_taps.py --netlist $(RELEASE_1.1_NETLIST) --liberty $(SIGNOFF_STDCELL_SLOW_LIB) --taps $(ECO_DIR)/cases/wrong_bit.tsv
-	@echo "eco-cases: PASS, a tap on the wrong bit fails"
+$(ECO_DIR)/16_metal.odb: $(ECO_DIR)/16_metal.sha256 | $(RELEASE_1.2_DB)
+	@echo "eco: 16_metal"
+	$(ECO_ENV) $(PNR_RUN) flow/eco_metal.tcl > $(ECO_DIR)/16_metal.log 2>&1 || { tail -20 $(ECO_DIR)/16_metal.log; exit 1; }
 
-OWN_CHECKS += eco-taps eco-cases
+$(ECO_DIR)/16_metal.def $(ECO_DIR)/16_metal_route.txt $(ECO_DIR)/16_metal_changed.txt $(ECO_DIR)/16_metal_removed.tsv: $(ECO_DIR)/16_metal.odb
 
-# Synthesize the patch module and fail unless it gives the committed patch
-eco-patch: $(SYNTH_NETLIST)
-	mkdir -p $(ECO_DIR)/patch
-	$(PATCH_SYNTH_RUN) > $(ECO_DIR)/patch/synth.log 2>&1 || { tail -20 $(ECO_DIR)/patch/synth.log; exit 1; }
-	python3 scripts/eco_patch.py --patch $(ECO_DIR)/patch/$(ECO_PATCH_TOP).v --taps $(ECO_TAPS) \
-		--synth $(SYNTH_NETLIST) --unit u_regs --prefix eco_t0_ --out $(ECO_DIR)/patch/t0_window.patch
-	cmp $(ECO_DIR)/patch/t0_window.patch $(ECO_PATCH)
-	@echo "eco-patch: the committed patch is the one that the patch module gives"
+# Route the changed nets with every other net held, and splice them in
+# Every other net must keep release 1.2's wiring exactly.
+$(ECO_DIR)/17_route.sha256: FORCE $(ECO_DIR)/16_metal.sha256
+	$(call content_stamp,flow/eco_route.tcl flow/settings.tcl scripts/eco_trim.py scripts/eco_splice.py scripts/def_wiring_diff.py $(ECO_DIR)/16_metal.sha256,"$(PNR_VERSION)")
 
-# Define one ECO stage
-# $(1): stage, $(2): script, $(3): stamp of the previous stage or the start,
-# $(4): database that the stage reads, $(5): extra inputs
-define eco_stage
-$(ECO_DIR)/$(1).sha256: FORCE $(3)
-	$$(call content_stamp,$(2) $(ECO_SCRIPTS) $(3) $(5),"$$(PNR_VERSION)")
+$(ECO_DIR)/17_route.def: $(ECO_DIR)/17_route.sha256 | $(ECO_DIR)/16_metal.def
+	@echo "eco: 17_route"
+	rm -rf $(ECO_DIR)/17_route
+	mkdir -p $(ECO_DIR)/17_route
+	python3 scripts/eco_trim.py --def $(ECO_DIR)/16_metal.def --removed $(ECO_DIR)/16_metal_removed.tsv \
+		--out $(ECO_DIR)/17_route/trimmed.def > $(ECO_DIR)/17_trim.log 2>&1 || { tail -20 $(ECO_DIR)/17_trim.log; exit 1; }
+	tail -1 $(ECO_DIR)/17_trim.log
+	ECO_ROUTE_DEF=$(ECO_DIR)/17_route/trimmed.def ECO_ROUTE_NETS=$(ECO_DIR)/16_metal_route.txt ECO_ROUTE_OUT=$(ECO_DIR)/17_route \
+		$(ECO_ENV) $(PNR_RUN) flow/eco_route.tcl > $(ECO_DIR)/17_route.log 2>&1 || { tail -20 $(ECO_DIR)/17_route.log; exit 1; }
+	python3 scripts/eco_splice.py --patched $(ECO_DIR)/17_route/trimmed.def --scratch $(ECO_DIR)/17_route/eco_route.def \
+		--nets $(ECO_DIR)/16_metal_route.txt --out $@.new
+	python3 scripts/def_wiring_diff.py build/release-1.2/final.def $@.new --expect $(ECO_DIR)/16_metal_changed.txt
+	mv -f $@.new $@
 
-$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).sha256 | $(4)
-	@echo "eco: $(1)"
-	$(ECO_ENV) $$(PNR_RUN) $(2) > $(ECO_DIR)/$(1).log 2>&1 || { tail -20 $(ECO_DIR)/$(1).log; exit 1; }
+# Time the ECO with sign-off's libraries and extraction
+$(ECO_DIR)/18_timing.sha256: FORCE $(ECO_DIR)/17_route.sha256
+	$(call content_stamp,flow/eco_metal_timing.tcl $(ECO_SCRIPTS) $(FUNC_SDC) $(ECO_DIR)/17_route.sha256,"$(PNR_VERSION)")
 
-$(ECO_DIR)/$(1).def: $(ECO_DIR)/$(1).odb
-endef
+$(ECO_DIR)/18_timing.odb: $(ECO_DIR)/18_timing.sha256 | $(ECO_DIR)/17_route.def
+	@echo "eco: 18_timing"
+	$(ECO_ENV) $(PNR_RUN) flow/eco_metal_timing.tcl > $(ECO_DIR)/18_timing.log 2>&1 || { tail -20 $(ECO_DIR)/18_timing.log; exit 1; }
+	@grep "^eco-timing:" $(ECO_DIR)/18_timing.log
 
-$(eval $(call eco_stage,14_eco,flow/eco.tcl,build/release-1.1/final.def,$(RELEASE_1.1_DB),$(ECO_PATCH) $(SYNTH_NETLIST) $(FUNC_SDC) flow/spares.tcl))
-$(eval $(call eco_stage,15_eco_timing,flow/eco_timing.tcl,$(ECO_DIR)/14_eco.sha256,$(ECO_DIR)/14_eco.odb,$(FUNC_SDC)))
+# Final views of the ECO
+$(ECO_DIR)/final.sha256: FORCE $(ECO_DIR)/18_timing.sha256
+	$(call content_stamp,flow/finish.tcl $(ECO_SCRIPTS) $(ECO_DIR)/18_timing.sha256 scripts/def_to_gds.py scripts/layout_picture.tcl,"$(PNR_VERSION)")
 
-$(ECO_DIR)/final.sha256: FORCE $(ECO_DIR)/15_eco_timing.sha256
-	$(call content_stamp,flow/finish.tcl $(ECO_SCRIPTS) $(ECO_DIR)/15_eco_timing.sha256 scripts/def_to_gds.py scripts/layout_picture.tcl,"$(PNR_VERSION)")
-
-$(ECO_DIR)/final.odb: $(ECO_DIR)/final.sha256 | $(ECO_DIR)/15_eco_timing.odb
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.sha256 | $(ECO_DIR)/18_timing.odb
 	@echo "eco: final"
-	$(ECO_ENV) FINISH_FROM=15_eco_timing $(PNR_RUN) flow/finish.tcl > $(ECO_DIR)/final.log 2>&1 || { tail -20 $(ECO_DIR)/final.log; exit 1; }
+	$(ECO_ENV) FINISH_FROM=18_timing $(PNR_RUN) flow/finish.tcl > $(ECO_DIR)/final.log 2>&1 || { tail -20 $(ECO_DIR)/final.log; exit 1; }
+	python3 scripts/def_wiring_diff.py build/release-1.2/final.def $(ECO_DIR)/final.def --expect $(ECO_DIR)/16_metal_changed.txt
 
 $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(ECO_DIR)/final.png: $(ECO_DIR)/final.odb
+
+# Show the routing checks failing on bad inputs
+.PHONY: eco-route-cases
+eco-route-cases: $(ECO_DIR)/17_route.def
+	PNR_RUN="$(PNR_RUN)" bash scripts/test_eco_route.sh build/release-1.2/final.def $(ECO_DIR)/17_route/trimmed.def \
+		$(ECO_DIR)/16_metal_route.txt $(ECO_DIR)/17_route/eco_route.def $(ECO_DIR)/17_route.def \
+		$(ECO_DIR)/16_metal.def $(ECO_DIR)/16_metal_removed.tsv $(ECO_DIR)/16_metal_changed.txt
+
+OWN_CHECKS += eco-route-cases

@@ -17,28 +17,10 @@ set signoff_fast_libs [list \
     $kit_dir/sg13g2_sram/lib/${station_master}_fast_1p32V_m55C.lib \
     $signoff_lib_dir/${road_master}_fast_1p32V_m55C.lib]
 
-# New registers on the tree
-# A new flop takes a free sink of an ungated clk_core net within this reach
-# and arrival window of the mean of the registers that the patch taps. Each
-# um of distance weighs as much as this many ns of arrival.
-set eco_clock_reach 700.0
-set eco_clock_window 0.45
-set eco_clock_distance_cost 0.001
-set eco_clock_suffix _clk_core
-set eco_reset_reach 600.0
-set eco_scan_enable_reach 300.0
-
-# Buffer for a tap net that has no free sink
-set eco_tap_buffer sg13g2_buf_2
-
-# Placement of new cells
-# Each new cell starts at the mean of the pins it joins, found by a few rounds
-# of averaging, and is then legalised with every release 1.1 cell locked.
-set eco_place_rounds 20
-
-# Repair of the changed paths after routing
-# Setup aims past the release goal of 0.45 ns by the gap between the flow's
-# extraction and sign-off's, and hold as the flow's own routed stage does.
-set eco_setup_margin 0.55
-set eco_hold_margin 0.02
-set eco_delay_cell sg13g2_dlygate4sd3_1
+# Metal-only ECO
+# Liberty's fanout limit, which no changed net may pass
+set eco_max_fanout 8
+# A used spare's output needs this much room round it on Metal1 and Metal2 (um)
+set eco_access_margin 0.4
+# Rule for the clock nets that the ECO routes again
+set eco_clock_rule CTS_NDR_0

@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--lef", action="append")
     parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--step", type=float, default=10.0)
+    parser.add_argument("--used", help="netlist patch whose 'use' lines name the spares taken into use")
     args = parser.parse_args()
 
     # Read the inputs
@@ -67,7 +68,7 @@ def main():
     if not lefs:
         root = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
         lefs = [os.path.join(root, KIT_LEFS[0])]
-    for path in [args.def_file, args.settings] + lefs:
+    for path in [args.def_file, args.settings] + lefs + ([args.used] if args.used else []):
         if not os.path.isfile(path):
             fail(f"input: {path} is missing")
             return 1
@@ -93,8 +94,24 @@ def main():
     dbu = design["dbu"]
     failures = 0
 
+    # Read the spares that a patch took into use
+    used = []
+    if args.used:
+        for line in open(args.used):
+            words = line.split()
+            if words[:1] == ["use"]:
+                if len(words) != 2:
+                    fail(f"input: unparsed line in {args.used}: {line.strip()}")
+                    return 1
+                used.append(words[1])
+        for name in used:
+            if name not in design["components"]:
+                fail(f"used: {name} from {args.used} is not in {args.def_file}")
+                failures += 1
+
     # Count the spares by kind
     spares = {master: [] for master in spare_masters}
+    used_spares = []
     ties = []
     strays = []
     for name, component in design["components"].items():
@@ -107,14 +124,17 @@ def main():
             continue
         width, height = cells[master]["size"] if master in cells else (0.0, 0.0)
         centre = (component["x"] / dbu + width / 2, component["y"] / dbu + height / 2)
-        if master in spares:
+        if master in spares and name in used:
+            used_spares.append((name, master, centre))
+        elif master in spares:
             spares[master].append((name, centre))
         elif master == tie_master:
             ties.append(name)
         else:
             strays.append(name)
     for master in spare_masters:
-        print(f"check_spares: {master:18s} {len(spares[master])}")
+        taken = sum(1 for _, kind, _ in used_spares if kind == master)
+        print(f"check_spares: {master:18s} {len(spares[master])} left, {taken} used")
     print(f"check_spares: {tie_master:18s} {len(ties)}")
     for name in strays:
         fail(f"kind: {name} is of no spare kind ({design['components'][name]['master']})")
@@ -145,6 +165,30 @@ def main():
                 elif info["direction"] == "OUTPUT" and net is not None:
                     fail(f"output: {name}/{pin} drives {net}")
                     failures += 1
+
+    # Check that each used spare drives something, and give its reach
+    # The reach is the farthest pin that it joins, signal nets only.
+    for name, master, (cx, cy) in used_spares:
+        driven = [net for (instance, pin), net in pin_net.items()
+                  if instance == name and cells[master]["pins"].get(pin, {}).get("direction") == "OUTPUT"]
+        if not driven:
+            fail(f"used: {name} drives nothing")
+            failures += 1
+            continue
+        farthest = (0.0, None)
+        for (instance, pin), net in pin_net.items():
+            if instance != name or net in net_driver:
+                continue
+            for other, other_pin in design["nets"][net]:
+                component = design["components"].get(other)
+                if other == name or component is None or component["x"] is None:
+                    continue
+                size = cells.get(component["master"], {}).get("size") or (0.0, 0.0)
+                distance = abs(component["x"] / dbu + size[0] / 2 - cx) + abs(component["y"] / dbu + size[1] / 2 - cy)
+                if distance > farthest[0]:
+                    farthest = (distance, f"{other}/{other_pin}")
+        print(f"check_spares: used {name} ({master}) at ({cx:.2f}, {cy:.2f}), "
+              f"farthest pin joined {farthest[0]:.1f} um ({farthest[1]})")
 
     # Check the tie fanout
     for net, driver in net_driver.items():
@@ -203,8 +247,8 @@ def main():
                  f"within x {box[0]:.0f} to {box[2]:.0f} and y {box[1]:.0f} to {box[3]:.0f}")
             failures += 1
 
-    print(f"check_spares: {sum(len(placed) for placed in spares.values())} spares, "
-          f"{len(ties)} ties, {failures} failures")
+    print(f"check_spares: {sum(len(placed) for placed in spares.values())} spares left, "
+          f"{len(used_spares)} used, {len(ties)} ties, {failures} failures")
     return 1 if failures else 0
 
 

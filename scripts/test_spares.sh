@@ -5,13 +5,14 @@
 
 set -u
 def_file=${1:?DEF with spares}
+used=${2:-}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0
 failed=0
 
 run_check() {
-    python3 scripts/check_spares.py --def "$1" --reach "$2" 2>&1
+    python3 scripts/check_spares.py --def "$1" --reach "$2" ${used:+--used "$used"} 2>&1
 }
 
 # Fail on a missing DEF

@@ -6,25 +6,19 @@ design = "design.json"
 # Routed layout, replaced with -D routed_def=... to check another DEF
 [vars]
 routed_def = "build/eco/final.def"
-# Spare cells of the ECO, from the island grid in the plan (Spare cells)
-spare_cells = "791"
 
 [files]
 synth = "build/syn/fedaia_tof.v"
 def = "$routed_def"
 gds = "build/eco/final.gds"
 
-# Release 1.2 goals: the t0 window as an ECO on release 1.1
-# Set from the plan's estimate (Release 1.2 ECO, Estimate and goals) before
-# the first ECO run. Spare cells are left out of the cells added.
-[[goal]]
-figure = "eco_cells_added"
-value = "cells_added - $spare_cells"
-max = 170
-
+# Release 1.3 goals: the OUTSIDE mode as a metal-only ECO on release 1.2
+# Set from the plan's estimate (Release 1.3 ECO, Estimate and goals). The
+# nets routed again are the patch's 38 and the 14 whose wires cross a used
+# spare's output, with room for one more spare in a repair.
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 56
 
 [[goal]]
 figure = "power_mw"
@@ -34,11 +28,11 @@ max = 41.0
 figure = "setup_slack_ns"
 min = 0.45
 
-# Layout of release 1.1
+# Layout of release 1.2
 [frozen]
-start = "build/release-1.1/final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
-reason = "the chip has placed release 1.1, so the ECO keeps every one of its cells where it is, and its outline, ports and the shape, layer, edge and order of every pin"
+start = "build/release-1.2/final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the base layers of release 1.2 are fixed for the chip, so every cell keeps its master, place and orientation, and the outline, ports and the shape, layer, edge and order of every pin stay as released"
 
 # Modes
 [[mode]]
