@@ -1208,6 +1208,263 @@ figures, and the README lists the miss. Meeting the reach there takes
 islands planned from the free stretches, or sites kept free at the next
 placement.
 
+Release 1.3 ECO
+---------------
+
+Release 1.3 adds the OUTSIDE mode of the t0 window (``T0_MAX`` bit 16) as a
+metal-only change of the routed release 1.2 layout. The base layers of
+release 1.2 are fixed for the chip, so every cell keeps its master, place
+and orientation, and the new logic is made from release 1.2's spare cells
+by changing their connections. The same change moves the clock pins of
+most window registers to leaf nets (section Clock leaves of the window
+registers).
+
+Patch
+~~~~~
+
+The new RTL differs from release 1.2 in three next states only: the new
+mode register, bit 16 of the read data, and result bit 31. The patch
+restates each on nets that release 1.2 already has, found by reading
+release 1.2's routed netlist around its own window patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Release 1.2 net
+     - Meaning
+   * - ``eco_t0_n097``
+     - T0_MAX write strobe: the inverse of the window patch's NAND of the
+       execute state, a write, the window address decode and address bit 2
+   * - ``eco_t0_n019``
+     - T0_MAX read select, high in the execute state of a read of 0x01C
+   * - ``_00817_``
+     - next state of ``rdata_q[16]``, which release 1.2 gives as 0 on a read
+       of 0x01C
+   * - ``eco_t0_n095``
+     - the window patch's reject term: a valid check whose t0 lies outside
+       the window
+   * - ``net1291``
+     - a buffered copy of ``u_decision.check_valid_q``
+   * - ``u_regs.cmd_wdata_q[16]``
+     - command write data, bit 16
+
+The three next states are then:
+
+* mode register: ``D = eco_t0_n097 ? cmd_wdata_q[16] : Q``, a mux;
+* read data bit 16: ``eco_t0_n019 ? Q : _00817_``, a mux in front of
+  ``rdata_q[16]``;
+* result bit 31: release 1.2 merges the valid flag into the reject term
+  (``reject = valid AND NOT inside``), so an XOR with the mode alone would
+  reject candidates in cycles without a valid check. With OUTSIDE the reject
+  term is ``valid AND NOT (inside XOR mode)``, which equals
+  ``reject XOR (valid AND mode)``. A mux with A0 tied low gives the AND,
+  and an XOR takes the place of ``eco_t0_n095`` at the last gate's input.
+
+This is the smallest patch that the spare kinds allow: one register, the
+register's load and read-back muxes, and an inversion that is gated by the
+valid flag. The spares hold no AND or XNOR, so the AND is a mux with a tied
+input. Sign-off's equivalence check proves the result against the
+synthesized new RTL.
+
+``eco/outside_mode.patch`` names every spare that it takes into use and
+every pin that it moves. An input of a used spare that the function does
+not need stays on its tie net.
+
+Spares chosen
+~~~~~~~~~~~~~
+
+Each spare is the one of its kind nearest the pins it joins. The islands
+round the register unit lie about 110 um apart (section Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Spare
+     - Role
+     - Reason
+   * - ``spare_11_17_sdfrbpq``
+     - mode register
+     - 18 um from ``t0_max_q[9]``, its neighbour on chain 6, in the
+       register unit
+   * - ``spare_12_16_mux2``
+     - mode load
+     - between ``cmd_wdata_q[16]``, the write strobe and the mode register
+       (at most 160 um from each); the register path has over 6 ns to spare
+   * - ``spare_12_18_mux2``
+     - read-back
+     - 100 um from ``rdata_q[16]``; the nearer mux is a clock leaf
+   * - ``spare_8_18_mux2``, ``spare_8_18_xor2``
+     - valid and mode, inversion
+     - 36 um from the last gates of the window term, on the critical path
+   * - ``spare_10_16_mux2``
+     - buffer
+     - 17 um from ``eco_t0_g196``, whose output wire to ``eco_t0_g199`` is
+       375 um long (below)
+   * - ``spare_11_17_mux2``, ``spare_10_18_mux2``, ``spare_9_17_mux2``,
+       ``spare_11_16_mux2``, ``spare_11_15_mux2``
+     - clock leaves
+     - the muxes nearest each group of window registers
+
+Window term timing
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2's worst setup path runs from ``u_decision.check_icpt_q[1]``
+through the t0 subtraction and the window compare into result bit 31
+(+0.624 ns in signoff4, against +0.788 ns in release 1.1). The window term
+arrives there last, so the XOR has to sit on the critical path wherever it
+goes. It costs 0.28 ns. The same path holds the window patch's weakest
+stage, a ``nor3_1`` that drives a 375 um wire (45 fF) in 0.78 ns with a
+slew of 0.92 ns. The spare mux beside it, with S and A1 tied low, drives
+that wire instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Stage on the path (slow corner)
+     - Release 1.2 (signoff4)
+     - Release 1.3 (run eco3e)
+   * - ``eco_t0_g196`` (``nor3_1``)
+     - 0.782 ns, 44.9 fF
+     - 0.257 ns, 9.0 fF
+   * - ``spare_10_16_mux2`` (buffer)
+     -
+     - 0.450 ns, 44.9 fF
+   * - ``eco_t0_g199`` (``a22oi_1``)
+     - 0.389 ns
+     - 0.245 ns
+   * - ``spare_8_18_xor2`` (inversion)
+     -
+     - 0.277 ns
+   * - Arrival at ``res_data_q[31]/D``
+     - 8.808 ns
+     - 8.844 ns
+   * - Slack
+     - +0.624 ns
+     - +0.590 ns
+
+Mode register and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mode register is clocked from a leaf of the register unit's branch
+(``eco_clock_leaf_0``, below), together with ``t0_max_q[9]``. It is reset
+from ``net3568``, the reset net of ``t0_min_q[6]`` and ``t0_min_q[7]``, and
+takes scan enable from ``eco_scan_enable_2_out``. On chain 6 it sits
+between ``t0_max_q[9]`` and ``t0_min_q[5]``, so the chain holds 879 flops.
+
+Clock leaves of the window registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 hung ``t0_min_q[8]`` on ``clknet_3_3_0_clk_core``, which set the
+block's early clock end, and 14 other window registers on the nets one
+level above the leaves. Every clk_core leaf within 500 um of the register
+unit drives eight sinks, Liberty's fanout limit, so no register can move
+to an existing leaf. Instead, spare muxes with S and A1 tied low serve as
+leaf buffers on the sinks that the moved registers free on the nets above.
+
+A mux drives at most three registers. Six on one mux (run eco3, study m1)
+gave a clock-pin slew of 248 ps at the typical corner, against sign-off's
+limit of 150 ps. A spare XOR as a leaf buffer arrived 0.2 ns after the
+block's late end (study m2), so none is used. The mux inputs avoid
+``clknet_3_3_0_clk_core`` and ``clknet_4_16__f_clk_core``, which then only
+lose a pin and keep their wires: routed again beside held wires, the
+former picked up 40% more capacitance and made the road table's branch
+0.09 ns later (run eco3c).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 36 16
+
+   * - Leaf net
+     - Driver, from
+     - Registers
+     - Arrival (eco3e)
+   * - ``eco_clock_leaf_0``
+     - ``spare_11_17_mux2``, ``clknet_4_12__f``
+     - ``t0_max_q[9]``, mode register
+     - 1.94 ns
+   * - ``eco_clock_leaf_1``
+     - ``spare_10_18_mux2``, ``clknet_4_11__f``
+     - ``t0_max_q[5]``, ``[8]``
+     - 1.94 ns
+   * - ``eco_clock_leaf_2``
+     - ``spare_9_17_mux2``, ``clknet_4_14__f``
+     - ``t0_max_q[4]``, ``[6]``, ``[7]``
+     - 2.00 ns
+   * - ``eco_clock_leaf_3``
+     - ``spare_11_16_mux2``, ``clknet_4_15__f``
+     - ``t0_min_q[5]``, ``[6]``, ``[7]``
+     - 2.02 ns
+   * - ``eco_clock_leaf_4``
+     - ``spare_11_15_mux2``, ``clknet_4_15__f``
+     - ``t0_min_q[8]``, ``[0]``, ``[1]``
+     - 2.05 ns
+
+Arrivals are the ECO timing stage's, at the slow corner on the flow's
+extraction; the register unit's own leaves arrive at 1.95 to 2.05 ns
+there. ``t0_min_q[2]`` to ``[4]`` stay on ``clknet_4_16__f_clk_core``: the
+only mux near them buffers the window term, and an XOR leaf is too late.
+In sign-off's clock check the clock skew fell from 0.503 to 0.451 ns, the
+port skew from 0.280 to 0.269 ns, and the worst clock-pin slew is 117 ps
+(run eco3e).
+
+Routing with held nets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's ECO routed 745 nets again against 600, because the router
+moves the wires of nets beside new ones, dont_touch or not (run record
+eco1). Release 1.3 routes in a scratch session instead
+(``flow/eco_route.tcl``). It reads the patched DEF, makes every other net
+special with its wire shapes as special wires, routes the changed nets,
+checks the restored layout, and ``scripts/eco_splice.py`` puts only the
+changed nets' wiring into the patched DEF. ``scripts/def_wiring_diff.py``
+then fails unless exactly the changed nets differ from release 1.2's DEF,
+once after the splice and once on the final DEF.
+
+Three further rules came out of the first runs (run record eco3):
+
+* A spare's output had no net in release 1.2, so other nets' Metal1 and
+  Metal2 may run over it, and the router found no access point there.
+  Stage ``16_metal`` routes such nets again too (14 nets).
+* A net that only loses pins keeps its wires, and ``scripts/eco_trim.py``
+  takes off the stub to each pin it lost, back to the first branch. Tie
+  nets are routed again all the same, because their Metal2 runs over the
+  spare inputs that they free.
+* Clock nets routed again take the tree's non-default rule (CTS_NDR_0),
+  because the held wires left no room for the default spacing's
+  coupling to stay low.
+
+Estimate and goals
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Item
+     - Estimate
+     - Basis
+   * - Nets with a changed pin
+     - 38
+     - the patch: 11 new nets, 10 tie nets, 17 release 1.2 nets
+   * - Nets over a used spare's output
+     - 14
+     - stage ``16_metal``'s search
+   * - Cells added, removed, moved or resized
+     - 0
+     - a metal-only change
+   * - Power on the workload run
+     - +0.05 mW
+     - one register and ten gates, five of them in the clock tree
+
+The goals in ``signoff/fedaia_tof.toml`` follow: at most 56 nets routed
+again (52, with room for one more spare in a repair), power at most 41.0
+mW, and setup at least +0.45 ns at the slow corner. They were committed
+after the first ECO runs (eco3a to eco3c), which found the access and
+clock rules above, and before the sign-off runs.
+
 References
 ----------
 
