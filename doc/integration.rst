@@ -14,11 +14,13 @@ plan (Fedaia-TOF design plan).
 Hand-off views
 --------------
 
-Release 1.2 is an ECO on the routed release 1.1 layout. Every release 1.1
-cell keeps its place, and the outline, the ports and every pin shape and
-order are those of release 1.1 and release 1.0, so the block's abstract
-does not change for the chip. The ECO adds cells, so the base layers
-change and the chip must take the whole new GDS, not a metal mask set.
+Release 1.3 is a metal-only ECO on the routed release 1.2 layout. Every
+release 1.2 cell keeps its master, place and orientation, so the base
+layers are those of release 1.2, and the change lies in metal and vias
+alone: the chip takes new metal masks, not a new base. The outline, the
+ports and every pin shape and order are those of releases 1.0 to 1.2, so
+the abstract does not change for the chip. Release 1.2 itself was an ECO
+on release 1.1 that added cells.
 
 ``make views`` writes the views below into ``build/views/`` from the routed
 block (``build/eco/final.def``, ``final.gds`` and ``final.v``), and then
@@ -424,12 +426,15 @@ relation between their phases.
 Scan
 ----
 
-Every flop of the block is a scan flop, 6,118 in all, on eight chains.
+Every flop of the block is a scan flop, 6,119 in all, on eight chains.
 Chains 0 to 6 are on ``clk_core`` and hold 858 or 859 flops each, except
-chain 6, which holds 878 since the release 1.2 ECO stitched its 20 new
-flops into it. Chain 7 is on ``pclk`` and holds 88. The spare flops are on
-no chain (section Spare cells). Chain *n* runs from ``scan_in[n]`` to
-``scan_out[n]``, and each scan output is driven by a buffer beside its pin.
+chain 6, which holds 879: the release 1.2 ECO stitched its 20 new flops
+into it, and release 1.3 its mode register, a spare flop
+(``spare_11_17_sdfrbpq``) between ``u_regs.t0_max_q[9]`` and
+``u_regs.t0_min_q[5]``. Chain 7 is on ``pclk`` and holds 88. The unused
+spare flops are on no chain (section Spare cells). Chain *n* runs from
+``scan_in[n]`` to ``scan_out[n]``, and each scan output is driven by a
+buffer beside its pin.
 Four lockup latches (``sg13g2_dllrq_1``, transparent while the clock is
 low) sit on the ``clk_core`` chains where a chain passes from one clock
 branch to another, so a chain shifts one bit per flop and none per latch.
@@ -478,10 +483,48 @@ through a tie cell of its island (nets ``spare_ROW_COLUMN_low0`` and
 clock. Spares and their tie nets are dont_touch: clear that on a spare
 before you use it.
 
-A spare flop that a later change uses must be put on a scan chain in the
-same change, and its clock taken from a ``clk_core`` leaf with a free sink.
+Release 1.3 took 11 spares into use, all round the register unit, and
+left 554: 113 NAND, 113 NOR, 112 XOR, 104 mux and 112 flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Spare
+     - Place (um)
+     - Use
+   * - ``spare_11_17_sdfrbpq``
+     - 1816.6, 1207.7
+     - the OUTSIDE mode register
+   * - ``spare_12_16_mux2``
+     - 1749.1, 1306.0
+     - the mode's load with ``T0_MAX``
+   * - ``spare_12_18_mux2``
+     - 1902.7, 1306.0
+     - the mode's read-back, bit 16
+   * - ``spare_8_18_mux2``, ``spare_8_18_xor2``
+     - 1900.3, 882.6 and 1896.5, 890.2
+     - the inversion of the window term
+   * - ``spare_10_16_mux2``
+     - 1695.4, 1101.9
+     - a buffer on the window compare's long wire
+   * - ``spare_11_17_mux2``, ``spare_10_18_mux2``, ``spare_9_17_mux2``,
+       ``spare_11_16_mux2``, ``spare_11_15_mux2``
+     - 1803.4, 1203.9; 1896.5, 1094.3; 1800.5, 992.3; 1681.4, 1203.9;
+       1715.5, 1185.0
+     - clock leaves (``eco_clock_leaf_0`` to ``4``) of 12 window registers
+       and the mode register
+
+A mux used as a buffer or clock leaf has S and A1 tied low. Every clk_core
+leaf near the register unit drives eight sinks, Liberty's fanout limit, so
+a spare flop used later needs a leaf with a free sink, or a spare mux made
+a leaf as release 1.3 did, with at most three registers on it for the
+clock slew. The spare flop must be put on a scan chain in the same change.
+
 Where the rows are full, mostly under the road table, a spare of some kind
-can lie up to 242 um away (design plan, section Spare cells).
+can lie up to 242 um away, and no mux is now left within 600 um of the
+north-east corner (design plan, sections Spare cells and Release 1.3 ECO).
+``make spares-check`` gives the reach of the spares left.
 
 Resets
 ------

@@ -45,3 +45,13 @@ eco2,e2,signoff on the working tree (open: nets goal),0.624,0.00,0.088,0,0,75818
 signoff4,s4,signoff (open: nets goal),0.624,0.00,0.088,0,0,758185,59.1
 release3,rel3,signoff (release bars: nets goal fails) and views,0.624,0.00,0.088,0,0,758185,59.1
 full3,f3,final (full flow of the release 1.2 RTL; flow extraction),0.745,,0.091,,,,
+eco3s1,e3s1,study: incremental routing (six registers a clock leaf; slew 248 ps fails),0.458,0.00,0.111,,0,,
+eco3s2,e3s2,study: incremental routing (XOR clock leaves late),0.480,0.00,0.111,,0,,
+eco3s3,e3s3,study: incremental routing (three registers a clock leaf),0.458,0.00,0.111,,0,,
+eco3a,e3a,17_route (no access point at spare outputs),,,,,,,
+eco3b,e3b,18_timing (held nets; clock trunk slowed),0.528,0.00,0.111,0,0,,
+eco3c,e3c,18_timing and sign-off slack and clocks (skew 0.540),0.536,0.00,0.111,0,0,,
+eco3d,e3d,18_timing (stubs trimmed; late leaf 2.08 ns),0.538,0.00,0.111,0,0,,
+eco3e,e3e,18_timing and sign-off slack and clocks (skew 0.451),0.536,0.00,0.111,0,0,,
+eco3f,e3f,18_timing and sign-off proofs (read-back fixed),0.536,0.00,0.111,0,0,,
+place4,p4,9_detail (full flow of the release 1.3 RTL),0.47,0.00,,,,,57.5
