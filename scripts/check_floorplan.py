@@ -246,8 +246,12 @@ def main():
         lengths.append(len(flops))
         on_chain.update(flops)
     # Spare flops stay off the chains until a change uses them
+    # A spare flop is in use once its clock pin leaves the island's tie net.
+    clock_net = {instance: net for net, pins in design["nets"].items()
+                 for instance, pin in pins if pin == "CLK"}
     scan_flops = [n for n, c in design["components"].items()
-                  if c["master"] in scan_masters and not n.startswith("spare_")]
+                  if c["master"] in scan_masters
+                  and not (n.startswith("spare_") and re.match(r"spare_.*_low", clock_net.get(n, "spare_low")))]
     core_lengths = lengths[:int(settings["core_chain_count"])]
     balanced = bool(core_lengths) and max(core_lengths) - min(core_lengths) <= args.chain_spread
     checker.check("scan chains", complete and balanced and len(on_chain) == len(scan_flops),
