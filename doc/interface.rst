@@ -293,25 +293,52 @@ accepted when all of these hold (signed compares for b and t0):
 
 * chi2 <= ``CHI2_MAX``,
 * ``SLOPE_MIN`` <= b <= ``SLOPE_MAX``,
-* ``T0_MIN`` <= t0 <= ``T0_MAX``, where t0 is the value of the result
-  word's ``t0`` field, limited to -512 to 511.
+* the t0 window term.
 
-The t0 window is compared after the limit, so a window whose edge is at
--512 or 511 also accepts every t0 beyond that edge. With the reset values
-of ``T0_MIN`` and ``T0_MAX`` (-512 and 511) every t0 lies in the window, and
-every result equals that of release 1.1. When ``T0_MIN`` is above
-``T0_MAX`` the window is empty and no candidate is accepted. The window
-never wraps around the ends of the range.
+Here t0 is the value of the result word's ``t0`` field, limited to -512
+to 511. With ``OUTSIDE`` (``T0_MAX`` bit 16) at 0, its reset value, the
+window term holds when ``T0_MIN`` <= t0 <= ``T0_MAX``. The window is
+compared after the limit, so a window whose edge is at -512 or 511 also
+accepts every t0 beyond that edge. With the reset values of ``T0_MIN`` and
+``T0_MAX`` (-512 and 511) every t0 lies in the window, and every result
+equals that of release 1.1. When ``T0_MIN`` is above ``T0_MAX`` the window
+is empty, and with ``OUTSIDE`` at 0 no candidate is accepted. The window
+never wraps around the ends of the range. With ``OUTSIDE`` at 0 every
+result equals that of release 1.2, whatever the thresholds.
+
+Outside mode
+^^^^^^^^^^^^
+
+Calibration runs measure the background that the t0 window removes
+(cosmic muons and particles from other crossings) by triggering on exactly
+the candidates that fall outside the window. With ``OUTSIDE`` at 1 the
+window term holds when t0 < ``T0_MIN`` or t0 > ``T0_MAX``, for the same
+limited t0 and the same window. The chi-square and slope checks do not
+change, and neither do the other fields of the result word.
+
+Because the compare uses the limited t0, a t0 beyond 511 counts as 511 and
+one below -512 as -512. With ``T0_MAX`` at 511, for example, a t0 of 735
+lies in the window and fails the window term. With the reset window every
+t0 lies in the window, so no candidate is accepted. When ``T0_MIN`` is
+above ``T0_MAX``, every t0 is below ``T0_MIN`` or above ``T0_MAX``, so
+every t0 passes the window term and the chi-square and slope checks alone
+decide.
+
+Threshold timing
+^^^^^^^^^^^^^^^^
 
 The thresholds act at the end of the pipeline. A result that leaves in
 cycle *n* is decided on ``CHI2_MAX``, ``SLOPE_MIN`` and ``SLOPE_MAX`` as they
-are in cycle *n* - 2, and on ``T0_MIN`` and ``T0_MAX`` as they are in cycle
-*n* - 1. A register write takes effect after the slave has taken the
-transfer and before ``apb_pready`` rises for it. A result that leaves
-before the transfer is taken is therefore decided on the old value, one
-that leaves after the transfer completes on the new value, and one in
+are in cycle *n* - 2, and on ``T0_MIN``, ``T0_MAX`` and ``OUTSIDE`` as they
+are in cycle *n* - 1. A register write takes effect after the slave has
+taken the transfer and before ``apb_pready`` rises for it. A result that
+leaves before the transfer is taken is therefore decided on the old value,
+one that leaves after the transfer completes on the new value, and one in
 between on either. Moving the window takes two writes, and the results
-that leave between them are decided on a window with one edge moved.
+that leave between them are decided on a window with one edge moved. A
+write to ``T0_MAX`` changes the upper edge and ``OUTSIDE`` in the same
+cycle, so every result is decided on the old edge and mode or on the new
+edge and mode, never on the edge of one and the mode of the other.
 
 Result word
 -----------
@@ -324,7 +351,7 @@ Result word
      - Meaning
    * - 31
      - ``accepted``
-     - Fitted and within the chi-square threshold, the slope window and the t0 window
+     - Fitted, within the chi-square threshold and the slope window, and passing the t0 window term
    * - 30
      - ``fitted``
      - Every station had a hit
@@ -414,7 +441,7 @@ The counters wrap at 2^32 and are cleared by a write of any value.
      - ``T0_MAX``
      - RW
      - 0x1FF
-     - 9:0 upper t0 bound, signed (reset 511)
+     - 9:0 upper t0 bound, signed (reset 511). 16 ``OUTSIDE``, which inverts the t0 window term (reset 0)
    * - 0x020
      - ``HIT_DROPS``
      - WC
@@ -441,7 +468,9 @@ two low bits are not 0 is not listed. Each write
 to ``ROAD`` changes only its half of the word. A write to an RW register
 takes only the bits that the table gives, and the other bits read as 0.
 Signed fields are not sign-extended on read, so ``T0_MIN`` reads
-0x00000200 after reset.
+0x00000200 after reset, and a write of 0xFFFFFFFF to ``T0_MAX`` reads back
+0x000103FF. Note that a negative upper edge written sign-extended to 32
+bits also sets ``OUTSIDE``, so write the edge as its 10-bit field.
 
 Shared resources
 ----------------
@@ -472,7 +501,7 @@ Shared resources
    * - A counter increment and a clearing write in one cycle
      - The counter holds only the events of the write's own cycle
    * - A threshold write while candidates are in flight
-     - Results that leave before the slave takes the transfer use the old value, and results that leave after it completes use the new one. See `Combinations and decision`_ for the cycles
+     - Results that leave before the slave takes the transfer use the old value, and results that leave after it completes use the new one. See `Threshold timing`_ for the cycles
    * - Hits and candidates around a ``bist_en`` change
      - See `BIST`_
 
