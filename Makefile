@@ -192,6 +192,26 @@ sim-faults: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 
 FINAL_NETLIST ?= build/eco/final.v
 
+# Equivalence of the ECO's final netlist with the RTL
+# Sign-off's own proof leaves the lanes' multipliers undecided against the
+# resynthesized RTL (signoff/pending), so this proof stands in for it. A
+# netlist with the window term's XOR made an XNOR must fail it; that case
+# takes about 20 minutes, so make signoff leaves it out.
+.PHONY: equiv-final equiv-final-case
+equiv-final: $(FINAL_NETLIST)
+	$(MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_DIR=build/equiv_final
+
+equiv-final-case: $(FINAL_NETLIST)
+	mkdir -p $(CHECK_DIR)
+	sed -f tests/cases/equiv_final_xnor.sed $(FINAL_NETLIST) > $(CHECK_DIR)/equiv_fault.v
+	! cmp -s $(FINAL_NETLIST) $(CHECK_DIR)/equiv_fault.v
+	! $(MAKE) equiv EQ_NETLIST=$(CHECK_DIR)/equiv_fault.v EQ_DIR=build/equiv_fault > $(CHECK_DIR)/equiv_fault.log 2>&1
+	grep -m1 "Verdict" $(CHECK_DIR)/equiv_fault.log
+	! grep -q "Verdict: EQUIVALENT" $(CHECK_DIR)/equiv_fault.log
+	@echo "equiv-final-case: PASS, the faulty netlist is not proved equivalent"
+
+OWN_CHECKS += equiv-final
+
 final-sims: $(FINAL_NETLIST)
 	$(call netlist_sims,$(FINAL_NETLIST),final,$$(grep -c '^use spare_.*_sdfrbpq' $(ECO_PATCH)))
 
