@@ -252,8 +252,9 @@ RELEASE_THREADS := 4
 # Keep the settings given to this make out of the release builds
 # A release that is itself an ECO rebuilds the release before it from this
 # repository's history, so the release builds get its git folder.
-RELEASE_ENV = env -u MAKEFLAGS -u MFLAGS GIT_DIR=$(abspath $(shell git rev-parse --git-dir)) \
-	$(strip $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),-u $(variable))))
+RELEASE_ENV = env -u MAKEFLAGS -u MFLAGS \
+	$(strip $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),-u $(variable)))) \
+	GIT_DIR=$(abspath $(shell git rev-parse --git-dir))
 
 # Rebuild one release and fail unless its DEF is the released layout
 # The hash leaves out comments and the DATE and VERSION lines.
