@@ -161,34 +161,34 @@ passed in the sign-off run that the README names.
      - medium
      - The specification states that with ``OUTSIDE`` at 1 the term holds for t0 < ``T0_MIN`` or t0 > ``T0_MAX`` on the limited t0, so an empty or reversed window passes every t0 and the reset window passes none. The model compares the limited t0 with both edges, signed
      - ``+test=window``, with ``OUTSIDE`` at 1, the empty window (``T0_MIN`` = ``T0_MAX`` + 1), windows 300 to -300 and 511 to -512 and the reset window for a track inside the range, a negative one and tracks limited to 511 and -512, and the empty and reversed windows with the slope or chi-square check failing
-     - open
+     - passes
    * - T7
      - One write to ``T0_MAX`` moves the window from -512 to 100 with ``OUTSIDE`` at 0 to -512 to 20 with ``OUTSIDE`` at 1 while candidates are in flight. A track with t0 = 40 is accepted on both sides. If the mode acted one cycle apart from the edge, the result that leaves in that cycle would be decided on edge 20 with ``OUTSIDE`` at 0, or edge 100 with ``OUTSIDE`` at 1, and rejected, which neither setting does. The specification gave the cycle for ``T0_MIN`` and ``T0_MAX`` only
      - medium
      - A result that leaves in cycle *n* is decided on ``T0_MIN``, ``T0_MAX`` and ``OUTSIDE`` as they are in cycle *n* - 1, and the specification states that one write to ``T0_MAX`` moves the edge and the mode together. The model decides every result as it leaves, on the old or the new pair while a write is under way
      - ``+test=window``, twelve window writes each with a candidate in flight, four of which change ``OUTSIDE`` and three of those the edge too, then 40 writes back to back alternating ``T0_MAX`` 100 with ``OUTSIDE`` 0 and 20 with ``OUTSIDE`` 1 while results leave. ``+test=random``, ``OUTSIDE`` chosen at random in the window writes under traffic of bursts 4 and 5
-     - open
+     - passes
    * - T8
      - A core reset hits a calibration run with ``OUTSIDE`` at 1. A mode bit kept through the core reset, like the road table, leaves the block with the reset window and ``OUTSIDE`` at 1, which accepts no candidate at all. One cleared by ``presetn`` drops out of the outside mode at an APB reset that the core does not see
      - medium
      - ``OUTSIDE`` resets to 0 with the core reset alone, like the window edges, and reads back in bit 16 of ``T0_MAX`` with bits 31:17 and 15:10 at 0. The specification states that with ``OUTSIDE`` at 0 every result equals release 1.2's
      - ``+test=window``, the reset value read back and writes of all ones to ``T0_MAX`` and ``T0_MIN``. ``+test=core_reset``, ``OUTSIDE`` set before each core reset and read back as 0 after it, and kept through ``rst_core_n`` low with ``test_mode`` high. ``+test=apb_reset``, ``OUTSIDE`` kept through the APB resets. Every release 1.2 run with ``OUTSIDE`` at 0
-     - open
+     - passes
    * - T9
      - Found by the testbench. The release 1.2 window run writes negative upper edges (-300, -512 and those of the negative tracks) to ``T0_MAX`` as sign-extended 32-bit words, which release 1.2 cut to bits 9:0. Release 1.3 takes bit 16 of such a word as ``OUTSIDE``, so these cases run in the outside mode and fail on a correct block
      - low
      - The run writes the upper edge as its 10-bit field and gives ``OUTSIDE`` on its own, and compares bit 16 too when it decides whether a threshold needs writing. The register map notes the hazard
      - ``+test=window``
-     - open
+     - passes
    * - T10
      - The mode register is a spare flop, which release 1.2 left off the chains. Taken into use but left off a chain, it is untestable and the shift check still passes, because that check counted only the registers of release 1.2. Stitched between two registers of different clock branches, chain 6 misses hold in shift
      - medium
      - The patch puts the spare flop on chain 6 between ``u_regs.t0_max_q[9]`` and ``u_regs.t0_min_q[5]``, clocked from the same leaf as the first. The shift check and the floorplan check count a spare flop once its clock leaves the tie net, so they now expect 6,119 flops
      - ``make final-sims`` (chain 6 shifts through 879 flops, 6,119 on chains), ``make final-checks`` (6,119 of 6,119 scan flops on chains), sign-off slack in mode ``shift``
-     - open
+     - passes
    * - T11
      - Spares beyond the planned reach of 110 um. The load and read-back muxes of the mode sit 160 um from the register unit, and the mode register drives the decision unit 410 um away, so the mode's wire reaches 575 um. The window buffer drives the window compare's 375 um wire. A spare so far out could miss setup or the slew limit with no cell left to mend it
      - low
      - Each spare is the nearest of its kind to the pins it joins (plan, section Release 1.3 ECO). The register paths have over 6 ns to spare, the mode is quasi-static, and the buffer replaces a weaker driver on that wire. ``make spares-check`` gives each used spare's farthest joined pin
      - ``make spares-check`` (used spares and their reach), the ECO timing stage's limit check on every changed net, sign-off slack and electrical
-     - open
+     - passes
