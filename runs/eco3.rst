@@ -154,3 +154,45 @@ estimated wires after detailed placement (+0.10 ns for the release 1.2
 RTL in place3). The equivalence check proved the placed netlist equal to
 the RTL (``EQUIVALENT``), the early sign-off passed lock, constrained,
 exceptions and sdc, and the floorplan, scan and reset checks passed.
+
+bench3: mutant draws beyond the default
+---------------------------------------
+
+The default mutant draw of the sign-off command caught 100% of all and of
+control-logic mutants, but no mutant of that draw fell on the new logic.
+Six faults planted by hand in copies of the RTL (the mode never written,
+the decision ignoring it, no reset, the mode a cycle late, bit 16 reading
+0, the mode taken from bit 15) each failed at least one run. Other draws
+(``--only mutants --seed N``) showed survivors in units that release 1.3
+does not touch, and the bench was strengthened for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Draw
+     - All / control, bench of release 1.2's checks
+     - All / control, strengthened bench
+   * - default
+     - 100% / 100%
+     - 100% / 100%
+   * - seed 2
+     - 83.3% / 85% (fails)
+     - 96.7% / 85%
+   * - seed 3
+     - 76.7% / 85% (fails)
+     - 86.7% / 85%
+   * - seed 4
+     - passes / 70%
+     - 96.7% / 75%
+   * - seed 5
+     - 76.7% / 65% (both fail)
+     - 90% / 85%
+
+The survivors left change no output that the specification defines: a
+clock gate that runs more often, lane and gather flags without a reset
+whose input reset holds at 0, one of four identical scrubber schedules
+that are ORed, the fitted flag that always equals a lane's valid
+combination, reloads of the same constant, the order of scrub visits,
+``apb_prdata`` while ``apb_pready`` is low, and ``bist_st_dout`` outside
+BIST. Bench 13 of 13, coverage 99.4% lines and branches.
