@@ -26,7 +26,12 @@ the fit lanes' 125 multiplier registers undecided against the resynthesized
 RTL, a limit of the proof (below), and the project's own equivalence check
 of the final netlist stands in. The records are
 [runs/signoff5.rst](runs/signoff5.rst) and the ECO runs
-[runs/eco3.rst](runs/eco3.rst).
+[runs/eco3.rst](runs/eco3.rst). The release run (`make signoff` with the
+release bars, then `make views`, on a clean checkout of commit `1fe6415`)
+was started but had not finished when this work landed, so release 1.3's
+views are not yet written or read back; it would fail on the pending
+equiv row in any case. `make ci` passed on a clean clone of `1fe6415` in
+752 s.
 
 ![Routed layout of release 1.3: station memories on the west, road table on the north edge, gather and fit lanes east of them](runs/signoff5.png)
 
