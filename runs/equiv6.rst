@@ -2,8 +2,9 @@ equiv6: the equivalence proof again, with sign-off 1.6d
 =======================================================
 
 ``signoff run signoff/fedaia_tof.toml --only equiv -j 4`` on the working
-tree of ``1a719fe``, whose layout and synthesized netlist are those of
-signoff5 (the same routed DEF, md5 09891815... without comments). The
+tree of ``1a719fe``, whose routed DEF is signoff5's (md5 09891815...
+without its comment, date and version lines, as ``make release-1.2``
+counts it) and whose netlist was synthesized from the same RTL. The
 sign-off command was at version 1.6d. The run tried the open ``tool:``
 item of the pending list again.
 
