@@ -19,8 +19,11 @@ release 1.2 cell keeps its master, place and orientation, so the base
 layers are those of release 1.2, and the change lies in metal and vias
 alone: the chip takes new metal masks, not a new base. The outline, the
 ports and every pin shape and order are those of releases 1.0 to 1.2, so
-the abstract does not change for the chip. Release 1.2 itself was an ECO
-on release 1.1 that added cells.
+the abstract does not change for the chip: the abstract of release4
+(release 1.3) is that of release3 (release 1.2) byte for byte, antenna
+figures included, since none of the nets that the ECO routed again is a
+port's net. Release 1.2 itself was an ECO on release 1.1 that added
+cells.
 
 ``make views`` writes the views below into ``build/views/`` from the routed
 block (``build/eco/final.def``, ``final.gds`` and ``final.v``), and then
@@ -80,8 +83,8 @@ environment works out on the loaded layout. The hand-off copies do not need
 that library. Each port delay names, with ``-reference_pin``, the register
 clock pin whose arrival was nearest the mean at the slow corner, and every
 clock is propagated. The header of each file gives the mean arrival of each
-clock and its reference register (``clk_core`` 1.673 ns, ``pclk``
-0.435 ns). The reference pins are inside the block, so a chip session that
+clock and its reference register (``clk_core`` 1.677 ns, ``pclk``
+0.437 ns in release4). The reference pins are inside the block, so a chip session that
 reads the block flat must prefix them with the block's instance path. Use
 ``fedaia_tof_func.sdc`` for functional timing and ``fedaia_tof_shift.sdc``
 for scan shift, at block level or flat in the chip. With the Liberty
@@ -114,9 +117,10 @@ Clock insertion
 The Liberty models give the clock insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core`` and
 ``pclk``. The table gives the rising edge at zero input transition, in the
-views of release3 (release 1.2). The ECO's new sinks on the late branch
-raised the ``clk_core`` maximum by 0.06 ns at the slow corner against
-release 1.1.
+views of release4 (release 1.3). Release 1.2's new sinks on the late
+branch raised the ``clk_core`` maximum by 0.06 ns at the slow corner
+against release 1.1. In release 1.3 it is 2 to 6 ps lower than in
+release3 (1.871, 1.192 and 0.795 ns); which path sets it was not traced.
 
 .. list-table::
    :header-rows: 1
@@ -128,19 +132,19 @@ release 1.1.
      - ``pclk`` max (ns)
    * - slow
      - 1.215
-     - 1.871
+     - 1.869
      - 0.359
-     - 0.375
+     - 0.376
    * - typ
      - 0.783
-     - 1.192
+     - 1.186
      - 0.230
      - 0.243
    * - fast
-     - 0.528
-     - 0.795
+     - 0.529
+     - 0.790
      - 0.161
-     - 0.171
+     - 0.172
 
 Checking the views
 ^^^^^^^^^^^^^^^^^^
@@ -165,7 +169,8 @@ which the Liberty models do not hold. Their clock tree arcs give only the
 earliest and the latest register, and the midpoint of the two is not the
 mean. To apply the budgets to a model, add the arrival of the reference
 register to each budget. These times run from the clock edge at the input
-of the port's ``sg13g2_buf_4`` and are printed by ``make view-checks``.
+of the port's ``sg13g2_buf_4`` and are printed by ``make view-checks``;
+the table gives them from the views of release4.
 
 .. list-table::
    :header-rows: 1
@@ -176,20 +181,20 @@ of the port's ``sg13g2_buf_4`` and are printed by ``make view-checks``.
      - Early (ns)
    * - ``clk_core``
      - slow
-     - 1.780
-     - 1.565
+     - 1.785
+     - 1.569
    * - ``clk_core``
      - fast
-     - 0.793
-     - 0.686
+     - 0.794
+     - 0.687
    * - ``pclk``
      - slow
      - 0.465
-     - 0.406
+     - 0.409
    * - ``pclk``
      - fast
      - 0.202
-     - 0.175
+     - 0.176
 
 Apply your on-chip variation derates to the block's instance as well. The
 models' setup and hold arcs already hold the block's 5% derates, which cell
@@ -208,11 +213,12 @@ makes the ``clk_core`` driver about 10 ps slower. An input whose port drives
 a long wire, as ``scan_in[0]`` did to a buffer that placement repair had put
 at its chain's first flop, differs by up to 44 ps, which is why every input
 gets its buffer at the pin. Reading the tables between their points adds at
-most 5 ps. The largest difference measured in the views of release3 (release
-1.2) is 7 ps, as in release 1.1 (18 ps in release 1.0), which leaves room for a changed layout. A model that counts the port drivers into its arcs
+most 5 ps. The largest difference measured in the views of release4
+(release 1.3) is 7 ps, as in releases 1.1 and 1.2 (18 ps in release 1.0),
+which leaves room for a changed layout. A model that counts the port drivers into its arcs
 differs by 0.18 to 0.31 ns.
 
-.. list-table:: View against flat block, worst slack (ns), views of release3
+.. list-table:: View against flat block, worst slack (ns), views of release4
    :header-rows: 1
 
    * - Group
@@ -222,53 +228,53 @@ differs by 0.18 to 0.31 ns.
      - Fast hold
    * - ``hit*``
      - 1.542 / 1.537
-     - 0.211 / 0.216
+     - 0.211 / 0.217
      - 3.519 / 3.516
      - 0.083 / 0.087
    * - ``cand_*`` inputs
-     - 1.472 / 1.467
-     - 0.486 / 0.492
-     - 2.875 / 2.872
-     - 0.164 / 0.169
+     - 1.468 / 1.463
+     - 0.492 / 0.497
+     - 2.874 / 2.871
+     - 0.167 / 0.171
    * - ``cand_ready``
-     - 1.881 / 1.887
-     - 1.210 / 1.205
-     - 3.153 / 3.158
-     - 0.349 / 0.346
+     - 1.881 / 1.888
+     - 1.211 / 1.206
+     - 3.154 / 3.158
+     - 0.350 / 0.347
    * - ``res_*``
-     - 3.306 / 3.313
+     - 3.307 / 3.314
      - 0.270 / 0.265
-     - 3.945 / 3.950
+     - 3.946 / 3.950
      - 0.051 / 0.048
    * - ``apb_*`` inputs
-     - 7.313 / 7.310
-     - 0.357 / 0.361
-     - 8.769 / 8.767
-     - 0.112 / 0.115
+     - 7.313 / 7.309
+     - 0.356 / 0.360
+     - 8.770 / 8.768
+     - 0.113 / 0.116
    * - ``apb_*`` outputs
-     - 9.008 / 9.013
-     - 0.381 / 0.377
-     - 9.453 / 9.456
+     - 9.007 / 9.013
+     - 0.380 / 0.376
+     - 9.453 / 9.457
      - 0.120 / 0.118
    * - ``bist_*`` inputs
      - 0.743 / 0.738
-     - 0.316 / 0.322
-     - 2.498 / 2.495
+     - 0.317 / 0.322
+     - 2.499 / 2.496
      - 0.105 / 0.109
    * - ``bist_*`` outputs
-     - 1.245 / 1.252
-     - 0.612 / 0.607
-     - 3.272 / 3.277
+     - 1.242 / 1.249
+     - 0.614 / 0.609
+     - 3.272 / 3.276
      - 0.144 / 0.141
    * - ``scan_in``
      - 1.874 / 1.869
-     - 0.372 / 0.378
+     - 0.384 / 0.390
      - 3.145 / 3.142
-     - 0.085 / 0.089
+     - 0.089 / 0.093
    * - ``scan_out``
-     - 2.116 / 2.122
-     - 0.429 / 0.425
-     - 3.503 / 3.508
+     - 2.108 / 2.114
+     - 0.428 / 0.425
+     - 3.501 / 3.506
      - 0.135 / 0.133
 
 Pins and layers
@@ -318,7 +324,8 @@ block add. The chip's grid, from the pads to the block's pins, must keep
 its own drop within the chip budget minus the block's 3%. The block's
 analysis feeds every TopMetal1 strap along its whole length, as if the
 chip's TopMetal2 grid reached it everywhere, and measures 0.74 mV (0.062%)
-at the workload's 39.8 mW (sign-off run signoff4, release 1.2). A chip grid that lands on the straps at a coarse
+at the workload's 39.8 mW (sign-off runs signoff5 and release4, release
+1.3). A chip grid that lands on the straps at a coarse
 pitch moves part of the drop into the block, so tell the block's owners
 before you widen it.
 
@@ -327,7 +334,8 @@ per um of width for the metals and per cut for the vias. The worst ratio of
 current to limit on each layer is given below, from
 ``scripts/check_current_density.py`` on the drop analysis of signoff3
 (release 1.1). On signoff4 (release 1.2) the worst ratio is the same, 0.412,
-on the same Metal1 segment, so the ECO's cells did not raise it.
+on the same Metal1 segment, so the ECO's cells did not raise it, and in
+release4 (release 1.3) it is 0.412 again.
 Each TopMetal1 strap delivers at most 3.1 mA, well within its limit
 wherever you feed it, and one TopVia2 cut (10 mA) can carry it.
 

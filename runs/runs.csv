@@ -57,3 +57,4 @@ eco3f,e3f,18_timing and sign-off proofs (read-back fixed),0.536,0.00,0.111,0,0,,
 place4,p4,9_detail (full flow of the release 1.3 RTL),0.47,0.00,,,,,57.5
 signoff5,s5,signoff (open: equiv multiplier points),0.590,0.00,0.118,0,0,758185,59.1
 equiv6,q6,sign-off equiv only (1.6d; 125 multiplier registers undecided),,,,,,,
+release4,rel4,signoff (release bars: equiv fails on the pending tool item) and views,0.590,0.00,0.118,0,0,758185,59.1

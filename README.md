@@ -26,18 +26,22 @@ the fit lanes' 125 multiplier registers undecided against the resynthesized
 RTL, a limit of the proof (below), and the project's own equivalence check
 of the final netlist stands in. The records are
 [runs/signoff5.rst](runs/signoff5.rst) and the ECO runs
-[runs/eco3.rst](runs/eco3.rst). The release run (`make signoff` with the
-release bars, then `make views`, on a clean checkout of commit `1fe6415`)
-was started but had not finished when this work landed, so release 1.3's
-views are not yet written or read back; it would fail on the pending
-equiv row in any case. `make ci` passed on a clean clone of `1fe6415` in
-752 s.
+[runs/eco3.rst](runs/eco3.rst). The release run `release4` (`make signoff`
+with the release bars, then `make views`, on a clean checkout of commit
+`1a719fe`, record [runs/release4.rst](runs/release4.rst)) rebuilt releases
+1.1 and 1.2 equal to the released layouts, gave signoff5's figures and GDS
+again, and ended in `SIGNOFF FAIL` on the pending equiv item alone, since
+the release bars accept no pending item. It wrote every view and read each
+back: the timing views agree with the flat block within 7 ps, and the
+abstract is release 1.2's byte for byte. `make ci` passed on a clean clone
+of `1fe6415` in 752 s.
 
 ![Routed layout of release 1.3: station memories on the west, road table on the north edge, gather and fit lanes east of them](runs/signoff5.png)
 
 ## Targets and results
 
-Release 1.3's figures come from signoff5 (GDS SHA-256 `99d698fa8b9a...`).
+Release 1.3's figures come from signoff5 (GDS SHA-256 `99d698fa8b9a...`),
+and the release run release4 gave the same figures and GDS.
 Release 1.2 is commit `3266600` (runs `signoff4` and `release3`), release
 1.1 is commit `ac07c33` (runs `signoff3` and `release2`), and release 1.0
 is commit `5b9efa6` (runs `signoff2` and `release1`, signed off with
@@ -90,7 +94,7 @@ with sign-off's Liberty files and extraction.
 mux near them buffers the window term. The window term's worst path lost
 0.034 ns (+0.624 to +0.590 ns): the XOR costs 0.28 ns, and the buffer wins
 back most of it. 554 spares are left (113 NAND, 113 NOR, 112 XOR, 104 mux,
-112 flop). The abstract keeps release 1.2's pins.
+112 flop). The abstract is release 1.2's, byte for byte (release4).
 
 ## Status
 
@@ -109,7 +113,8 @@ Open, or not checked:
   registers of the fit lanes undecided between the layout, whose lanes
   come from release 1.1's synthesis, and the resynthesized new RTL, whose
   multipliers synthesis built differently. It gave up at 50,000 conflicts,
-  also with four times the patience (run record eco3). `make equiv-final`
+  also with four times the patience (run record eco3), and again with
+  sign-off 1.6d (run record equiv6). `make equiv-final`
   proves the final netlist equal to the RTL in its stead, and sign-off's
   rtl check passes with these points on random cycles. The row stands in
   `signoff/pending`, so the release bars fail on it.
