@@ -370,8 +370,9 @@ Fill and density
 The block is delivered without metal or active fill, and its density was
 not checked against the kit's rules. Density is left to the chip's fill
 and the chip's density check. As delivered, the block's GDS has these
-global densities (the kit's density deck, run alone on the release 1.2
-GDS of signoff4 and release3 by ``make density``):
+global densities (the kit's density deck, run alone by ``make density``
+on the release 1.2 GDS of signoff4 and release3, and on the release 1.3 GDS
+of release4, which gave the same figures to a tenth of a percent):
 
 .. list-table::
    :header-rows: 1

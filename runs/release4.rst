@@ -116,3 +116,13 @@ and the rest of the models change with the ECO and were not compared.
 
 Release 1.2's figures are in brackets. The ``clk_core`` maximum is 2 to 6
 ps lower; which path sets it was not traced.
+
+Density
+-------
+
+``make density`` in the same checkout, on the release 1.3 GDS: the kit's
+density deck alone gave the same global densities as on release 1.2's
+GDS to a tenth of a percent (Activ 33.85%, Metal1 26.89%, Metal2 16.80%,
+Metal3 19.66%, Metal4 20.48%, Metal5 10.64%, TopMetal1 11.85%). The block
+has no fill, so the metal layers stay under the kit's minimums, as the
+integration notes say.
