@@ -47,6 +47,23 @@ The own checks that followed, as the recipe printed them::
    current-density: PASS
    spares-check: FAIL, listed in signoff/pending
 
+Bench
+-----
+
+The bench passed 13 of 13 items, with latency 69 and loop 41 cycles. The
+random runs printed the share of fitted candidates that the t0 window
+term alone rejected in each mode::
+
+   seed 1: OUTSIDE 0: 14 of 52 fitted candidates rejected by the t0 window term alone (26.9%)
+           OUTSIDE 1: 20 of 43 fitted candidates rejected by the t0 window term alone (46.5%)
+   seed 2: OUTSIDE 0: 15 of 67 fitted candidates rejected by the t0 window term alone (22.4%)
+           OUTSIDE 1: 8 of 24 fitted candidates rejected by the t0 window term alone (33.3%)
+
+The bench of ``5f760d3`` printed 26.1% and 58.6% for seed 1, and 32.0%
+and 17.6% for seed 2. The shares moved when the strengthened bench of
+``1fe6415`` added road-table accesses to the random bursts, which changes
+the random draws that follow.
+
 Views
 -----
 
