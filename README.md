@@ -34,7 +34,7 @@ again, and ended in `SIGNOFF FAIL` on the pending equiv item alone, since
 the release bars accept no pending item. It wrote every view and read each
 back: the timing views agree with the flat block within 7 ps, and the
 abstract is release 1.2's byte for byte. CI (`.ci/run` with `HOME` unset,
-which runs `make ci`) passed on a clean clone of `e0d762e` in 808 s.
+which runs `make ci`) passed on a clean clone of `4d1820f` in 750 s.
 
 ![Routed layout of release 1.3: station memories on the west, road table on the north edge, gather and fit lanes east of them](runs/signoff5.png)
 
