@@ -119,6 +119,8 @@ set unbuffered_inputs {clk_core pclk scan_en test_mode}
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
+# Leaf buffer kind, also kept as a spare in every island
+set cts_leaf_buffer sg13g2_buf_2
 # Register clock slew aimed at the slow corner, about 100 ps at typical
 set cts_max_slew 0.16
 set sram_clock_early 0.4
