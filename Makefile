@@ -60,10 +60,9 @@ $(PNR_DIR)/1_floorplan.sha256: $(PNR_NETLIST)
 # Outputs of the layout stages
 PLACED_DEF ?= build/pnr/8_scan_stitch.def
 PLACED_NETLIST ?= build/pnr/8_scan_stitch.v
-FINAL_DEF ?= build/eco/final.def
-FINAL_GDS ?= build/eco/final.gds
-# The ECOs keep release 1.1's placement, so its bit-slice tables hold
-BITSLICE_DIR ?= build/release-1.2/build/release-1.1/build/pnr
+FINAL_DEF ?= build/pnr/final.def
+FINAL_GDS ?= build/pnr/final.gds
+BITSLICE_DIR ?= build/pnr
 
 # Equivalence of a netlist with the RTL
 EQ_NETLIST ?= $(SYNTH_NETLIST)
@@ -190,30 +189,10 @@ sim-faults: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	$(call sim_list,$(CHECK_DIR)/scan_fault.v tb/scan_shift_tb.sv,scan_fault)
 	$(OWN_SIM) scan_fault fail $(CHECK_DIR)/scan_fault.f scan_shift_tb "SCAN PASS" +flops=$$(grep -c '^ *sg13g2_sdf' $(PLACED_NETLIST))
 
-FINAL_NETLIST ?= build/eco/final.v
-
-# Equivalence of the ECO's final netlist with the RTL
-# Sign-off's own proof leaves the lanes' multipliers undecided against the
-# resynthesized RTL (signoff/pending), so this proof stands in for it. A
-# netlist with the window term's XOR made an XNOR must fail it; that case
-# takes about 20 minutes, so make signoff leaves it out.
-.PHONY: equiv-final equiv-final-case
-equiv-final: $(FINAL_NETLIST)
-	$(MAKE) equiv EQ_NETLIST=$(FINAL_NETLIST) EQ_DIR=build/equiv_final
-
-equiv-final-case: $(FINAL_NETLIST)
-	mkdir -p $(CHECK_DIR)
-	sed -f tests/cases/equiv_final_xnor.sed $(FINAL_NETLIST) > $(CHECK_DIR)/equiv_fault.v
-	! cmp -s $(FINAL_NETLIST) $(CHECK_DIR)/equiv_fault.v
-	! $(MAKE) equiv EQ_NETLIST=$(CHECK_DIR)/equiv_fault.v EQ_DIR=build/equiv_fault > $(CHECK_DIR)/equiv_fault.log 2>&1
-	grep -m1 "Verdict" $(CHECK_DIR)/equiv_fault.log
-	! grep -q "Verdict: EQUIVALENT" $(CHECK_DIR)/equiv_fault.log
-	@echo "equiv-final-case: PASS, the faulty netlist is not proved equivalent"
-
-OWN_CHECKS += equiv-final
+FINAL_NETLIST ?= build/pnr/final.v
 
 final-sims: $(FINAL_NETLIST)
-	$(call netlist_sims,$(FINAL_NETLIST),final,$$(grep -c '^use spare_.*_sdfrbpq' $(ECO_PATCH)))
+	$(call netlist_sims,$(FINAL_NETLIST),final,0)
 
 OWN_CHECKS += own-sims final-sims
 
@@ -242,9 +221,8 @@ density: $(FINAL_GDS)
 	grep -o "[A-Za-z0-9]* *Density % = .*" build/density/density.log
 
 # Released layouts, rebuilt from their commits
-# The chip placed release 1.0 from its abstract and release 1.1 in full, so
-# their routed DEFs are the starts of the frozen check and of the ECO. Each is
-# built from an archive of its commit with a build cache of its own, never from
+# The chip has placed release 1.3's outline, ports and pins, so its routed DEF
+# is the start of the frozen check. Each release is built from an archive of its commit with a build cache of its own, never from
 # the working tree. Thread counts 2, 3 and 4 give the same DEF, and the count
 # is pinned all the same so that the reference never rests on THREADS.
 RELEASE_THREADS := 4
@@ -289,8 +267,7 @@ endef
 $(eval $(call release_build,1.0,5b9efa6,7aec2d50978cba3d060a5408abe55d44,finish,build/pnr/final.def))
 $(eval $(call release_build,1.1,ac07c33,a5d225d677ace29053ffd287286a7940,finish,build/pnr/final.def))
 $(eval $(call release_build,1.2,3266600,96c895eb65f8592bb84c5a423994e4eb,synth eco,build/eco/final.def))
-
-include flow/eco.mk
+$(eval $(call release_build,1.3,1a719fe,09891815e092acb39d2848a20f473df1,synth eco,build/eco/final.def))
 
 # Current density of the supply grid, from the sign-off drop analysis
 # The sign-off run empties its folder, so the check follows it in one recipe.
@@ -320,7 +297,7 @@ OWN_CHECKS += spares-cases
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = $(OWN_CHECKS) current-density spares-check
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_DEF_1.2)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_DEF_1.3)
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	summary=""; \

@@ -60,12 +60,8 @@ layout-checks: $(DETAILED_DEF)
 	python3 scripts/bitslice_report.py --def $(DETAILED_DEF) --sites $(PNR_DIR)/bitslice_sites.tsv --registers $(PNR_DIR)/bitslice_registers.tsv --limit 2.0
 
 # Hold the routed design to the same targets, after every repair
-# The ECO stitches its 20 new flops into one chain, which leaves that chain
-# 20 flops longer than the others.
-FINAL_CHAIN_SPREAD ?= 21
-
 final-checks: $(FINAL_DEF)
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings $(LAYOUT_SETTINGS) --chain-spread $(FINAL_CHAIN_SPREAD)
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings $(LAYOUT_SETTINGS)
 	python3 scripts/bitslice_report.py --def $(FINAL_DEF) --sites $(BITSLICE_DIR)/bitslice_sites.tsv --registers $(BITSLICE_DIR)/bitslice_registers.tsv --limit 2.0
 
 OWN_CHECKS += layout-checks final-checks

@@ -5,34 +5,29 @@ design = "design.json"
 
 # Routed layout, replaced with -D routed_def=... to check another DEF
 [vars]
-routed_def = "build/eco/final.def"
+routed_def = "build/pnr/final.def"
 
 [files]
 synth = "build/syn/fedaia_tof.v"
 def = "$routed_def"
-gds = "build/eco/final.gds"
+gds = "build/pnr/final.gds"
 
-# Release 1.3 goals: the OUTSIDE mode as a metal-only ECO on release 1.2
-# Set from the plan's estimate (Release 1.3 ECO, Estimate and goals). The
-# nets routed again are the patch's 38 and the 14 whose wires cross a used
-# spare's output, with room for one more spare in a repair.
+# Release 2.0 goals: release 1.3's RTL laid out afresh
+# Set from the plan's estimate (Release 2.0, Estimate and goals) before the
+# first release 2.0 layout run.
 [[goal]]
-figure = "nets_rerouted"
-max = 56
+figure = "setup_slack_ns"
+min = 0.45
 
 [[goal]]
 figure = "power_mw"
 max = 41.0
 
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.45
-
-# Layout of release 1.2
+# Pins and outline of release 1.3
 [frozen]
-start = "build/release-1.2/final.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the base layers of release 1.2 are fixed for the chip, so every cell keeps its master, place and orientation, and the outline, ports and the shape, layer, edge and order of every pin stay as released"
+start = "build/release-1.3/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip has placed release 1.3's abstract, so the new layout keeps its outline, its ports and the shape, layer, edge and order of every pin, while placement and base layers are laid out afresh"
 
 # Modes
 [[mode]]
