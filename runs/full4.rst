@@ -1,0 +1,42 @@
+full4: the full flow on release 1.3's RTL, before the release 2.0 changes
+==========================================================================
+
+``make finish THREADS=4`` on an empty build cache, at commit ``a5b1daa``
+(the flow of release 1.1 with the RTL of release 1.3), took 2.5 minutes.
+It is the starting point of release 2.0: no spare islands, the SRAMs on
+taps of the register tree, and flat synthesis. Sign-off's equivalence and
+clock checks then ran on it alone (run equiv7, ``signoff run
+--only equiv,clocks`` at commit ``644e49c``, whose configuration reads
+the full flow's layout).
+
+::
+
+   PASS  equiv        6 of 6 items passed, 27 s
+   PASS  clocks       16 of 16 items passed, 295 s
+
+The equivalence proof decides every register once the layout comes from
+the netlist that sign-off reads as the synthesis result, so the 125
+``mult_offset_q`` registers that release 1.3 left undecided are proved
+here. The row of the proof leaves ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full4 / equiv7
+   * - Setup, slow corner (flow extraction, after hold repair)
+     - +0.453 ns
+   * - Hold, slow / fast corner (flow extraction)
+     - +0.318 / +0.082 ns
+   * - Cell area (design area less 695,781 um2 of macros)
+     - 743,558 um2
+   * - Global-route overflow
+     - 44 tracks after repair
+   * - Clock skew, port skew, clock slew (sign-off)
+     - 0.209 ns, 0.127 ns, 98 ps
+   * - ``clk_core`` mean arrival, slow corner (sign-off)
+     - 1.699 ns
+
+The tree log puts the SRAM clocks 0.242 ns (S0), 0.070 ns (S1), 0.214 ns
+(S2), 0.213 ns (S3) and 0.558 ns (road table) ahead of the register mean
+of 1.848 ns. Not run here: the rest of sign-off.
