@@ -269,6 +269,24 @@ $(eval $(call release_build,1.1,ac07c33,a5d225d677ace29053ffd287286a7940,finish,
 $(eval $(call release_build,1.2,3266600,96c895eb65f8592bb84c5a423994e4eb,synth eco,build/eco/final.def))
 $(eval $(call release_build,1.3,1a719fe,09891815e092acb39d2848a20f473df1,synth eco,build/eco/final.def))
 
+# Pin table of release 1.3, which the pin stage places
+# The table is generated from the released routed DEF and committed, so that
+# the layout needs no rebuilt release. make pin-table writes it again and
+# fails if it differs from the committed one.
+PIN_TABLE := flow/pins_release_1.3.tsv
+
+.PHONY: pin-table pin-table-cases
+pin-table: $(RELEASE_DEF_1.3)
+	python3 scripts/pin_table.py --def $(RELEASE_DEF_1.3) --out build/pins_release_1.3.tsv
+	diff $(PIN_TABLE) build/pins_release_1.3.tsv
+	@echo "pin-table: $(PIN_TABLE) equals the pins of release 1.3"
+
+# Show the pin stage refusing a table without a port or with an unknown one
+pin-table-cases: $(PNR_DIR)/2_macros.odb
+	bash scripts/test_pin_table.sh $(PNR_DIR)/2_macros.odb $(PIN_TABLE) "$(PNR_RUN)"
+
+OWN_CHECKS += pin-table pin-table-cases
+
 # Current density of the supply grid, from the sign-off drop analysis
 # The sign-off run empties its folder, so the check follows it in one recipe.
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -330,7 +348,7 @@ ci: check-tools
 	$(MAKE) $(PLACED_DEF) $(PLACED_NETLIST)
 	$(MAKE) equiv EQ_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
-	$(MAKE) layout-checks layout-check-cases
+	$(MAKE) layout-checks layout-check-cases pin-table-cases
 	$(MAKE) own-sims
 
 clean:

@@ -45,9 +45,10 @@ set station_column_gap 4.0
 set road_table_x 850.0
 
 # Pins
+# Every signal pin as release 1.3 placed it (make pin-table writes the table)
+set pin_table flow/pins_release_1.3.tsv
 set pin_layers_horizontal {Metal3 Metal5}
 set pin_layers_vertical {Metal2 Metal4}
-set bist_corridor {692 844}
 
 # Power grid
 set rail_width 0.44
