@@ -40,3 +40,15 @@ here. The row of the proof leaves ``signoff/pending``.
 The tree log puts the SRAM clocks 0.242 ns (S0), 0.070 ns (S1), 0.214 ns
 (S2), 0.213 ns (S3) and 0.558 ns (road table) ahead of the register mean
 of 1.848 ns. Not run here: the rest of sign-off.
+
+Sign-off's frozen check on full4 against release 1.3's routed DEF (run
+frozen1, ``--only frozen``) failed on the pins::
+
+   FAIL  frozen       2 of 4 items passed, 46 s
+           fail pins: 503 changes: apb_paddr[0] (was Metal4 1814.3 1329.84 1814.5 1330.56, is Metal4 1763.42 1329.84 1763.62 1330.56), ...
+           fail pin_order: 318 changes: ...
+
+The pin placer places within the planned edge segments but not at the same
+places for a new netlist. The pin stage now reads every signal pin's layer
+and shape from a table of release 1.3's routed DEF
+(``flow/pins_release_1.3.tsv``, written by ``make pin-table``).

@@ -60,3 +60,4 @@ equiv6,q6,sign-off equiv only (1.6d; 125 multiplier registers undecided),,,,,,,
 release4,rel4,signoff (release bars: equiv fails on the pending tool item) and views,0.590,0.00,0.118,0,0,758185,59.1
 full4,f4,final (full flow of the release 1.3 RTL; flow extraction),0.453,0.00,0.082,44,0,743558,58.9
 equiv7,q7,sign-off equiv and clocks on full4 (skew 0.209),,,,,,,
+frozen1,fr1,sign-off frozen on full4 (503 pins moved by the pin placer),,,,,,,
