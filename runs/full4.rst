@@ -52,3 +52,8 @@ The pin placer places within the planned edge segments but not at the same
 places for a new netlist. The pin stage now reads every signal pin's layer
 and shape from a table of release 1.3's routed DEF
 (``flow/pins_release_1.3.tsv``, written by ``make pin-table``).
+
+With the pin table, the same flow (run full5, commit ``bcc928b``, setup +0.471 ns and hold +0.097 ns at the fast corner
+on the flow's extraction) passed the frozen check (run frozen2)::
+
+   PASS  frozen       4 of 4 items passed, 51 s

@@ -61,3 +61,5 @@ release4,rel4,signoff (release bars: equiv fails on the pending tool item) and v
 full4,f4,final (full flow of the release 1.3 RTL; flow extraction),0.453,0.00,0.082,44,0,743558,58.9
 equiv7,q7,sign-off equiv and clocks on full4 (skew 0.209),,,,,,,
 frozen1,fr1,sign-off frozen on full4 (503 pins moved by the pin placer),,,,,,,
+full5,f5,final (full4 with the pin table),0.471,0.00,0.097,,,,
+frozen2,fr2,sign-off frozen on full5 (pins kept),,,,,,,
