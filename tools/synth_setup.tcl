@@ -30,7 +30,10 @@ set_keep_registers
 
 # Keep the units' borders where the caller names them
 if {[info exists keep_units]} {
-    set_keep_hierarchy {*}$keep_units
+    if {![info exists keep_style]} {
+        set keep_style {}
+    }
+    set_keep_hierarchy {*}$keep_style {*}$keep_units
 }
 
 # Gate wide enables, but not behind the instantiated gates

@@ -7,7 +7,9 @@ THREADS ?= 4
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_INPUTS := $(SYNTH_SCRIPT) tools/synth_setup.tcl
-SYNTH_RUN = SYNTH_OUT=$(SYN_DIR) NUM_LANES=$(NUM_LANES) THREADS=$(THREADS) \
+# flat: one flat synthesis; kept: the fit lanes keep their borders through mapping
+LANE_SYNTHESIS ?= flat
+SYNTH_RUN = SYNTH_OUT=$(SYN_DIR) NUM_LANES=$(NUM_LANES) LANE_SYNTHESIS=$(LANE_SYNTHESIS) THREADS=$(THREADS) \
 	SYNTH_SOURCES="$(RTL_SOURCES)" gatesyn --run-record $(SYN_DIR)/run-record.txt $(SYNTH_SCRIPT)
 
 # Size of each unit, from a synthesis that keeps the units' borders
