@@ -46,10 +46,10 @@ endef
 synth: $(SYNTH_NETLIST)
 
 $(SYN_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_SOURCES) $(SYNTH_INPUTS) $(FUNC_SDC) $(STDCELL_SLOW_LIB) $(STATION_SLOW_LIB) $(ROAD_SLOW_LIB),NUM_LANES=$(NUM_LANES) "$(SYNTH_VERSION)")
+	$(call content_stamp,$(RTL_SOURCES) $(SYNTH_INPUTS) $(FUNC_SDC) $(STDCELL_SLOW_LIB) $(STATION_SLOW_LIB) $(ROAD_SLOW_LIB),NUM_LANES=$(NUM_LANES) LANE_SYNTHESIS=$(LANE_SYNTHESIS) "$(SYNTH_VERSION)")
 
 $(SYNTH_NETLIST): $(SYN_DIR)/inputs.sha256
-	@echo "synth: $(TOP) with NUM_LANES=$(NUM_LANES)"
+	@echo "synth: $(TOP) with NUM_LANES=$(NUM_LANES), lanes $(LANE_SYNTHESIS)"
 	$(SYNTH_RUN) 2>&1 | tee $(SYN_DIR)/synth.log
 
 # Layout stages
@@ -76,6 +76,22 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256 $(EQ_NETLIST)
 	@rm -f $@
 	$(EQUIV_RUN)
 	@echo "$(EQ_NETLIST)" > $@
+
+# Fan-in cone of lane 0's multiplier registers
+# Given two netlists (LANE_CONE_NETLISTS), the count also says whether each
+# lane's cells are the same in both, which only a synthesis that keeps the
+# lane border can give.
+LANE_CONE_NETLISTS ?= $(SYNTH_NETLIST)
+LANE_CONE_ARGS = $(addprefix --liberty ,$(STDCELL_SLOW_LIB) $(STATION_SLOW_LIB) $(ROAD_SLOW_LIB)) \
+	--registers '^gen_lane\[0\]\.u_fit_lane[./]mult_offset_q\['
+
+.PHONY: lane-cone lane-cone-cases
+lane-cone: $(LANE_CONE_NETLISTS)
+	python3 scripts/lane_cone.py $(LANE_CONE_ARGS) $(addprefix --netlist ,$(LANE_CONE_NETLISTS)) \
+		$(if $(word 2,$(LANE_CONE_NETLISTS)),--scope 'gen_lane[0].u_fit_lane' --scope 'gen_lane[1].u_fit_lane')
+
+lane-cone-cases: $(SYNTH_NETLIST)
+	bash scripts/test_lane_cone.sh $(SYNTH_NETLIST) $(LANE_CONE_ARGS)
 
 # Constraints on the placed design
 early: $(PLACED_DEF)

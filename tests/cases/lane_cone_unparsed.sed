@@ -1,0 +1,2 @@
+# expect: unparsed line
+0,/^    \.D(/s/^    \.D(\(.*\))/    .D \1/
