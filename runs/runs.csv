@@ -61,3 +61,4 @@ release4,rel4,signoff (release bars: equiv fails on the pending tool item) and v
 full4,f4,final (full flow of the release 1.3 RTL; flow extraction),0.453,0.00,0.082,44,0,743558,58.9
 equiv7,q7,sign-off equiv and clocks on full4 (skew 0.209),,,,,,,
 frozen1,fr1,sign-off frozen on full4 (503 pins moved by the pin placer),,,,,,,
+lanes1,l1,10_cts (fit lanes kept through synthesis; the lanes stay flat),0.63,0.00,0.04,,,744105,58.5
