@@ -63,3 +63,4 @@ equiv7,q7,sign-off equiv and clocks on full4 (skew 0.209),,,,,,,
 frozen1,fr1,sign-off frozen on full4 (503 pins moved by the pin placer),,,,,,,
 full5,f5,final (full4 with the pin table),0.471,0.00,0.097,,,,
 frozen2,fr2,sign-off frozen on full5 (pins kept),,,,,,,
+lanes1,l1,10_cts (fit lanes kept through synthesis; the lanes stay flat),0.63,0.00,0.04,,,744105,58.5
