@@ -1465,6 +1465,77 @@ mW, and setup at least +0.45 ns at the slow corner. They were committed
 after the first ECO runs (eco3a to eco3c), which found the access and
 clock rules above, and before the sign-off runs.
 
+Release 2.0
+-----------
+
+Release 2.0 lays out release 1.3's RTL afresh for the chip's next
+tape-out, which opens the base layers again. The chip keeps release 1.3's
+abstract, so the outline, the ports and every pin's layer, shape and place
+stay as they are, while placement and the base layers are new. The RTL is
+unchanged. The release also plans spare cells at placement and gives the
+station SRAMs a clock branch of their own.
+
+Start and pins
+~~~~~~~~~~~~~~
+
+``make release-1.3`` rebuilds release 1.3 from its release commit
+(``1a719fe``) and fails unless its routed DEF equals the released one.
+That DEF is the start of sign-off's frozen table, which keeps the ports,
+the pin shapes, the pin order and the outline.
+
+The pin placer of the earlier releases does not give the same places for
+a new netlist: on the full flow of the new RTL it moved 503 pins and
+changed the order of 318 (run record full4, run frozen1). The pin stage
+therefore places every signal pin from a table of release 1.3's routed
+DEF (``flow/pins_release_1.3.tsv``), which ``make pin-table`` writes
+again from the rebuilt release and compares. With it, the frozen check
+passes (run frozen2). The edge segments of section Pins per edge still
+describe where the pins lie.
+
+Equivalence
+~~~~~~~~~~~
+
+Release 1.3's layout was an ECO on release 1.1's netlist, so its lanes
+came from release 1.1's synthesis, while sign-off proved the layout
+against a new synthesis of the new RTL. Flat synthesis had rebuilt the
+lane multipliers for a two-line change elsewhere, and the proof could not
+match the two versions of the 125 ``mult_offset_q`` registers. In release
+2.0 the layout comes from the netlist that sign-off reads as the synthesis
+result, and the proof decides every register in 27 s (run equiv7 on
+full4).
+
+Lane synthesis
+~~~~~~~~~~~~~~
+
+The fit lanes are synthesized flat with the rest of the block. In a flat
+synthesis a change anywhere in the RTL draws the lane gates anew, so
+release 1.3's two-line change outside the lanes rebuilt the lane
+multipliers: the fan-in cone of lane 0's ``mult_offset_q`` has 1,923 cells
+on release 1.1's RTL and 1,899 on release 1.3's, with 252 inverters against
+173 and 180 ``a21oi`` against 129 (``make lane-cone``). An ECO's
+resynthesized reference then differs from the layout inside the lanes, and
+sign-off's proof can leave those registers undecided.
+
+Run lanes1 tried the other way. Synthesis kept ``tof_fit_lane`` as a module
+with the ports of its text and built it once, from its own text, for both
+lanes (``LANE_SYNTHESIS=kept``). The lanes then had the same 6,772 cells on
+the RTL of releases 1.1, 1.2 and 1.3, with one ``or4_1`` whose inputs
+changed pin order, and the layout found every register by its usual name.
+The kept lanes cost 154 cells (990 um² less area) and two registers of lane
+1 that the decision unit does not read, and the bit-slice report gave 2,082
+of 2,082 registers at 0.000 um. They cost timing, however. The lane, built
+on its own wire estimate, missed the clock by 1.53 ns when timed in the
+whole block, and the worst lane endpoint fell from +0.77 to +0.41 ns at
+placement and from +0.92 to +0.64 ns after the tree (block: +0.60 to +0.29
+and +0.84 to +0.63 ns).
+
+Release 2.0's setup goal of +0.45 ns leaves no room for that loss, because
+the flat layout of full4 reached +0.453 ns after routing, so the lanes stay
+flat. A full layout loses nothing by it, since sign-off's proof decides
+every register when the layout comes from the netlist that it reads
+(equiv7). You should expect the undecided lane registers again after a
+functional ECO outside the lanes, and plan that ECO's proof for it.
+
 References
 ----------
 
