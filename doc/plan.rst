@@ -1536,6 +1536,53 @@ every register when the layout comes from the netlist that it reads
 (equiv7). You should expect the undecided lane registers again after a
 functional ECO outside the lanes, and plan that ECO's proof for it.
 
+Estimate and goals
+~~~~~~~~~~~~~~~~~~
+
+The goals of release 2.0 were set from this estimate before the first
+release 2.0 layout run, and are not moved after it. The cell area is the
+sum of release 1.1's layout, the logic that releases 1.2 and 1.3 added, the
+spare islands and the hold cells that the SRAM clock branch saves, with the
+spares counted apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Item
+     - Cell area (um2)
+     - Basis
+   * - Release 1.1's layout
+     - 741,516
+     - signoff3
+   * - Window logic and mode register, as synthesized
+     - +2,712
+     - 238 cells and 21 flops: the floorplan's sum with scan flops, 681,922
+       against 679,210 um2 for release 1.1's RTL
+   * - Hold cells that the SRAM clock branch saves
+     - -1,400
+     - the lower end of section SRAM clock lead and BIST delay cells (1.4k
+       to 1.8k um2 for a 0.4 ns lead at all four stations), since the
+       stations with the least setup slack will take less lead
+   * - Logic
+     - 742,828
+     -
+   * - Spare islands, 147 of 134.27 um2
+     - +19,737
+     - NAND2, NOR2, XOR2, MUX2, scan flop, a leaf clock buffer and two tie
+       cells each (section Spare cells at placement); 16,270 um2 of logic
+       spares, 1,334 of clock buffers and 2,134 of ties
+   * - Total
+     - 762,565
+     -
+
+The goals in ``signoff/fedaia_tof.toml`` follow: cell area at most
+762,565 um2, setup at least +0.45 ns at the slow corner, and power at most
+41.0 mW on the workload run, as in the earlier releases. The spare islands
+add leakage only, since every input is tied. Full layouts of one RTL have
+varied by about 10k um2 (740.7k to 751.4k), so the cell area goal has
+little margin. The outline goal of the specification holds unchanged.
+
 References
 ----------
 

@@ -23,6 +23,10 @@ min = 0.45
 figure = "power_mw"
 max = 41.0
 
+[[goal]]
+figure = "cell_area_um2"
+max = 762565
+
 # Pins and outline of release 1.3
 [frozen]
 start = "build/release-1.3/final.def"
