@@ -186,5 +186,8 @@ foreach item $registers {
 close $table
 puts "bitslice: fixed [llength $registers] registers"
 
+# Reserve the spare islands before global placement
+source [file dirname [info script]]/spares.tcl
+
 write_db $build_dir/6_bitslice.odb
 write_def $build_dir/6_bitslice.def

@@ -39,7 +39,7 @@ $(eval $(call layout_stage,2_macros,flow/macros.tcl,,1_floorplan))
 $(eval $(call layout_stage,3_pins,flow/pins.tcl,,2_macros))
 $(eval $(call layout_stage,4_pdn,flow/pdn.tcl,,3_pins))
 $(eval $(call layout_stage,5_scan_swap,flow/scan.tcl,SCAN_STEP=swap,4_pdn))
-$(eval $(call layout_stage,6_bitslice,flow/bitslice.tcl,,5_scan_swap))
+$(eval $(call layout_stage,6_bitslice,flow/bitslice.tcl,,5_scan_swap,flow/spares.tcl))
 $(eval $(call layout_stage,7_global,flow/place.tcl,PLACE_STEP=global,6_bitslice,$(PNR_SDC)))
 $(eval $(call layout_stage,8_scan_stitch,flow/scan.tcl,SCAN_STEP=stitch,7_global))
 $(eval $(call layout_stage,9_detail,flow/place.tcl,PLACE_STEP=detail,8_scan_stitch,$(PNR_SDC)))
@@ -58,6 +58,7 @@ layout-checks: $(DETAILED_DEF)
 	GRID_DB=$(PNR_DIR)/9_detail.odb $(PNR_RUN) flow/check_grid.tcl
 	python3 scripts/check_floorplan.py --def $(DETAILED_DEF) --settings $(LAYOUT_SETTINGS)
 	python3 scripts/bitslice_report.py --def $(DETAILED_DEF) --sites $(PNR_DIR)/bitslice_sites.tsv --registers $(PNR_DIR)/bitslice_registers.tsv --limit 2.0
+	python3 scripts/check_spares.py --def $(DETAILED_DEF) --reach 110
 
 # Hold the routed design to the same targets, after every repair
 final-checks: $(FINAL_DEF)

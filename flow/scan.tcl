@@ -31,12 +31,27 @@ proc port_net {name} {
     return $net
 }
 
-# Return the scan flops of the block
+# Tell a spare flop, whose clock pin is still on its island's tie net
+proc is_spare {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    set clock [$inst findITerm CLK]
+    return [expr {$clock ne "NULL" && [$clock getNet] ne "NULL" && [string match spare_*_low* [[$clock getNet] getName]]}]
+}
+
+# Return the scan flops of the block, spare flops apart
 proc scan_flops {} {
     set twins [dict values $::scan_twins]
     set flops {}
+    set ::spare_flops 0
     foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] in $twins} {
+        if {[[$inst getMaster] getName] ni $twins} {
+            continue
+        }
+        if {[is_spare $inst]} {
+            incr ::spare_flops
+        } else {
             lappend flops $inst
         }
     }
@@ -492,12 +507,14 @@ if {$scan_step eq "stitch"} {
         dict lappend domains $root $inst
         dict set flop_domain [$inst getName] $root
     }
+    puts "scan: $spare_flops spare flops left off the chains"
 
     # Release the nets kept whole since the swap
+    # The spare islands' ties stay as they are, kept from every later step.
     set tie_outputs {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[dict exists $tie_outputs $master]} {
+        if {[dict exists $tie_outputs $master] && ![string match spare_* [$inst getName]]} {
             set net [[$inst findITerm [dict get $tie_outputs $master]] getNet]
             if {$net ne "NULL"} {
                 $net setDoNotTouch 0
@@ -540,7 +557,7 @@ if {$scan_step eq "stitch"} {
     set old_buffers {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {![dict exists $tie_outputs $master]} {
+        if {![dict exists $tie_outputs $master] || [string match spare_* [$inst getName]]} {
             continue
         }
         set net [[$inst findITerm [dict get $tie_outputs $master]] getNet]
@@ -612,6 +629,9 @@ if {$scan_step eq "stitch"} {
         lassign $leaf iterm inverted
         if {$inverted} {
             error "scan: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes scan_en inverted"
+        }
+        if {[is_spare [$iterm getInst]]} {
+            error "scan: spare flop [[$iterm getInst] getName] takes scan_en"
         }
         $iterm disconnect
         lappend items [concat [pin_location $iterm] \

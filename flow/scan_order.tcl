@@ -156,6 +156,7 @@ proc link_report {label chains} {
 }
 
 # Map every scan flop to its leaf net, branch, domain and clock arrival
+# Spare flops, whose clock pin is on their island's tie net, are left out.
 set flop_leaf [dict create]
 set flop_branch [dict create]
 set flop_domain [dict create]
@@ -168,6 +169,9 @@ foreach inst [$block getInsts] {
     }
     set leaf [[$inst findITerm CLK] getNet]
     set leaf_name [$leaf getName]
+    if {[string match spare_*_low* $leaf_name]} {
+        continue
+    }
     if {![dict exists $leaf_arrival $leaf_name]} {
         set pin ""
         foreach iterm [$leaf getITerms] {

@@ -156,19 +156,13 @@ set gds_files [list \
 set gds_allow_empty {RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 
 # Spare cells
-# Islands on a checkerboard whose pitch keeps every row within 100 um of one,
-# which leaves 10 um of the 110 um reach for the spread of an island's cells.
-# Each island holds one cell of each spare master, with every input tied low.
+# Islands are laid out after the bit-slice step on a checkerboard whose pitch
+# keeps every row point within spare_grid_reach of each island's farthest
+# cell. Each island holds one cell of each spare master and one clock leaf
+# buffer (cts_leaf_buffer), with every input tied low.
 set spare_grid_reach 110.0
 set spare_sample_step 10.0
 set spare_masters {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
 set spare_tie_master sg13g2_tielo
-# Island centres stay this far from a row end, and each cell takes the free
-# sites nearest the centre within this reach, which doubles where none are free
+# Islands keep this far from a row end, which leaves the pin edges to the port buffers
 set spare_row_end 12.0
-set spare_search_x 30.0
-set spare_search_rows 4
-# Where an island's cells spread over more than spare_spread um, its centre
-# may shift by spare_shift um in x and y toward free sites
-set spare_spread 10.0
-set spare_shift 15.0
