@@ -276,16 +276,19 @@ CURRENT_DENSITY = python3 scripts/check_current_density.py build/signoff/full --
 CURRENT_DENSITY_CASES = bash scripts/test_current_density.sh build/signoff/full $(FINAL_DEF) $(TECH_LEF)
 
 # Spare cells
-# The check takes the spares that the patch uses out of the reach, and
-# gives each one's place and the farthest pin that it joins.
-SPARES_CHECK = python3 scripts/check_spares.py --def $(FINAL_DEF) --reach 110 --used $(ECO_PATCH)
+# The islands are laid out with the bit-slice stage, so their reach is
+# checked there too, before any placement, with the check of the final DEF.
+SPARES_CHECK = python3 scripts/check_spares.py --def $(FINAL_DEF) --reach 110
 
-.PHONY: spares-check spares-cases
+.PHONY: spares-check spares-cases spares-floorplan
 spares-check: $(FINAL_DEF)
 	$(SPARES_CHECK)
 
 spares-cases: $(FINAL_DEF)
-	bash scripts/test_spares.sh $(FINAL_DEF) $(ECO_PATCH)
+	bash scripts/test_spares.sh $(FINAL_DEF)
+
+spares-floorplan: $(PNR_DIR)/6_bitslice.def
+	python3 scripts/check_spares.py --def $(PNR_DIR)/6_bitslice.def --reach 110
 
 OWN_CHECKS += spares-cases
 

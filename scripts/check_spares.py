@@ -2,6 +2,7 @@
 """Spare cell check"""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -77,14 +78,14 @@ def main():
     design = read_def(args.def_file)
     rows = read_rows(args.def_file)
     cells = read_cells(lefs)
-    for key in ("spare_masters", "spare_tie_master", "tie_fanout"):
+    for key in ("spare_masters", "spare_tie_master", "tie_fanout", "cts_leaf_buffer"):
         if key not in settings:
             fail(f"input: {key} is not set in {args.settings}")
             return 1
     if "dbu" not in design or not rows or not design["components"] or not design["nets"]:
         fail(f"input: {args.def_file} has no units, rows, components or nets")
         return 1
-    spare_masters = settings["spare_masters"]
+    spare_masters = settings["spare_masters"] + [settings["cts_leaf_buffer"]]
     tie_master = settings["spare_tie_master"]
     tie_fanout = int(settings["tie_fanout"])
     for master in spare_masters + [tie_master]:
@@ -145,11 +146,12 @@ def main():
     for net, pins in design["nets"].items():
         for instance, pin in pins:
             pin_net[(instance, pin)] = net
+    # Only the islands' own ties count, since the logic's ties are split at stitching.
+    tie_names = set(ties)
     net_driver = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
-            component = design["components"].get(instance)
-            if component and component["master"] == tie_master:
+            if instance in tie_names:
                 net_driver[net] = instance
 
     # Check the inputs and outputs of every spare
@@ -197,44 +199,61 @@ def main():
             fail(f"fanout: {net} from {driver} has {loads} loads, over {tie_fanout}")
             failures += 1
 
-    # Sample the rows on a fine grid
+    # Sample every row at its middle on a fine grid
     origin_x = min(row[0] for row in rows) / dbu
-    origin_y = min(row[1] for row in rows) / dbu
     site = cells[tie_master]["size"]
-    samples = []
+    sample_rows = []
     for row_x, row_y, count, step in rows:
         x0 = row_x / dbu
-        y0 = row_y / dbu
         x1 = x0 + count * (step / dbu if step else site[0])
-        j = int(-(-(y0 - origin_y - args.step / 2) // args.step))
-        y = origin_y + args.step / 2 + j * args.step
-        if y >= y0 + site[1]:
-            continue
-        i = int(-(-(x0 - origin_x - args.step / 2) // args.step))
-        x = origin_x + args.step / 2 + i * args.step
-        while x <= x1:
-            samples.append((x, y))
-            x += args.step
-    print(f"check_spares: {len(samples)} sample points on a {args.step:g} um grid over the rows")
+        first = origin_x + args.step / 2 + math.ceil((x0 - origin_x - args.step / 2) / args.step) * args.step
+        xs = []
+        while first <= x1:
+            xs.append(first)
+            first += args.step
+        if xs:
+            sample_rows.append((row_y / dbu + site[1] / 2, xs))
+    sample_count = sum(len(xs) for _, xs in sample_rows)
+    print(f"check_spares: {sample_count} sample points in {len(sample_rows)} rows, {args.step:g} um apart")
 
     # Find the farthest sample from each kind
+    # Along a row, the distance to a cell is |x - cx| + |y - cy|, so a sweep
+    # from each side keeps the nearest cell without testing every pair.
     for master, placed in spares.items():
         if not placed:
             fail(f"reach: no {master} spare")
             failures += 1
             continue
+        by_x = sorted(placed, key=lambda item: item[1][0])
         worst = (-1.0, None, None)
         beyond = []
-        for x, y in samples:
-            best = None
-            for name, (cx, cy) in placed:
-                distance = abs(cx - x) + abs(cy - y)
-                if best is None or distance < best[0]:
-                    best = (distance, name)
-            if best[0] > worst[0]:
-                worst = (best[0], (x, y), best[1])
-            if best[0] > args.reach:
-                beyond.append((x, y))
+        for y, xs in sample_rows:
+            nearest = [(float("inf"), None)] * len(xs)
+            best = (float("inf"), None)
+            k = 0
+            for index, x in enumerate(xs):
+                while k < len(by_x) and by_x[k][1][0] <= x:
+                    name, (cx, cy) = by_x[k]
+                    if abs(cy - y) - cx < best[0]:
+                        best = (abs(cy - y) - cx, name)
+                    k += 1
+                nearest[index] = (x + best[0], best[1])
+            best = (float("inf"), None)
+            k = len(by_x) - 1
+            for index in range(len(xs) - 1, -1, -1):
+                x = xs[index]
+                while k >= 0 and by_x[k][1][0] > x:
+                    name, (cx, cy) = by_x[k]
+                    if abs(cy - y) + cx < best[0]:
+                        best = (abs(cy - y) + cx, name)
+                    k -= 1
+                if best[0] - x < nearest[index][0]:
+                    nearest[index] = (best[0] - x, best[1])
+            for x, (distance, name) in zip(xs, nearest):
+                if distance > worst[0]:
+                    worst = (distance, (x, y), name)
+                if distance > args.reach:
+                    beyond.append((x, y))
         ok = worst[0] <= args.reach
         point = f"({worst[1][0]:.2f}, {worst[1][1]:.2f})"
         message = f"reach: {master} {worst[0]:.1f} um at {point}, nearest {worst[2]}"
@@ -243,7 +262,7 @@ def main():
         else:
             box = (min(x for x, y in beyond), min(y for x, y in beyond),
                    max(x for x, y in beyond), max(y for x, y in beyond))
-            fail(message + f", over {args.reach:g}; {len(beyond)} of {len(samples)} samples over it, "
+            fail(message + f", over {args.reach:g}; {len(beyond)} of {sample_count} samples over it, "
                  f"within x {box[0]:.0f} to {box[2]:.0f} and y {box[1]:.0f} to {box[3]:.0f}")
             failures += 1
 
