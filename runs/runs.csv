@@ -58,3 +58,5 @@ place4,p4,9_detail (full flow of the release 1.3 RTL),0.47,0.00,,,,,57.5
 signoff5,s5,signoff (open: equiv multiplier points),0.590,0.00,0.118,0,0,758185,59.1
 equiv6,q6,sign-off equiv only (1.6d; 125 multiplier registers undecided),,,,,,,
 release4,rel4,signoff (release bars: equiv fails on the pending tool item) and views,0.590,0.00,0.118,0,0,758185,59.1
+spares0,sp0,final (full flow of the release 1.3 RTL without spare islands; flow extraction),0.453,0.00,0.082,47,0,743552,58.5
+spares1,sp1,final (147 spare islands placed with the bit-slice stage; flow extraction),0.604,0.00,0.074,39,0,765381,59.4
