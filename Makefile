@@ -203,7 +203,7 @@ sim-faults: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	sed -f tests/cases/scan_cut_chain.sed $(PLACED_NETLIST) > $(CHECK_DIR)/scan_fault.v
 	! cmp -s $(PLACED_NETLIST) $(CHECK_DIR)/scan_fault.v
 	$(call sim_list,$(CHECK_DIR)/scan_fault.v tb/scan_shift_tb.sv,scan_fault)
-	$(OWN_SIM) scan_fault fail $(CHECK_DIR)/scan_fault.f scan_shift_tb "SCAN PASS" +flops=$$(grep -c '^ *sg13g2_sdf' $(PLACED_NETLIST))
+	$(OWN_SIM) scan_fault fail $(CHECK_DIR)/scan_fault.f scan_shift_tb "SCAN PASS" +flops=$$(grep '^ *sg13g2_sdf' $(PLACED_NETLIST) | grep -vc ' spare_')
 
 FINAL_NETLIST ?= build/pnr/final.v
 
@@ -310,16 +310,19 @@ CURRENT_DENSITY = python3 scripts/check_current_density.py build/signoff/full --
 CURRENT_DENSITY_CASES = bash scripts/test_current_density.sh build/signoff/full $(FINAL_DEF) $(TECH_LEF)
 
 # Spare cells
-# The check takes the spares that the patch uses out of the reach, and
-# gives each one's place and the farthest pin that it joins.
-SPARES_CHECK = python3 scripts/check_spares.py --def $(FINAL_DEF) --reach 110 --used $(ECO_PATCH)
+# The islands are laid out with the bit-slice stage, so their reach is
+# checked there too, before any placement, with the check of the final DEF.
+SPARES_CHECK = python3 scripts/check_spares.py --def $(FINAL_DEF) --reach 110
 
-.PHONY: spares-check spares-cases
+.PHONY: spares-check spares-cases spares-floorplan
 spares-check: $(FINAL_DEF)
 	$(SPARES_CHECK)
 
 spares-cases: $(FINAL_DEF)
-	bash scripts/test_spares.sh $(FINAL_DEF) $(ECO_PATCH)
+	bash scripts/test_spares.sh $(FINAL_DEF)
+
+spares-floorplan: $(PNR_DIR)/6_bitslice.def
+	python3 scripts/check_spares.py --def $(PNR_DIR)/6_bitslice.def --reach 110
 
 OWN_CHECKS += spares-cases
 

@@ -64,3 +64,5 @@ frozen1,fr1,sign-off frozen on full4 (503 pins moved by the pin placer),,,,,,,
 full5,f5,final (full4 with the pin table),0.471,0.00,0.097,,,,
 frozen2,fr2,sign-off frozen on full5 (pins kept),,,,,,,
 lanes1,l1,10_cts (fit lanes kept through synthesis; the lanes stay flat),0.63,0.00,0.04,,,744105,58.5
+spares0,sp0,final (full flow of the release 1.3 RTL without spare islands; flow extraction),0.453,0.00,0.082,47,0,743552,58.5
+spares1,sp1,final (147 spare islands placed with the bit-slice stage; flow extraction),0.604,0.00,0.074,39,0,765381,59.4
