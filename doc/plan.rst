@@ -1536,6 +1536,153 @@ every register when the layout comes from the netlist that it reads
 (equiv7). You should expect the undecided lane registers again after a
 functional ECO outside the lanes, and plan that ECO's proof for it.
 
+Spare cells at placement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 lays out its spare islands before global placement, so the
+placer works round them and every island keeps its cells together. A fix
+should find a spare of each kind within 110 um (Manhattan) of any row point.
+
+Kinds and counts
+^^^^^^^^^^^^^^^^
+
+The kinds follow from what the two ECOs took. Release 1.2 added new cells
+and used no spare. Release 1.3 took one flop, one XOR and nine muxes: four
+muxes for logic (mode load, read-back, an AND with a tied input and a
+buffer on a long wire) and five as clock leaves, because no clock buffer was
+spare and a mux drives at most three registers within the slew limit. A
+spare leaf buffer drives eight registers, so the 13 registers that release
+1.3 moved would have taken two buffers and no mux, and its logic four muxes
+of the nine islands round the register unit. One mux an island is therefore
+kept, and each island gains one buffer of the tree's leaf kind
+(``cts_leaf_buffer``), which the script reads from the settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 14 50
+
+   * - Cell
+     - Count
+     - Area (um²)
+     - Serves
+   * - ``sg13g2_sdfrbpq_1``
+     - 147
+     - 9,335.1
+     - one more flop with reset, the registers' scan flop
+   * - ``sg13g2_mux2_1``
+     - 147
+     - 2,667.2
+     - mux select, AND or buffer with a tied input
+   * - ``sg13g2_xor2_1``
+     - 147
+     - 2,133.7
+     - changed compare bit, inversion under a condition
+   * - ``sg13g2_nand2_1``
+     - 147
+     - 1,066.9
+     - gated or inverted condition, inverter with joined inputs
+   * - ``sg13g2_nor2_1``
+     - 147
+     - 1,066.9
+     - gated or inverted condition, inverter with joined inputs
+   * - ``sg13g2_buf_2`` (``cts_leaf_buffer``)
+     - 147
+     - 1,333.6
+     - clock leaf for up to eight registers
+   * - ``sg13g2_tielo``
+     - 294
+     - 2,133.7
+     - ties, 8 and 7 loads
+
+The 1,176 spare cells take 19,737 um² (16,270 um² of logic spares, 1,334
+um² of clock buffers and 2,134 um² of ties), 134.3 um² an island. They are
+counted apart from the logic. An island has 15 inputs, and Liberty's fanout
+limit of 8 gives two ties. The spare flop has D, SCD, SCE, CLK and RESET_B
+tied low, so it sits in reset without a clock.
+
+Islands
+^^^^^^^
+
+An island fills two adjacent rows, 22.56 um wide: the flop and one tie in
+the lower row, the mux, XOR, buffer, NAND, NOR and the other tie in the
+upper row. Every cell keeps one free site on each side, because the
+legalizer checks the placement padding of fixed cells too. The cell farthest
+from the island's centre (the mux) lies 10.29 um away, so island centres
+must reach every row point within 99.71 um.
+
+Lattice
+^^^^^^^
+
+A checkerboard of pitches px and py reaches every point within
+(px + py) / 2. The core of 1,893.12 x 1,300.32 um takes 19 x 14 steps of
+99.6 x 92.9 um, which gives 150 points with the core's edges and corners.
+Each point moves to the nearest island site that lies on two rows, clear of
+the macros with their halos, of the row ends by 12 um, of the islands
+already placed, and of every bit-slice register site with its padding,
+taken from the bit-slice map. The rows between the station macros are the
+two channels and the south strip, so the points over the macros gather
+there.
+
+Of the 150 points, 36 fall in the lane bands, and 12 of these would put an
+island over a register slot. In each bit slice of five rows the map fills
+only the upper two or three rows in most columns, so these points move by
+a row or two into rows that the map leaves empty. Row points that no centre then reaches get an island
+of their own (17), and islands whose row points all have another island in
+reach are dropped, the most moved first (20). That leaves 147 islands,
+against 87 for an ideal lattice over the 1.72 mm² of rows, because the
+edges, the channels and the halos all need points of their own.
+
+Reach before the first layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make spares-floorplan`` checks the islands on the bit-slice DEF with the
+same script that checks the routed layout (``make spares-check``). It
+samples every row at its middle, every 10 um (45,460 points in 378 rows),
+and measures to each cell's centre (run spares1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Farthest row point
+   * - NAND2
+     - 99.0 um
+   * - NOR2
+     - 99.1 um
+   * - XOR2
+     - 101.4 um
+   * - MUX2
+     - 106.7 um
+   * - Scan flop
+     - 99.8 um
+   * - Clock leaf buffer
+     - 98.9 um
+
+The islands never move afterwards, so the routed layout gives the same
+figures.
+
+Sites kept from the placer
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bit-slice stage creates the spare cells right after it fixes the lane
+registers, on their final sites, fixed and dont_touch, with their tie nets
+dont_touch too. Global placement, repair, the clock tree and legalization
+then treat them as obstacles. The clock tree builder runs with the spare
+flops dont_touch and reports nothing on them, since their clock pins are on
+tie nets.
+
+Stitching
+^^^^^^^^^
+
+A spare flop is a flop named ``spare_*`` whose clock pin is on its island's
+tie net (``spare_*_low*``), the rule that the chain check already uses. The
+stitch step leaves these flops off the chains, keeps their tie nets whole
+when it rebuilds the constants, and stops with an error if one reaches the
+scan enable tree. The scan order step after the clock tree leaves them out
+too. The chains therefore hold the 6,119 flops of the logic, as without
+islands. A fix that takes a spare flop into use moves its clock pin to a
+leaf net, and the chain check then expects it on a chain.
+
 Estimate and goals
 ~~~~~~~~~~~~~~~~~~
 
