@@ -903,7 +903,7 @@ stays where it is, the new logic goes into free sites, and only new and
 changed nets are routed.
 
 Patch
-~~~~~
+^^^^^
 
 No tool computes a functional patch, so the patch is written once as a
 small module (``eco/t0_window_patch.sv``) that restates the RTL change in
@@ -953,7 +953,7 @@ bring the whole read multiplexer of ``rdata_q[9:0]`` and the t0 subtraction
 and limit of result bit 31 again, and would remove their release 1.1 cells.
 
 Estimate and goals
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
 The goals of release 1.2 were set from this estimate before the first ECO
 run.
@@ -997,7 +997,7 @@ The patch later lost one cell (147), when it was rebuilt to its timing
 budgets.
 
 Release 1.1 clock tree
-~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^
 
 The new flops join release 1.1's ``clk_core`` tree, so its skew was traced
 first, in the sign-off runs signoff2 (release 1.0) and signoff3 (release
@@ -1050,7 +1050,7 @@ mean) or early (``u_decision``, behind its gate), and that the leaves near
 them are nearly all full.
 
 New registers on the tree
-~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Release 1.1 has 120 free leaf sinks, nearly all far from the patch: near
 ``u_regs`` four leaves have one free sink each. The ECO therefore takes each
@@ -1083,7 +1083,7 @@ is kept from the repair, and the stage fails if an untouched path is under
 either margin.
 
 Current density
-~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^
 
 The worst current-density ratio of the grid rose from 0.292 (signoff2) to
 0.412 (signoff3), on a Metal1 segment at the west end of a VDD rail at
@@ -1101,7 +1101,7 @@ own current (a scan flop about +0.04). The ECO's logic lies at x > 1,500
 um, and the spare cells are held in reset or tied and draw leakage only.
 
 SRAM clock lead and BIST delay cells
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The SRAM clocks of stations S2 and S3 lead by 0.11 ns against the plan's
 0.4 ns (signoff3). The 813 cells named with the cell-area goal are hold
@@ -1144,7 +1144,7 @@ um2 between release 1.1's 741,516 um2 and its 735,000 um2 goal. It was not
 checked by a layout run.
 
 Spare cells
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 Release 1.2 adds islands of spare cells so that a later fix can be made in
 metal alone. A fix should find a spare of each kind within about 110 um of
@@ -1220,7 +1220,7 @@ most window registers to leaf nets (section Clock leaves of the window
 registers).
 
 Patch
-~~~~~
+^^^^^
 
 The new RTL differs from release 1.2 in three next states only: the new
 mode register, bit 16 of the read data, and result bit 31. The patch
@@ -1272,7 +1272,7 @@ every pin that it moves. An input of a used spare that the function does
 not need stays on its tie net.
 
 Spares chosen
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 Each spare is the one of its kind nearest the pins it joins. The islands
 round the register unit lie about 110 um apart (section Spare cells).
@@ -1308,7 +1308,7 @@ round the register unit lie about 110 um apart (section Spare cells).
      - the muxes nearest each group of window registers
 
 Window term timing
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
 Release 1.2's worst setup path runs from ``u_decision.check_icpt_q[1]``
 through the t0 subtraction and the window compare into result bit 31
@@ -1346,7 +1346,7 @@ that wire instead.
      - +0.590 ns
 
 Mode register and scan
-~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^
 
 The mode register is clocked from a leaf of the register unit's branch
 (``eco_clock_leaf_0``, below), together with ``t0_max_q[9]``. It is reset
@@ -1355,7 +1355,7 @@ takes scan enable from ``eco_scan_enable_2_out``. On chain 6 it sits
 between ``t0_max_q[9]`` and ``t0_min_q[5]``, so the chain holds 879 flops.
 
 Clock leaves of the window registers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Release 1.2 hung ``t0_min_q[8]`` on ``clknet_3_3_0_clk_core``, which set the
 block's early clock end, and 14 other window registers on the nets one
@@ -1411,7 +1411,7 @@ port skew from 0.280 to 0.269 ns, and the worst clock-pin slew is 117 ps
 (run eco3e).
 
 Routing with held nets
-~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^
 
 Release 1.2's ECO routed 745 nets again against 600, because the router
 moves the wires of nets beside new ones, dont_touch or not (run record
@@ -1437,7 +1437,7 @@ Three further rules came out of the first runs (run record eco3):
   coupling to stay low.
 
 Estimate and goals
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -1476,7 +1476,7 @@ unchanged. The release also plans spare cells at placement and gives the
 station SRAMs a clock branch of their own.
 
 Start and pins
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 ``make release-1.3`` rebuilds release 1.3 from its release commit
 (``1a719fe``) and fails unless its routed DEF equals the released one.
@@ -1493,7 +1493,7 @@ passes (run frozen2). The edge segments of section Pins per edge still
 describe where the pins lie.
 
 Equivalence
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 Release 1.3's layout was an ECO on release 1.1's netlist, so its lanes
 came from release 1.1's synthesis, while sign-off proved the layout
@@ -1505,7 +1505,7 @@ result, and the proof decides every register in 27 s (run equiv7 on
 full4).
 
 Lane synthesis
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 The fit lanes are synthesized flat with the rest of the block. In a flat
 synthesis a change anywhere in the RTL draws the lane gates anew, so
@@ -1537,14 +1537,14 @@ every register when the layout comes from the netlist that it reads
 functional ECO outside the lanes, and plan that ECO's proof for it.
 
 Spare cells at placement
-~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 Release 2.0 lays out its spare islands before global placement, so the
 placer works round them and every island keeps its cells together. A fix
 should find a spare of each kind within 110 um (Manhattan) of any row point.
 
 Kinds and counts
-^^^^^^^^^^^^^^^^
+""""""""""""""""
 
 The kinds follow from what the two ECOs took. Release 1.2 added new cells
 and used no spare. Release 1.3 took one flop, one XOR and nine muxes: four
@@ -1601,7 +1601,7 @@ limit of 8 gives two ties. The spare flop has D, SCD, SCE, CLK and RESET_B
 tied low, so it sits in reset without a clock.
 
 Islands
-^^^^^^^
+"""""""
 
 An island fills two adjacent rows, 22.56 um wide: the flop and one tie in
 the lower row, the mux, XOR, buffer, NAND, NOR and the other tie in the
@@ -1611,7 +1611,7 @@ from the island's centre (the mux) lies 10.29 um away, so island centres
 must reach every row point within 99.71 um.
 
 Lattice
-^^^^^^^
+"""""""
 
 A checkerboard of pitches px and py reaches every point within
 (px + py) / 2. The core of 1,893.12 x 1,300.32 um takes 19 x 14 steps of
@@ -1633,7 +1633,7 @@ against 87 for an ideal lattice over the 1.72 mm² of rows, because the
 edges, the channels and the halos all need points of their own.
 
 Reach before the first layout
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+"""""""""""""""""""""""""""""
 
 ``make spares-floorplan`` checks the islands on the bit-slice DEF with the
 same script that checks the routed layout (``make spares-check``). It
@@ -1662,7 +1662,7 @@ The islands never move afterwards, so the routed layout gives the same
 figures.
 
 Sites kept from the placer
-^^^^^^^^^^^^^^^^^^^^^^^^^^
+""""""""""""""""""""""""""
 
 The bit-slice stage creates the spare cells right after it fixes the lane
 registers, on their final sites, fixed and dont_touch, with their tie nets
@@ -1672,7 +1672,7 @@ flops dont_touch and reports nothing on them, since their clock pins are on
 tie nets.
 
 Stitching
-^^^^^^^^^
+"""""""""
 
 A spare flop is a flop named ``spare_*`` whose clock pin is on its island's
 tie net (``spare_*_low*``), the rule that the chain check already uses. The
@@ -1684,7 +1684,7 @@ islands. A fix that takes a spare flop into use moves its clock pin to a
 leaf net, and the chain check then expects it on a chain.
 
 Estimate and goals
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
 The goals of release 2.0 were set from this estimate before the first
 release 2.0 layout run, and are not moved after it. The cell area is the
