@@ -74,6 +74,13 @@ OWN_CHECKS += layout-checks final-checks
 layout-check-cases: $(DETAILED_DEF)
 	bash scripts/test_layout_checks.sh $(DETAILED_DEF) $(PNR_DIR)/bitslice_sites.tsv $(PNR_DIR)/bitslice_registers.tsv
 
+# Spread the cells of a database evenly over the free rows, for the density target
+DENSITY_DB ?= $(PNR_DIR)/6_bitslice.odb
+
+.PHONY: place-density
+place-density: $(DENSITY_DB)
+	$(PNR_ENV) DENSITY_DB=$(DENSITY_DB) $(PNR_RUN) scripts/place_density.tcl 2>&1 | grep -E "place_density|Error"
+
 # Draw the placed layout
 $(PNR_DIR)/placed.png: $(DETAILED_DEF) scripts/layout_picture.tcl
 	PICTURE_DEF=$(DETAILED_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
