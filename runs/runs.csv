@@ -58,3 +58,5 @@ place4,p4,9_detail (full flow of the release 1.3 RTL),0.47,0.00,,,,,57.5
 signoff5,s5,signoff (open: equiv multiplier points),0.590,0.00,0.118,0,0,758185,59.1
 equiv6,q6,sign-off equiv only (1.6d; 125 multiplier registers undecided),,,,,,,
 release4,rel4,signoff (release bars: equiv fails on the pending tool item) and views,0.590,0.00,0.118,0,0,758185,59.1
+place5a,p5a,final (place_density 0.62; sign-off slack and power 39.97 mW),0.568,0.00,0.103,0,0,743558,58.5
+place5b,p5b,final (place_density 0.50; sign-off slack and power 40.37 mW),0.458,0.00,0.089,0,0,743293,58.5
