@@ -66,3 +66,5 @@ frozen2,fr2,sign-off frozen on full5 (pins kept),,,,,,,
 lanes1,l1,10_cts (fit lanes kept through synthesis; the lanes stay flat),0.63,0.00,0.04,,,744105,58.5
 spares0,sp0,final (full flow of the release 1.3 RTL without spare islands; flow extraction),0.453,0.00,0.082,47,0,743552,58.5
 spares1,sp1,final (147 spare islands placed with the bit-slice stage; flow extraction),0.604,0.00,0.074,39,0,765381,59.4
+place5a,p5a,final (place_density 0.62; sign-off slack and power 39.97 mW),0.568,0.00,0.103,0,0,743558,58.5
+place5b,p5b,final (place_density 0.50; sign-off slack and power 40.37 mW),0.458,0.00,0.089,0,0,743293,58.5
