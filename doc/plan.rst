@@ -1683,6 +1683,69 @@ too. The chains therefore hold the 6,119 flops of the logic, as without
 islands. A fix that takes a spare flop into use moves its clock pin to a
 leaf net, and the chain check then expects it on a chain.
 
+Placement density
+^^^^^^^^^^^^^^^^^
+
+Global placement fills each bin up to its target density (``place_density``
+in ``flow/settings.tcl``) and leaves the rest of the rows empty. The target
+must therefore lie above the density that the cells would have if they
+were spread evenly over the rows that are free to them. That figure
+follows from the floorplan, and ``make place-density`` computes it from a
+layout database (by default ``6_bitslice.odb``, or any other with
+``DENSITY_DB=...``).
+
+The rows cover 1,721,307 um² of the 2,461,662 um² core, because the rows
+under the five macros and their 6 um halos are cut. The 2,080 fit-lane
+registers are fixed on their bit-slice sites before global placement and
+take another 132,114 um², which leaves 1,589,193 um² of free rows. After
+the scan swap the placer moves 35,483 cells of 549,809 um², or
+678,569 um² with the one site of padding that each cell gets on each side
+(``place_pad``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Cells spread evenly over the free rows
+     - Area (um²)
+     - Density
+     - With padding
+   * - After the scan swap (``6_bitslice``)
+     - 549,809
+     - 0.346
+     - 0.427
+   * - With the placer's timing-driven repair (+44,168 um²)
+     -
+     -
+     - 0.441
+   * - Routed layout (``13_hold``, run place5a)
+     - 611,444
+     - 0.385
+     - 0.483
+
+The placer reports 0.441 as its minimum feasible density, so no target
+below it can be met. The cells that come after global placement (constant
+ties, the scan enable tree, port buffers, the clock tree, repair buffers
+and hold delay cells) raise the even spread to 0.483 by the end of the
+flow. A target of 0.50, the routed figure rounded up, would spread the
+placed cells over 88% of the free rows and leave room beside their loads
+for the cells that come later. At 0.62 the cells fill about 71% of the
+free rows, and the rest lies mainly in a band along the south edge and a
+strip beside the east pins (run place5a: 20.1% of the free rows in
+100 um bins that are less than 20% full, against 6.6% at 0.50).
+
+Both targets were laid out in full (run place5). The even spread at 0.50
+added 10% of routed wire and 0.40 mW on the workload run (40.37 against
+39.97 mW), and the worst setup slack at sign-off fell from +0.568 to
++0.458 ns. The congestion stayed the same, because nearly all gcell edges
+over capacity lie along the north edge, where the BIST buses enter.
+The target therefore stays at 0.62, and the empty band costs nothing that
+was measured. You should run ``make place-density`` again when the cell
+area changes by more than a few percent, and keep the target above the
+routed figure with padding. The
+spare islands of release 2.0 keep about 14.1k um² of rows, which raises
+each figure above by about 0.9% of its value.
+
 Estimate and goals
 ^^^^^^^^^^^^^^^^^^
 
