@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from defread import read_sizes
+
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\((.*)$")
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
@@ -40,6 +42,8 @@ CATEGORIES = """origins:
   antenna diodes                 diodes of antenna repair
 """
 BUFFERS = re.compile(r"^sg13g2_(buf|dlygate|inv)_")
+HOLD_CLASSES = ["station BIST ports", "flops into the station SRAMs", "road table BIST ports",
+                "flops into the road table", "other ports into flops", "elsewhere"]
 
 
 def read_netlist(path):
@@ -135,6 +139,85 @@ def main():
             kind = "scan data input" if "SCD" in pins else "data input" if "D" in pins else "further delay cells or logic"
             hold_kinds[kind] = hold_kinds.get(kind, 0) + 1
 
+    # Sort hold delay cells by the plan's classes
+    # Each cell is traced forward through the logic to the pins that it
+    # delays, and back through the logic to the ports or cells that launch
+    # its data. Macro pins take buses, which are split here.
+    def elements(value):
+        if value.startswith("{"):
+            return [element.strip() for element in value.strip("{}").split(",")]
+        return [value]
+
+    loads_of = {}
+    sources = {}
+    for name, (master, pins) in final.items():
+        for pin, value in pins.items():
+            for net in elements(value):
+                if pin in ("X", "Y", "Q", "L_HI", "L_LO") or pin.endswith("DOUT"):
+                    sources[net] = name
+                else:
+                    loads_of.setdefault(net, []).append((name, pin))
+
+    def sequential(master):
+        return master.startswith(("RM_IHPSG13", "sg13g2_sdf", "sg13g2_df", "sg13g2_dl", "sg13g2_tie"))
+
+    def endpoints(name):
+        found, stack, seen = set(), [name], set()
+        while stack:
+            cell = stack.pop()
+            if cell in seen:
+                continue
+            seen.add(cell)
+            for pin, net in final[cell][1].items():
+                if pin not in ("X", "Y"):
+                    continue
+                for load, load_pin in loads_of.get(net, []):
+                    master = final[load][0]
+                    if master.startswith("RM_IHPSG13_2P"):
+                        found.add("station")
+                    elif master.startswith("RM_IHPSG13_1P"):
+                        found.add("road table")
+                    elif sequential(master):
+                        found.add("flop")
+                    else:
+                        stack.append(load)
+        return found
+
+    def launched_by_port(name):
+        stack, seen = [final[name][1].get("A")], set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net not in sources:
+                return True
+            driver = sources[net]
+            if sequential(final[driver][0]):
+                continue
+            stack.extend(net for pin, net in final[driver][1].items() if pin not in ("X", "Y"))
+        return False
+
+    sizes = read_sizes()
+    hold_classes = {}
+    for name, origin in added.items():
+        if origin != "hold delay cells":
+            continue
+        found = endpoints(name)
+        port = launched_by_port(name)
+        if "station" in found:
+            label = "station BIST ports" if port else "flops into the station SRAMs"
+        elif "road table" in found:
+            label = "road table BIST ports" if port else "flops into the road table"
+        elif port and "flop" in found:
+            label = "other ports into flops"
+        else:
+            label = "elsewhere"
+        width, height = sizes[final[name][0]]
+        area = width * height
+        count, total = hold_classes.get(label, (0, 0.0))
+        hold_classes[label] = (count + 1, total + area)
+
     served = {}
     for name, origin in added.items():
         if origin in ("clock tree", "port buffers", "scan enable tree") or not BUFFERS.match(final[name][0]):
@@ -153,6 +236,10 @@ def main():
     print("hold delay cells by the pin that they drive:")
     for kind, count in sorted(hold_kinds.items(), key=lambda item: -item[1]):
         print(f"  {kind:<40} {count:>7}")
+    print("hold delay cells by class (cells, um2):")
+    for label in HOLD_CLASSES:
+        count, total = hold_classes.get(label, (0, 0.0))
+        print(f"  {label:<40} {count:>7} {total:>9.0f}")
     print("added buffers by the net that they serve (the ten largest a kind):")
     for origin in sorted({key[0] for key in served}):
         rows = sorted(((count, key[1]) for key, count in served.items() if key[0] == origin), reverse=True)
