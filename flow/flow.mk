@@ -43,7 +43,8 @@ $(eval $(call layout_stage,6_bitslice,flow/bitslice.tcl,,5_scan_swap))
 $(eval $(call layout_stage,7_global,flow/place.tcl,PLACE_STEP=global,6_bitslice,$(PNR_SDC)))
 $(eval $(call layout_stage,8_scan_stitch,flow/scan.tcl,SCAN_STEP=stitch,7_global))
 $(eval $(call layout_stage,9_detail,flow/place.tcl,PLACE_STEP=detail,8_scan_stitch,$(PNR_SDC)))
-$(eval $(call layout_stage,10_cts,flow/cts.tcl,,9_detail,$(PNR_SDC) flow/read_corners.tcl flow/scan_order.tcl flow/hold_margins.tcl))
+$(eval $(call layout_stage,10_cts,flow/cts.tcl,,9_detail,$(PNR_SDC) flow/read_corners.tcl flow/scan_order.tcl flow/hold_margins.tcl \
+	flow/sram_clocks.tcl flow/clock_leaves.tcl))
 $(eval $(call layout_stage,11_global,flow/route.tcl,ROUTE_STEP=global,10_cts,$(PNR_SDC) flow/read_corners.tcl flow/hold_margins.tcl))
 $(eval $(call layout_stage,12_route,flow/route.tcl,ROUTE_STEP=detail,11_global,$(PNR_SDC) flow/read_corners.tcl flow/hold_margins.tcl))
 $(eval $(call layout_stage,13_hold,flow/hold.tcl,,12_route,$(PNR_SDC) flow/read_corners.tcl flow/extract.tcl))
@@ -73,6 +74,19 @@ OWN_CHECKS += layout-checks final-checks
 # Show that every layout check fails on its bad input
 layout-check-cases: $(DETAILED_DEF)
 	bash scripts/test_layout_checks.sh $(DETAILED_DEF) $(PNR_DIR)/bitslice_sites.tsv $(PNR_DIR)/bitslice_registers.tsv
+
+# Report the SRAM clock leads and path slack on the routed layout
+.PHONY: sram-clocks clock-leaves-cases
+sram-clocks: $(PNR_DIR)/13_hold.odb
+	SRAM_CLOCKS_DB=$(PNR_DIR)/13_hold.odb SRAM_CLOCKS_SPEF=$(PNR_DIR)/13_hold_CORNER.spef $(PNR_ENV) \
+		$(PNR_RUN) flow/sram_clocks.tcl > $(PNR_DIR)/sram_clocks.log 2>&1 || { tail -5 $(PNR_DIR)/sram_clocks.log; exit 1; }
+	grep "^routed" $(PNR_DIR)/sram_clocks.log
+
+# Show that the clock leaf check fails on each broken tree
+clock-leaves-cases: $(PNR_DIR)/10_cts.odb
+	bash scripts/test_clock_leaves.sh $(PNR_DIR)/10_cts.odb "env $(PNR_ENV) $(PNR_RUN)"
+
+OWN_CHECKS += clock-leaves-cases
 
 # Draw the placed layout
 $(PNR_DIR)/placed.png: $(DETAILED_DEF) scripts/layout_picture.tcl

@@ -116,16 +116,47 @@ set signal_layers {Metal2 Metal5}
 set port_buffer sg13g2_buf_2
 set port_buffer_reach 40.0
 set unbuffered_inputs {clk_core pclk scan_en test_mode}
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Trunk cells, smallest first, and the one leaf kind, also kept as a spare in every island
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
-# Leaf buffer kind, also kept as a spare in every island
 set cts_leaf_buffer sg13g2_buf_2
 # Register clock slew aimed at the slow corner, about 100 ps at typical
 set cts_max_slew 0.16
-set sram_clock_early 0.4
-set sram_clock_buffer sg13g2_buf_8
-set sram_tap_distance 500.0
+
+# SRAM clock branch
+# Each SRAM clock leads the register mean by at most its own value on the
+# routed layout. A lead gives the SRAM's read paths and its input hold what
+# it takes from the setup of its BIST and write paths. The BIST buses reach
+# all four stations, and their hold cells stand ahead of the fan-out, so the
+# near stations S0 and S1 set the cells that the far S2 and S3 pay for in
+# setup: in clock4, with S0 and S1 at 0.34 ns, the S2 and S3 BIST paths fell
+# to +0.46 ns. S0, S1 and the road table therefore take the most that the
+# plan's 0.5 ns window allows, with 0.05 ns for the spread of routing.
+# S0: BIST +1.292 ns at 0.454 ns in clock3, reads +1.109 ns
+dict set sram_clock_lead {gen_station[0].u_station_mem.u_macro} 0.45
+# S1: BIST +1.265 ns at 0.515 ns in clock3, reads +1.140 ns
+dict set sram_clock_lead {gen_station[1].u_station_mem.u_macro} 0.45
+# S2: BIST +0.799 ns at 0.051 ns in clock2, so 0.30 ns keeps 0.55 ns, and
+# clock3 gave +0.763 ns at 0.319 ns
+dict set sram_clock_lead {gen_station[2].u_station_mem.u_macro} 0.30
+# S3: BIST +0.798 ns at 0.051 ns in clock2, +0.762 ns at 0.319 ns in clock3
+dict set sram_clock_lead {gen_station[3].u_station_mem.u_macro} 0.30
+# Road table: BIST +1.417 ns at 0.449 ns in clock3, reads +2.052 ns
+dict set sram_clock_lead {u_road_mem.u_macro} 0.45
+# Routing took 0.06 to 0.07 ns of the tree's lead in clock3, so the tree aims
+# that much further ahead.
+set sram_lead_routing 0.07
+
+# Repeaters of the branch, and the reach within which SRAMs share one end
+set sram_clock_buffer sg13g2_buf_16
+set sram_repeater_pitch 400.0
+set sram_group_reach 200.0
+# A stage moves the arrival by about 0.1 ns and the sizes trim it by less,
+# so an arrival may come up to 0.06 ns after its aim
+set sram_max_stages 12
+set sram_lead_tolerance 0.06
+
 # Hold margins of the repairs by class, from the gaps measured in holdgap1
 # Paths into the SRAMs get their margin as hold uncertainty on the macro clock
 # pins. It stays below their measured gap, because their setup and hold share
