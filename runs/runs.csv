@@ -58,3 +58,9 @@ place4,p4,9_detail (full flow of the release 1.3 RTL),0.47,0.00,,,,,57.5
 signoff5,s5,signoff (open: equiv multiplier points),0.590,0.00,0.118,0,0,758185,59.1
 equiv6,q6,sign-off equiv only (1.6d; 125 multiplier registers undecided),,,,,,,
 release4,rel4,signoff (release bars: equiv fails on the pending tool item) and views,0.590,0.00,0.118,0,0,758185,59.1
+clock1,c1,final (full flow of the release 1.3 RTL; sign-off slack and clocks; flow figures),0.453,0.00,0.082,0,0,743558,58.5
+clock2,c2,final (SRAM branch from the tree root; sign-off slack and clocks; flow figures),0.657,0.00,0.081,0,0,742734,58.4
+clock3,c3,final (branch with buf_16 repeaters; S1 lead 0.515 ns; flow figures),0.691,0.00,0.079,0,0,742795,58.4
+clock4,c4,final (branch from the clk_core pin; S2 and S3 BIST +0.459 ns; flow figures),0.459,0.00,0.094,0,0,742888,58.4
+clock5,c5,final (branch from the pin; S2 and S3 at 0.11 ns; flow figures),0.594,0.00,0.078,0,0,742518,58.4
+clock6,c6,final (release 2.0 SRAM branch; sign-off slack and clocks; flow figures),0.695,0.00,0.099,0,0,744989,58.5
