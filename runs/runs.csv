@@ -68,3 +68,9 @@ spares0,sp0,final (full flow of the release 1.3 RTL without spare islands; flow 
 spares1,sp1,final (147 spare islands placed with the bit-slice stage; flow extraction),0.604,0.00,0.074,39,0,765381,59.4
 place5a,p5a,final (place_density 0.62; sign-off slack and power 39.97 mW),0.568,0.00,0.103,0,0,743558,58.5
 place5b,p5b,final (place_density 0.50; sign-off slack and power 40.37 mW),0.458,0.00,0.089,0,0,743293,58.5
+clock1,c1,final (full flow of the release 1.3 RTL; sign-off slack and clocks; flow figures),0.453,0.00,0.082,0,0,743558,58.5
+clock2,c2,final (SRAM branch from the tree root; sign-off slack and clocks; flow figures),0.657,0.00,0.081,0,0,742734,58.4
+clock3,c3,final (branch with buf_16 repeaters; S1 lead 0.515 ns; flow figures),0.691,0.00,0.079,0,0,742795,58.4
+clock4,c4,final (branch from the clk_core pin; S2 and S3 BIST +0.459 ns; flow figures),0.459,0.00,0.094,0,0,742888,58.4
+clock5,c5,final (branch from the pin; S2 and S3 at 0.11 ns; flow figures),0.594,0.00,0.078,0,0,742518,58.4
+clock6,c6,final (release 2.0 SRAM branch; sign-off slack and clocks; flow figures),0.695,0.00,0.099,0,0,744989,58.5
