@@ -1683,6 +1683,279 @@ too. The chains therefore hold the 6,119 flops of the logic, as without
 islands. A fix that takes a spare flop into use moves its clock pin to a
 leaf net, and the chain check then expects it on a chain.
 
+Clock tree and SRAM branch
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ``clk_core`` and ``pclk`` trees are built with the SRAM clock pins taken
+off, and the five SRAMs then get a branch of their own from the root net of
+the ``clk_core`` tree. Registers and SRAMs never share a net.
+
+Register trees
+""""""""""""""
+
+Every leaf is a ``sg13g2_buf_2`` (``cts_leaf_buffer``), which drives up to
+eight register clock pins at the 160 ps slew aim. The trunk takes
+``sg13g2_buf_4``, ``buf_8`` and ``buf_16`` only, because a ``buf_2`` on a
+trunk net set the late end of release 1.1's tree (section Release 1.1 clock
+tree). The spare islands keep one clock buffer of the leaf kind, read from
+the same setting.
+
+The tree stage checks the result before it writes its database and stops
+on any breach:
+
+* a net that reaches a register clock pin (a flop or a lockup latch) drives
+  no buffer or clock gate, so the window registers and the ``OUTSIDE``
+  mode register hang on leaves like any other register;
+* every such leaf net is driven by the leaf kind;
+* no trunk net is driven by a cell outside the trunk list;
+* the SRAM clock pins sit on nets that hold SRAM pins alone.
+
+In clock6 the stage prints::
+
+   clock leaves: 6123 register clock pins on 862 leaf nets of sg13g2_buf_2, 189 trunk nets, 18 SRAM clock pins on 5 nets of their own, 0 breaches
+
+The present tree of release 1.3's flow fails this check in 74 places
+(clock1): four ``buf_2`` trunk nets and 70 leaves of other kinds. You can
+see the check fail on a register moved to a trunk net, a trunk buffer made
+a ``buf_2`` and an SRAM pin moved to a register leaf with ``make
+clock-leaves-cases``.
+
+SRAM branch
+"""""""""""
+
+The branch starts at the output of the tree's root buffer. Its repeaters
+are ``sg13g2_buf_16`` at most 400 um apart, along routes that turn once and
+keep off the macros and their halos. The road table's buffer lies nearest
+the root, so the branch runs there first, then to channel A (S0 and S1) and
+from the road table on to channel B (S2 and S3). Each SRAM has a buffer of
+its own beside its clock pins, and ahead of it as many delay stages as its
+lead needs. The tree stage tunes the count and the sizes of the first
+stage and the SRAM's buffer on estimated wires, and keeps the earliest
+arrival at or after the aim, so that the lead is a bound. In clock6 the
+branch holds 26 cells (793 um²).
+
+Routing takes part of every lead, because the register mean falls and the
+branch's long wires come later than the placement estimate. The loss was
+0.06 to 0.10 ns from the root net (clock2, clock3), and the tree aims 0.07
+ns further ahead (``sram_lead_routing``). A branch from the ``clk_core``
+pin, which saves the root buffer's delay, lost 0.14 to 0.16 ns and made
+every register 0.036 ns later (clock4, clock5), so it is not used.
+
+The road table joins the branch. On a tap of the register tree its lead
+was set by which tap happened to be free: 0.39 ns in merge2c and 0.57 ns
+in clock1, past the 0.5 ns window. On the branch its lead is set like the
+stations', and the station branch passes its buffer anyway.
+
+Leads
+"""""
+
+A lead takes setup from the BIST and write paths into the SRAM and gives
+it to its reads and to its input hold. Each station's lead starts from the
+worst setup slack into it on a routed layout, less 0.55 ns (the 0.45 ns
+goal and 0.10 ns to spare), added to that layout's lead. The station BIST
+buses reach all four stations, and the hold repair puts their delay cells
+ahead of the fan-out, so the hold of the near stations S0 and S1 sets cells
+that the far S2 and S3 pay for in setup. With S0 and S1 at 0.34 ns, the S2
+and S3 BIST paths fell to +0.459 ns (clock4), and with them at 0.45 to 0.52
+ns they kept +0.763 ns (clock3). S0, S1 and the road table therefore take
+0.45 ns, the plan's 0.5 ns window less 0.05 ns for routing, and S2 and S3
+take 0.30 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 18 18
+
+   * - SRAM
+     - Lead
+     - Slack it comes from
+     - Tree (clock6)
+     - Routed (clock6)
+   * - S0
+     - 0.45 ns
+     - BIST +1.292 ns at 0.454 ns (clock3)
+     - 0.490 ns
+     - 0.402 ns
+   * - S1
+     - 0.45 ns
+     - BIST +1.265 ns at 0.515 ns (clock3)
+     - 0.506 ns
+     - 0.415 ns
+   * - S2
+     - 0.30 ns
+     - BIST +0.799 ns at 0.051 ns (clock2)
+     - 0.348 ns
+     - 0.276 ns
+   * - S3
+     - 0.30 ns
+     - BIST +0.798 ns at 0.051 ns (clock2)
+     - 0.347 ns
+     - 0.274 ns
+   * - Road table
+     - 0.45 ns
+     - BIST +1.417 ns at 0.449 ns (clock3)
+     - 0.501 ns
+     - 0.404 ns
+
+Leads are against the mean clock arrival of the ``clk_core`` registers at
+the slow corner (1.888 ns after the tree, 1.841 ns routed). At the fast
+corner the routed leads are 0.149, 0.154, 0.095, 0.094 and 0.164 ns. The
+worst setup slack of each SRAM's paths on the routed layout (clock6, flow
+extraction) is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - SRAM
+     - BIST ports in
+     - Writes in
+     - Reads
+   * - S0
+     - +1.518 ns
+     - +5.037 ns
+     - +1.041 ns
+   * - S1
+     - +1.467 ns
+     - +5.086 ns
+     - +1.053 ns
+   * - S2
+     - +0.695 ns
+     - +4.788 ns
+     - +0.884 ns
+   * - S3
+     - +0.696 ns
+     - +4.789 ns
+     - +0.902 ns
+   * - Road table
+     - +1.592 ns
+     - +3.362 ns
+     - +1.843 ns
+
+You can print the same table for your own layout with ``make
+sram-clocks``, and the tree stage's log has it after the tree and after
+repair.
+
+Hold delay cells
+""""""""""""""""
+
+The cells are sorted by ``scripts/cell_origins.py``, which traces each one
+forward to the pins that it delays and back to the port or register that
+launches its data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class (cells, um²)
+     - Tap of the register tree (clock1)
+     - SRAM branch (clock6)
+   * - Station BIST ports
+     - 19, 274
+     - 96, 1,022
+   * - Flops into the station SRAMs
+     - 500, 5,793
+     - 431, 4,625
+   * - Road table BIST ports
+     - 65, 989
+     - 43, 662
+   * - Flops into the road table
+     - 82, 844
+     - 215, 2,253
+   * - Other ports into flops
+     - 194, 2,881
+     - 150, 2,103
+   * - Elsewhere
+     - 122, 1,537
+     - 88, 1,049
+   * - All
+     - 982, 12,318
+     - 1,023, 11,714
+
+The estimate in section SRAM clock lead and BIST delay cells saves 62 to 70
+cells when S2 and S3 go from 0.10 to 0.40 ns, and 75 to 96 more when S0 and
+S1 go from 0.27 to 0.40 ns. Per station that is 103 to 117 cells a
+nanosecond for S2 and S3 and 288 to 369 for S0 and S1. From clock1's
+routed leads (0.276, 0.083, 0.243 and 0.243 ns) to clock6's it expects 138
+to 177 fewer cells into the station SRAMs, 342 to 381 of clock1's 519.
+There are 527, and 420 um² less. Over the five branch runs (clock2 to
+clock6) the count ranged from 409 to 527. The estimate was wrong in the
+direction of too large a saving. The cells are not set by the lead alone:
+they are inserted after the tree and on the global routes with the SRAM
+margin of 0.15 ns on estimated wires, the global stage alone added 236 to
+524 of them from run to run, and the routed writes into the SRAMs end with
++0.12 to +0.18 ns of hold at the fast corner where +0.02 ns is needed. The
+hold gap to sign-off should be measured again for the branch (``make
+hold-gap``) before these margins change. The road table's cells rose from
+147 to 258 as its lead came down from 0.573 to 0.404 ns. The plan's cell
+area estimate should take no saving from the branch, and should add its 26
+cells (793 um²) and the 88 more leaf buffers of the register trees
+(512 um²).
+
+Skew
+""""
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Figure (sign-off, slow corner)
+     - Release 1.1 (signoff3)
+     - Release 1.3 (signoff5)
+     - Release 2.0 tree (clock6)
+   * - Clock skew
+     - 0.397 ns
+     - 0.451 ns
+     - 0.214 ns
+   * - Early end
+     - ``scan_lockup_1``, 1.490 ns
+     - ``scan_lockup_1``, 1.493 ns
+     - ``scan_lockup_0/GATE_N``, 1.598 ns
+   * - Late end
+     - ``u_regs`` below ``clkbuf_2_2_0``, 1.886 ns
+     - ``u_regs.t0_min_q[8]`` on a spare-mux leaf, 1.944 ns
+     - ``u_stamp_counter.cycle_count[11]``, 1.812 ns
+   * - Port skew
+     - 0.220 ns, ``u_road_mem.rdata_q``
+     - 0.269 ns, ``u_road_mem.rdata_q[33]`` at 1.938 ns against 1.670 ns
+     - 0.091 ns, ``gen_station[1].u_station_mem.rdata_q[28]`` at 1.812
+       ns against 1.721 ns
+
+The release 1.3 ends come from a sign-off report of its routed layout with
+signoff5's figures. In every release the early end is a lockup latch,
+which sign-off times on the falling edge. Release 1.1 was late below a
+``buf_2`` trunk buffer and release 1.3 at the spare muxes used as leaves,
+and release 2.0 has neither, so both figures are well under release 1.1's.
+
+Without the lockup latches the clock skew is 0.146 ns. The SRAM clock pins
+are not among sign-off's sinks, and arrive at 1.439 (S0), 1.425 (S1),
+1.565 (S2), 1.567 (S3) and 1.437 ns (road table) against the 1.841 ns
+mean of the flow's extraction. The clock slew at typical is 102 ps.
+
+Timing of clock6, sign-off with ``--only slack`` and the flow's last stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Sign-off
+     - Flow
+   * - Setup, slow corner
+     - +0.747 ns (``bist_st_ren`` to S3's ``B_BIST_REN``)
+     - +0.695 ns
+   * - Hold, slow corner
+     - +0.351 ns
+     - +0.343 ns
+   * - Setup, fast corner
+     - +2.702 ns
+     - +2.667 ns
+   * - Hold, fast corner
+     - +0.120 ns
+     - +0.099 ns
+   * - Setup, shift mode, slow corner
+     - +6.746 ns
+     -
+
 Placement density
 ^^^^^^^^^^^^^^^^^
 
