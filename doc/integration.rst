@@ -14,19 +14,18 @@ plan (Fedaia-TOF design plan).
 Hand-off views
 --------------
 
-Release 1.3 is a metal-only ECO on the routed release 1.2 layout. Every
-release 1.2 cell keeps its master, place and orientation, so the base
-layers are those of release 1.2, and the change lies in metal and vias
-alone: the chip takes new metal masks, not a new base. The outline, the
-ports and every pin shape and order are those of releases 1.0 to 1.2, so
-the abstract does not change for the chip: the abstract of release4
-(release 1.3) is that of release3 (release 1.2) byte for byte, antenna
-figures included, since none of the nets that the ECO routed again is a
-port's net. Release 1.2 itself was an ECO on release 1.1 that added
-cells.
+Release 2.0 lays out release 1.3's RTL afresh, so the chip takes new base
+layers and new metal masks. The outline, the ports and every pin's layer,
+shape, edge and order are release 1.3's, which sign-off's frozen check
+holds against release 1.3's routed DEF, so the pins of the abstract stay
+where the chip has placed them. The abstract's obstructions and antenna
+figures follow the new routing, and the timing models, parasitics and
+reference registers of the constraints are new: take all of them again.
+What changed in the abstract is given in section Abstract against release
+1.3.
 
 ``make views`` writes the views below into ``build/views/`` from the routed
-block (``build/eco/final.def``, ``final.gds`` and ``final.v``), and then
+block (``build/pnr/final.def``, ``final.gds`` and ``final.v``), and then
 runs the read-back checks of the next section. ``MANIFEST.tsv`` lists every
 file with its size and SHA-256. Its header names the commit that the views
 were built from (marked ``-dirty`` when the checkout had changes), the
@@ -436,12 +435,9 @@ Scan
 ----
 
 Every flop of the block is a scan flop, 6,119 in all, on eight chains.
-Chains 0 to 6 are on ``clk_core`` and hold 858 or 859 flops each, except
-chain 6, which holds 879: the release 1.2 ECO stitched its 20 new flops
-into it, and release 1.3 its mode register, a spare flop
-(``spare_11_17_sdfrbpq``) between ``u_regs.t0_max_q[9]`` and
-``u_regs.t0_min_q[5]``. Chain 7 is on ``pclk`` and holds 88. The unused
-spare flops are on no chain (section Spare cells). Chain *n* runs from
+Chains 0 to 6 are on ``clk_core`` and hold 861 or 862 flops each. Chain 7
+is on ``pclk`` and holds 88. The spare flops are on no chain (section
+Spare cells). Chain *n* runs from
 ``scan_in[n]`` to ``scan_out[n]``, and each scan output is driven by a
 buffer beside its pin.
 Four lockup latches (``sg13g2_dllrq_1``, transparent while the clock is
@@ -480,60 +476,26 @@ netlist (``make final-sims``).
 Spare cells
 -----------
 
-The block holds 113 islands of spare cells for metal-only fixes, on a
-checkerboard of about 110 um over the standard-cell rows. Each island holds
-one ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``,
-``sg13g2_mux2_1`` and ``sg13g2_sdfrbpq_1`` (565 cells) and two
-``sg13g2_tielo`` (226). Their names begin with ``spare``, followed by the
-island's grid row and column and the kind (``spare_6_8_xor2``, for example),
-so that a metal-only change can list them. Every spare input is tied low
-through a tie cell of its island (nets ``spare_ROW_COLUMN_low0`` and
-``low1``), and every output is open. The spare flop sits in reset without a
-clock. Spares and their tie nets are dont_touch: clear that on a spare
-before you use it.
+The block holds 147 islands of spare cells for metal-only fixes, laid out
+before placement on a checkerboard of about 100 um over the standard-cell
+rows and kept off the bit-slice register sites. Each island holds one
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``,
+``sg13g2_mux2_1``, ``sg13g2_sdfrbpq_1`` and ``sg13g2_buf_2``, the kind of
+the clock tree's leaf buffers, and two ``sg13g2_tielo``: 1,176 cells and
+19,737 um2, counted apart from the logic in the README. Their names begin
+with ``spare``, followed by the island's grid row and column and the kind
+(``spare_6_8_xor2`` or ``spare_6_8_buf``, for example), so that a
+metal-only change can list them. Every spare input is tied low through a
+tie cell of its island (nets ``spare_ROW_COLUMN_low0`` and ``low1``), and
+every output is open. The spare flop sits in reset without a clock and is
+on no scan chain. Spares and their tie nets are dont_touch: clear that on
+a spare before you use it.
 
-Release 1.3 took 11 spares into use, all round the register unit, and
-left 554: 113 NAND, 113 NOR, 112 XOR, 104 mux and 112 flop.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 22 48
-
-   * - Spare
-     - Place (um)
-     - Use
-   * - ``spare_11_17_sdfrbpq``
-     - 1816.6, 1207.7
-     - the OUTSIDE mode register
-   * - ``spare_12_16_mux2``
-     - 1749.1, 1306.0
-     - the mode's load with ``T0_MAX``
-   * - ``spare_12_18_mux2``
-     - 1902.7, 1306.0
-     - the mode's read-back, bit 16
-   * - ``spare_8_18_mux2``, ``spare_8_18_xor2``
-     - 1900.3, 882.6 and 1896.5, 890.2
-     - the inversion of the window term
-   * - ``spare_10_16_mux2``
-     - 1695.4, 1101.9
-     - a buffer on the window compare's long wire
-   * - ``spare_11_17_mux2``, ``spare_10_18_mux2``, ``spare_9_17_mux2``,
-       ``spare_11_16_mux2``, ``spare_11_15_mux2``
-     - 1803.4, 1203.9; 1896.5, 1094.3; 1800.5, 992.3; 1681.4, 1203.9;
-       1715.5, 1185.0
-     - clock leaves (``eco_clock_leaf_0`` to ``4``) of 12 window registers
-       and the mode register
-
-A mux used as a buffer or clock leaf has S and A1 tied low. Every clk_core
-leaf near the register unit drives eight sinks, Liberty's fanout limit, so
-a spare flop used later needs a leaf with a free sink, or a spare mux made
-a leaf as release 1.3 did, with at most three registers on it for the
-clock slew. The spare flop must be put on a scan chain in the same change.
-
-Where the rows are full, mostly under the road table, a spare of some kind
-can lie up to 242 um away, and no mux is now left within 600 um of the
-north-east corner (design plan, sections Spare cells and Release 1.3 ECO).
-``make spares-check`` gives the reach of the spares left.
+Every row point lies within 110 um (Manhattan) of a spare of each kind
+(``make spares-check``). A clock fix takes the spare buffer of the nearest
+island as a new leaf, since every leaf buffer drives up to eight register
+clock pins, Liberty's fanout limit. A spare flop taken into use must be put
+on a scan chain in the same change.
 
 Resets
 ------
