@@ -668,7 +668,8 @@ global-route estimate overstates the long wires to the memories and places
 the SRAM clock late. Rounding up to the next 0.05 ns gives 0.10 ns after the
 tree and 0.05 ns on the global routes for registers, scan data inputs and
 SRAM outputs, 0.25 ns for ports into the SRAMs, 0.15 and 0.20 ns for flops
-into the SRAMs, and 0.05 ns for the other port, output and removal checks. You should measure the gap again (``make hold-gap``)
+into the SRAMs (release 2.0 keeps 0.15 ns for the SRAMs after the tree and
+takes 0.05 ns on the global routes, section Cell area against the goal), and 0.05 ns for the other port, output and removal checks. You should measure the gap again (``make hold-gap``)
 whenever the clock tree or the SRAM clocks change.
 
 The paths into the SRAMs are the exception. Their ports carry a 4.2 ns
@@ -2018,6 +2019,32 @@ area changes by more than a few percent, and keep the target above the
 routed figure with padding. The
 spare islands of release 2.0 keep about 14.1k um² of rows, which raises
 each figure above by about 0.9% of its value.
+
+Cell area against the goal
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first layout with every release 2.0 change (run layout1) held
+762,592 um2 of cells, 27 um2 over the goal. Its hold delay cells were the
+largest part of what the estimate did not foresee: the SRAM branch saved
+none of the 1.4k um2 that the estimate took off (section Clock tree and
+SRAM branch), because the repairs before routing padded the paths into
+the SRAMs to their 0.15 ns class margin, and the routed writes into the
+SRAMs then ended 0.10 to 0.16 ns past the 0.02 ns that the routed hold
+stage aims at. Since that stage repairs on extracted wires within about
+0.01 ns of sign-off, the SRAM class now takes the register margin of
+0.05 ns on the global routes and keeps 0.15 ns after the tree (section
+Hold repair margins), and the routed stage adds what the paths still need.
+In area2 that stage changed 229 cells where it had changed 6 in layout1, and the
+cell area fell to 761,081 um2, under the goal, with sign-off setup at
++0.880 ns and hold at +0.064 ns at the fast corner.
+
+Crosstalk warning
+^^^^^^^^^^^^^^^^^
+
+Release 1.2's timing repair warned that switching neighbours could flip
+the reset net ``net3560`` (RSZ-9971). The repairs of the release 2.0
+layouts (layout1, area2 and the record run) give no such warning. The
+block's timing still takes no account of crosstalk.
 
 Estimate and goals
 ^^^^^^^^^^^^^^^^^^
