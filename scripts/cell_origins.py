@@ -25,6 +25,7 @@ ORIGINS = [
     ("port buffers", re.compile(r"^(input\d+|output\d+|port_buffer\d+|scan_out_\d+_buffer)$")),
     ("scan lockup latches and ties", re.compile(r"^scan_lockup_\d+(_tie)?$")),
     ("antenna diodes", re.compile(r"^ANTENNA")),
+    ("spare cells", re.compile(r"^spare_\d+_\d+_(nand2|nor2|xor2|mux2|sdfrbpq|buf|tie[01])$")),
 ]
 CATEGORIES = """origins:
   synthesis                      cells of the synthesized netlist, under their own names
