@@ -80,9 +80,13 @@ routed layout (``make sram-clocks``, the flow's extraction) they arrive at
 1.389 ns (S0), 1.377 ns (S1), 1.530 ns (S2), 1.533 ns (S3) and 1.404 ns
 (road table), 0.41, 0.42, 0.27, 0.27 and 0.40 ns ahead of the register
 mean of 1.801 ns there. Both skews are below release 1.1's (0.397 and
-0.220 ns): the lockup latch still sets the early end, and the late end
-left the register unit's ``buf_2`` trunk, since the trunk now takes
-``buf_4`` and larger.
+0.220 ns) and release 1.3's (0.451 and 0.269 ns). In release 1.1 the ends
+were ``scan_lockup_1`` (1.490 ns) and the register unit's sinks behind a
+``buf_2`` on a trunk net (1.886 ns, plan section Release 1.1 clock tree),
+and in release 1.3 (release4) ``scan_lockup_1`` (1.493 ns) and
+``u_regs.t0_min_q[8]`` on its spare-mux leaf (1.944 ns). A lockup latch
+still sets the early end, while the trunk now takes ``buf_4`` and larger
+and every register hangs on a leaf, which removed both late ends.
 
 The layout holds 832 hold delay cells (``scripts/cell_origins.py``): 71 on
 the station BIST ports, 400 from flops into the station SRAMs, 93 on the
