@@ -199,58 +199,58 @@ passed in the sign-off run that the README names.
      - high
      - Each SRAM's lead is set from the new layout's own BIST, write and read slack, keeping the setup goal with about 0.1 ns to spare: 0.45 ns for S0, S1 and the road table, 0.30 ns for S2 and S3. The hold-cell estimate is rescaled to those leads (plan, section Clock tree and SRAM branch)
      - Runs clock1 to clock6 (leads and slack per SRAM, hold cells by class before and after), the tree log of the record run, and sign-off setup in signoff6
-     - STATUS_S1
+     - passes
    * - S2
      - Spare flops placed before global placement are scan flops with a tied clock. The stitch step collects them and stops on a clock that it cannot trace, so the layout through stitching fails
      - high
      - The stitch step, the scan enable tree and the scan order skip the spare flops, as the chain checks do
      - CI's layout through stitching with the islands in place, ``make layout-checks`` and ``make final-checks`` (6,119 of 6,119 scan flops on chains, 147 spare flops on none), ``make final-sims``
-     - STATUS_S2
+     - passes
    * - S3
      - On release 1.2's lattice 30 points fall in the lane bands and 8 put a 16.8 um spare flop over a bit-slice register slot (9.1 um between columns), so either a register moves more than 2 um or the placement is illegal
      - high
      - Lane-band points move into rows that the bit-slice map leaves empty, and every island is checked against the bit-slice sites. The reach is checked on the floorplan before the first layout (plan, section Spare cells at placement)
      - Run spares1 (36 points in the lane bands, 12 moved off a register site, reach on the floorplan), the bit-slice report (2,080 of 2,080 registers within 2 um) and ``make spares-check`` at 110 um on the record run's layout
-     - STATUS_S3
+     - passes
    * - S4
      - A cap of release 1.3's 758,185 um2 leaves no room: the islands, their clock buffers and the window logic synthesized outweigh what the SRAM branch saves, and full layouts of one RTL have varied from 740.7k to 751.4k um2
      - high
      - The cell area goal is the plan's estimate, a sum with the spares apart, set before the first release 2.0 layout run: 762,565 um2 (plan, section Estimate and goals)
      - The goal in sign-off's configuration against signoff6's figure. layout1 missed it by 27 um2, and area2 met it with the SRAM class at the register hold margin on the global routes
-     - STATUS_S4
+     - passes
    * - S5
      - A project script to measure skew apart from the macros would repeat a sign-off figure, and the command's skew appears to leave the macro pins out already
      - low
      - The command's clock and port skew are used, with the SRAM pins' arrivals from the tree beside them
      - Sign-off's clock check in signoff6 against signoff3 (release 1.1) and signoff5 (release 1.3), and the tree log's SRAM arrivals
-     - STATUS_S5
+     - passes
    * - S6
      - Release 1.3's layout came from release 1.1's netlist by ECO, while sign-off proved it against a new flat synthesis that had rebuilt the lane multipliers, and 125 ``mult_offset_q`` registers stayed undecided
      - high
      - The layout is built from the netlist that sign-off reads as the synthesis result. A trial kept the fit lanes' border through synthesis, which keeps their gates across releases but cost 0.3 to 0.4 ns of placed slack, so the lanes stay flat (plan, section Lane synthesis)
      - Runs equiv7 (every register decided in 27 s) and lanes1, and sign-off's equiv check in signoff6
-     - STATUS_S6
+     - passes
    * - S7
      - Release 1.3's spares left miss the 110 um reach (NAND 130, NOR 138, XOR 207, mux 624 and flop 242 um), because full rows spread the islands and the ECO took the nine muxes round the register unit
      - medium
      - Islands are laid out before global placement with room for their cells and padding, every row is checked, and each island has a spare leaf clock buffer, so that a clock fix takes no logic spare
      - ``make spares-check`` at 110 um for every kind over every row on the record run's layout, and its bad inputs (``make spares-cases``)
-     - STATUS_S7
+     - passes
    * - S8
      - Release 1.2 hung window registers on the nets above the clock leaves and release 1.3 made spare muxes into leaves, which raised the clock skew to 0.503 and 0.451 ns
      - medium
      - Every register hangs on a leaf of one kind (``sg13g2_buf_2``) and the trunk uses ``sg13g2_buf_4`` and larger. The tree stage fails on a register on a net that also drives clock cells
      - The tree stage's leaf check on the record run, ``make clock-leaves-cases`` (three broken trees), and the clock and port skew of signoff6
-     - STATUS_S8
+     - passes
    * - S9
      - The layout of signoff5 packs the cells into the middle of the core, with a band along the south edge and a strip beside the east pins nearly empty
      - low
      - The placement density target follows from the floorplan's free rows. Spreading to an even 0.50 cost 10% more wire, 0.40 mW and 0.11 ns of setup with the congestion unchanged, so 0.62 stays (plan, section Placement density)
      - Runs place5a and place5b
-     - STATUS_S9
+     - passes
    * - S10
      - Release 1.2's timing repair warned of crosstalk on a reset net (``net3560``), and crosstalk is not analysed
      - low
      - The repair logs of each new layout are read for the warning
      - The layout logs of layout1, area2 and the record run: no crosstalk warning. Crosstalk itself stays unanalysed
-     - STATUS_S10
+     - passes
