@@ -322,21 +322,21 @@ chip's budget, because the drop in the chip's grid and the drop in the
 block add. The chip's grid, from the pads to the block's pins, must keep
 its own drop within the chip budget minus the block's 3%. The block's
 analysis feeds every TopMetal1 strap along its whole length, as if the
-chip's TopMetal2 grid reached it everywhere, and measures 0.74 mV (0.062%)
-at the workload's 39.8 mW (sign-off runs signoff5 and release4, release
-1.3). A chip grid that lands on the straps at a coarse
+chip's TopMetal2 grid reached it everywhere, and measures 0.847 mV on VDD
+and 0.937 mV on VSS (0.078%) at the workload's 40.3 mW (sign-off run
+signoff6, release 2.0). A chip grid that lands on the straps at a coarse
 pitch moves part of the drop into the block, so tell the block's owners
 before you widen it.
 
 The grid meets the DC current density limits of the technology LEF, read
 per um of width for the metals and per cut for the vias. The worst ratio of
 current to limit on each layer is given below, from
-``scripts/check_current_density.py`` on the drop analysis of signoff3
-(release 1.1). On signoff4 (release 1.2) the worst ratio is the same, 0.412,
-on the same Metal1 segment, so the ECO's cells did not raise it, and in
-release4 (release 1.3) it is 0.412 again.
-Each TopMetal1 strap delivers at most 3.1 mA, well within its limit
-wherever you feed it, and one TopVia2 cut (10 mA) can carry it.
+``scripts/check_current_density.py`` on the drop analysis of signoff6
+(release 2.0), the larger of VDD and VSS. Releases 1.1 to 1.3 read 0.412
+on Metal1, where a ``buf_16`` clock leaf stood at the west end of a rail
+fed from one side. Each TopMetal1 strap delivers at most 3.1 mA, well
+within its limit wherever you feed it, and one TopVia2 cut (10 mA) can
+carry it.
 
 .. list-table::
    :header-rows: 1
@@ -345,20 +345,20 @@ wherever you feed it, and one TopVia2 cut (10 mA) can carry it.
      - Worst part
      - Ratio
    * - Metal1
-     - Cell supply pins at minimum width (rails 0.171)
-     - 0.412
+     - Cell supply pins and rails
+     - 0.291
    * - Via1 to Via4
      - Rail via stacks
-     - 0.014
+     - 0.016
    * - Metal2 to Metal4
      - Via stack pads, SRAM supply pins on Metal4
      - 0.061
    * - Metal5
      - Via stack pads and SRAM straps
-     - 0.005
+     - 0.006
    * - TopVia1
      - Rail via stacks
-     - 0.009
+     - 0.011
    * - TopMetal1
      - Strap, all the current that it delivers
      - 0.034
@@ -370,8 +370,7 @@ The block is delivered without metal or active fill, and its density was
 not checked against the kit's rules. Density is left to the chip's fill
 and the chip's density check. As delivered, the block's GDS has these
 global densities (the kit's density deck, run alone by ``make density``
-on the release 1.2 GDS of signoff4 and release3, and on the release 1.3 GDS
-of release4, which gave the same figures to a tenth of a percent):
+on the release 2.0 GDS of signoff6):
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +382,7 @@ of release4, which gave the same figures to a tenth of a percent):
      - 33.9%
      - 35% to 55%
    * - GatPoly
-     - 22.7%
+     - 22.6%
      - at least 15%
    * - Metal1
      - 26.9%
@@ -392,13 +391,13 @@ of release4, which gave the same figures to a tenth of a percent):
      - 16.8%
      - 35% to 60%
    * - Metal3
-     - 19.7%
+     - 20.1%
      - 35% to 60%
    * - Metal4
-     - 20.5%
+     - 20.1%
      - 35% to 60%
    * - Metal5
-     - 10.6%
+     - 10.2%
      - 35% to 60%
    * - TopMetal1
      - 11.9%
