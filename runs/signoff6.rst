@@ -95,3 +95,8 @@ ports into flops and 39 elsewhere, against 936 in release 1.1. The flow's
 logs hold no crosstalk warning of the repair. Not checked by this run:
 crosstalk, signal electromigration, dynamic drop, scan capture timing and
 the density of a filled block.
+
+``make density`` in the same checkout, on the release 2.0 GDS: Activ
+33.87%, GatPoly 22.62%, Metal1 26.92%, Metal2 16.80%, Metal3 20.09%,
+Metal4 20.13%, Metal5 10.22% and TopMetal1 11.85%, within half a point of
+release 1.3's, since the block has no fill.
