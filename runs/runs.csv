@@ -78,3 +78,4 @@ trial1,t1,signoff (spares and pins, SRAMs on taps; electrical goals record fail)
 layout1,ly1,final and sign-off slack electrical clocks power (cell area 27 um2 over its goal),0.822,0.00,0.109,,0,762592,59.3
 area2,a2,final and sign-off slack electrical clocks power (SRAM class at the register margin on global routes),0.880,0.00,0.064,,0,761081,59.2
 signoff6,s6,signoff (SIGNOFF PASS; record written),0.880,0.00,0.064,,0,761081,59.2
+release5,rel5,signoff (release bars: SIGNOFF PASS) and views,0.880,0.00,0.064,,0,761081,59.2
