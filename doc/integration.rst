@@ -21,8 +21,11 @@ holds against release 1.3's routed DEF, so the pins of the abstract stay
 where the chip has placed them. The abstract's obstructions and antenna
 figures follow the new routing, and the timing models, parasitics and
 reference registers of the constraints are new: take all of them again.
-What changed in the abstract is given in section Abstract against release
-1.3.
+Against release 1.3's abstract (release4), the release 2.0 abstract
+(release5) has the same 707 pins with the same layers and shapes and the
+same obstructions, one rectangle over the whole block on each of Metal1
+to Metal5 and TopMetal1. The antenna figures changed on 618 of the 666
+pins that carry them, so check the chip's antennas again.
 
 ``make views`` writes the views below into ``build/views/`` from the routed
 block (``build/pnr/final.def``, ``final.gds`` and ``final.v``), and then
@@ -82,8 +85,8 @@ environment works out on the loaded layout. The hand-off copies do not need
 that library. Each port delay names, with ``-reference_pin``, the register
 clock pin whose arrival was nearest the mean at the slow corner, and every
 clock is propagated. The header of each file gives the mean arrival of each
-clock and its reference register (``clk_core`` 1.677 ns, ``pclk``
-0.437 ns in release4). The reference pins are inside the block, so a chip session that
+clock and its reference register (``clk_core`` 1.693 ns, ``pclk``
+0.440 ns in release5). The reference pins are inside the block, so a chip session that
 reads the block flat must prefix them with the block's instance path. Use
 ``fedaia_tof_func.sdc`` for functional timing and ``fedaia_tof_shift.sdc``
 for scan shift, at block level or flat in the chip. With the Liberty
@@ -115,11 +118,11 @@ Clock insertion
 
 The Liberty models give the clock insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core`` and
-``pclk``. The table gives the rising edge at zero input transition, in the
-views of release4 (release 1.3). Release 1.2's new sinks on the late
-branch raised the ``clk_core`` maximum by 0.06 ns at the slow corner
-against release 1.1. In release 1.3 it is 2 to 6 ps lower than in
-release3 (1.871, 1.192 and 0.795 ns); which path sets it was not traced.
+``pclk``. The table gives the rising edge at the first entry of each table,
+in the views of release5 (release 2.0). The ``clk_core`` maximum is
+0.15 ns lower at the slow corner than in release 1.3 (1.869 ns), because
+no register hangs behind a ``buf_2`` trunk buffer or a spare-mux leaf any
+more.
 
 .. list-table::
    :header-rows: 1
@@ -130,20 +133,20 @@ release3 (1.871, 1.192 and 0.795 ns); which path sets it was not traced.
      - ``pclk`` min (ns)
      - ``pclk`` max (ns)
    * - slow
-     - 1.215
-     - 1.869
-     - 0.359
-     - 0.376
+     - 1.194
+     - 1.717
+     - 0.351
+     - 0.377
    * - typ
-     - 0.783
-     - 1.186
-     - 0.230
-     - 0.243
+     - 0.780
+     - 1.120
+     - 0.224
+     - 0.242
    * - fast
-     - 0.529
-     - 0.790
-     - 0.161
-     - 0.172
+     - 0.546
+     - 0.770
+     - 0.155
+     - 0.169
 
 Checking the views
 ^^^^^^^^^^^^^^^^^^
@@ -169,7 +172,7 @@ earliest and the latest register, and the midpoint of the two is not the
 mean. To apply the budgets to a model, add the arrival of the reference
 register to each budget. These times run from the clock edge at the input
 of the port's ``sg13g2_buf_4`` and are printed by ``make view-checks``;
-the table gives them from the views of release4.
+the table gives them from the views of release5.
 
 .. list-table::
    :header-rows: 1
@@ -180,20 +183,20 @@ the table gives them from the views of release4.
      - Early (ns)
    * - ``clk_core``
      - slow
-     - 1.785
-     - 1.569
+     - 1.803
+     - 1.582
    * - ``clk_core``
      - fast
-     - 0.794
-     - 0.687
+     - 0.799
+     - 0.692
    * - ``pclk``
      - slow
-     - 0.465
-     - 0.409
+     - 0.469
+     - 0.411
    * - ``pclk``
      - fast
-     - 0.202
-     - 0.176
+     - 0.200
+     - 0.173
 
 Apply your on-chip variation derates to the block's instance as well. The
 models' setup and hold arcs already hold the block's 5% derates, which cell
@@ -212,12 +215,12 @@ makes the ``clk_core`` driver about 10 ps slower. An input whose port drives
 a long wire, as ``scan_in[0]`` did to a buffer that placement repair had put
 at its chain's first flop, differs by up to 44 ps, which is why every input
 gets its buffer at the pin. Reading the tables between their points adds at
-most 5 ps. The largest difference measured in the views of release4
-(release 1.3) is 7 ps, as in releases 1.1 and 1.2 (18 ps in release 1.0),
+most 5 ps. The largest difference measured in the views of release5
+(release 2.0) is 7 ps, as in releases 1.1 to 1.3 (18 ps in release 1.0),
 which leaves room for a changed layout. A model that counts the port drivers into its arcs
 differs by 0.18 to 0.31 ns.
 
-.. list-table:: View against flat block, worst slack (ns), views of release4
+.. list-table:: View against flat block, worst slack (ns), views of release5
    :header-rows: 1
 
    * - Group
@@ -226,55 +229,55 @@ differs by 0.18 to 0.31 ns.
      - Fast setup
      - Fast hold
    * - ``hit*``
-     - 1.542 / 1.537
-     - 0.211 / 0.217
-     - 3.519 / 3.516
-     - 0.083 / 0.087
+     - 1.525 / 1.520
+     - 0.356 / 0.362
+     - 3.540 / 3.536
+     - 0.095 / 0.099
    * - ``cand_*`` inputs
-     - 1.468 / 1.463
-     - 0.492 / 0.497
-     - 2.874 / 2.871
-     - 0.167 / 0.171
+     - 1.689 / 1.684
+     - 0.611 / 0.617
+     - 3.017 / 3.014
+     - 0.214 / 0.219
    * - ``cand_ready``
-     - 1.881 / 1.888
-     - 1.211 / 1.206
-     - 3.154 / 3.158
-     - 0.350 / 0.347
+     - 2.149 / 2.156
+     - 0.984 / 0.979
+     - 3.214 / 3.219
+     - 0.302 / 0.299
    * - ``res_*``
-     - 3.307 / 3.314
-     - 0.270 / 0.265
-     - 3.946 / 3.950
-     - 0.051 / 0.048
+     - 3.220 / 3.227
+     - 0.321 / 0.316
+     - 3.907 / 3.912
+     - 0.080 / 0.077
    * - ``apb_*`` inputs
-     - 7.313 / 7.309
-     - 0.356 / 0.360
-     - 8.770 / 8.768
-     - 0.113 / 0.116
+     - 7.795 / 7.791
+     - 0.361 / 0.366
+     - 8.959 / 8.956
+     - 0.115 / 0.118
    * - ``apb_*`` outputs
-     - 9.007 / 9.013
-     - 0.380 / 0.376
-     - 9.453 / 9.457
-     - 0.120 / 0.118
+     - 8.992 / 8.998
+     - 0.405 / 0.401
+     - 9.449 / 9.452
+     - 0.128 / 0.126
    * - ``bist_*`` inputs
-     - 0.743 / 0.738
-     - 0.317 / 0.322
-     - 2.499 / 2.496
-     - 0.105 / 0.109
+     - 1.063 / 1.059
+     - 0.288 / 0.294
+     - 2.757 / 2.754
+     - 0.073 / 0.078
    * - ``bist_*`` outputs
-     - 1.242 / 1.249
-     - 0.614 / 0.609
-     - 3.272 / 3.276
-     - 0.144 / 0.141
+     - 1.627 / 1.634
+     - 0.398 / 0.393
+     - 3.377 / 3.382
+     - 0.081 / 0.077
    * - ``scan_in``
-     - 1.874 / 1.869
-     - 0.384 / 0.390
-     - 3.145 / 3.142
-     - 0.089 / 0.093
+     - 2.327 / 2.322
+     - 0.347 / 0.353
+     - 3.301 / 3.298
+     - 0.069 / 0.074
    * - ``scan_out``
-     - 2.108 / 2.114
-     - 0.428 / 0.425
-     - 3.501 / 3.506
-     - 0.135 / 0.133
+     - 2.635 / 2.641
+     - 0.424 / 0.419
+     - 3.686 / 3.691
+     - 0.101 / 0.098
 
 Pins and layers
 ---------------
