@@ -20,7 +20,14 @@ a clock branch of its own for the SRAMs, with a lead set for each SRAM.
 Release 2.0 is signed off. The whole sign-off run `signoff6` (`make
 signoff` with `--record` on a clean checkout of commit `872bb4e`, record
 [runs/signoff6.rst](runs/signoff6.rst)) ended in `SIGNOFF PASS`, and every
-own check of the project passed after it. RELEASE_RUN_SENTENCE CI
+own check of the project passed after it. The release run `release5`
+(`make signoff` with the release bars, then `make views`, on a clean
+checkout of commit `5003b69`, record [runs/release5.rst](runs/release5.rst))
+rebuilt releases 1.1 to 1.3 equal to the released layouts, gave
+signoff6's figures and GDS again with `SIGNOFF PASS`, and wrote every view
+and read each back: the timing views agree with the flat block within
+7 ps, and the abstract keeps release 1.3's pins and obstructions with new
+antenna figures (doc/integration.rst, section Hand-off views). CI
 (`.ci/run` with `HOME` unset, which runs `make ci`) passed on a clean clone
 of `872bb4e` in 1,031 s.
 
