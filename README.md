@@ -27,7 +27,7 @@ rebuilt releases 1.1 to 1.3 equal to the released layouts, gave
 signoff6's figures and GDS again with `SIGNOFF PASS`, and wrote every view
 and read each back: the timing views agree with the flat block within
 7 ps, and the abstract keeps release 1.3's pins and obstructions with new
-antenna figures (doc/integration.rst, section Hand-off views). CI
+antenna figures (integration notes, section Hand-off views). CI
 (`.ci/run` with `HOME` unset, which runs `make ci`) passed on a clean clone
 of `872bb4e` in 1,031 s.
 
@@ -105,6 +105,10 @@ Open, or not checked:
 - The road table's read pin `A_DOUT[40]` was over its 64 fF in trial1 and
   under it since. Nothing in the flow holds the capture registers to the
   SRAM pins, so a later layout can miss it again.
+- The gap between the flow's hold figures and sign-off's (`make
+  hold-gap`) was not measured again on release 2.0's layout, although the
+  SRAM clocks changed. The SRAM class margin on the global routes rests on
+  the routed hold figures of the clock runs and on the routed hold stage.
 - A later functional ECO outside the fit lanes can again leave the lane
   registers undecided in sign-off's proof, since the lanes are
   synthesized flat (plan, section Lane synthesis).
