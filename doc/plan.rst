@@ -1932,6 +1932,15 @@ are not among sign-off's sinks, and arrive at 1.439 (S0), 1.425 (S1),
 1.565 (S2), 1.567 (S3) and 1.437 ns (road table) against the 1.841 ns
 mean of the flow's extraction. The clock slew at typical is 102 ps.
 
+On the release layout, with the spare islands (signoff6), the clock skew
+is 0.231 ns, from ``scan_lockup_0/GATE_N`` at 1.550 ns to
+``gen_lane[0].u_fit_lane.op_index_q[2]`` at 1.781 ns, and the port skew
+0.082 ns, set by ``gen_station[1].u_scrubber.addr_q[3]`` at 1.604 ns
+against the mean of 1.686 ns. The SRAM clock pins arrive there at 1.389
+(S0), 1.377 (S1), 1.530 (S2), 1.533 (S3) and 1.404 ns (road table)
+against the flow's register mean of 1.801 ns, and the layout holds 832
+hold delay cells, 400 of them from flops into the station SRAMs.
+
 Timing of clock6, sign-off with ``--only slack`` and the flow's last stage:
 
 .. list-table::
