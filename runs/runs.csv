@@ -79,3 +79,4 @@ layout1,ly1,final and sign-off slack electrical clocks power (cell area 27 um2 o
 area2,a2,final and sign-off slack electrical clocks power (SRAM class at the register margin on global routes),0.880,0.00,0.064,,0,761081,59.2
 signoff6,s6,signoff (SIGNOFF PASS; record written),0.880,0.00,0.064,,0,761081,59.2
 release5,rel5,signoff (release bars: SIGNOFF PASS) and views,0.880,0.00,0.064,,0,761081,59.2
+holdgap2,hg2,hold gap per class on signoff6's layout (routed stage covers the classes over their margins),,,0.064,,,,

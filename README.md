@@ -105,10 +105,10 @@ Open, or not checked:
 - The road table's read pin `A_DOUT[40]` was over its 64 fF in trial1 and
   under it since. Nothing in the flow holds the capture registers to the
   SRAM pins, so a later layout can miss it again.
-- The gap between the flow's hold figures and sign-off's (`make
-  hold-gap`) was not measured again on release 2.0's layout, although the
-  SRAM clocks changed. The SRAM class margin on the global routes rests on
-  the routed hold figures of the clock runs and on the routed hold stage.
+- The gap between the flow's hold figures and sign-off's, measured again
+  on release 2.0's layout (run record holdgap2), exceeds the margins of the
+  repairs before routing for several classes by 4 to 76 ps. The routed
+  hold stage makes up the difference, so the flow relies on it.
 - A later functional ECO outside the fit lanes can again leave the lane
   registers undecided in sign-off's proof, since the lanes are
   synthesized flat (plan, section Lane synthesis).
