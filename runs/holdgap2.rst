@@ -7,8 +7,8 @@ the tree stage's and the global-route stage's databases against
 sign-off's extracted slack, endpoint by endpoint, for each class of the
 plan (section Hold repair margins). It was measured again because the
 SRAM clocks moved to their own branch. Excerpt at the fast corner, where
-hold binds (ns; "near" counts the endpoints within 0.2 ns of the repair's
-aim and gives their largest gap)::
+hold binds (ns; "near" counts the endpoints whose flow slack is under
+0.3 ns, near a repair, and gives their largest gap)::
 
    stage   class        endpoints  gap_max  near  near_gap_max  signoff_worst
    cts     register     5743       0.195    3820  0.076         0.124
