@@ -29,7 +29,8 @@ and read each back: the timing views agree with the flat block within
 7 ps, and the abstract keeps release 1.3's pins and obstructions with new
 antenna figures (integration notes, section Hand-off views). CI
 (`.ci/run` with `HOME` unset, which runs `make ci`) passed on a clean clone
-of `872bb4e` in 1,031 s.
+of `872bb4e` in 1,031 s, and on one of `da80fa4`, with the same flow and
+checks, in 1,227 s, just over its 20-minute aim on a loaded machine.
 
 ![Routed layout of release 2.0: station memories on the west, road table on the north edge, gather and fit lanes east of them](runs/signoff6.png)
 
