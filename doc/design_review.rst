@@ -216,7 +216,7 @@ passed in the sign-off run that the README names.
      - A cap of release 1.3's 758,185 um2 leaves no room: the islands, their clock buffers and the window logic synthesized outweigh what the SRAM branch saves, and full layouts of one RTL have varied from 740.7k to 751.4k um2
      - high
      - The cell area goal is the plan's estimate, a sum with the spares apart, set before the first release 2.0 layout run: 762,565 um2 (plan, section Estimate and goals)
-     - The goal in sign-off's configuration against signoff6's figure. layout1 missed it by 27 um2, and area2 met it with the SRAM class at the register hold margin on the global routes
+     - The goal in sign-off's configuration against signoff6's figure. layout1 missed it by 27 um2, and layout2 met it with the SRAM class at the register hold margin on the global routes
      - passes
    * - S5
      - A project script to measure skew apart from the macros would repeat a sign-off figure, and the command's skew appears to leave the macro pins out already
@@ -252,5 +252,5 @@ passed in the sign-off run that the README names.
      - Release 1.2's timing repair warned of crosstalk on a reset net (``net3560``), and crosstalk is not analysed
      - low
      - The repair logs of each new layout are read for the warning
-     - The layout logs of layout1, area2 and the record run: no crosstalk warning. Crosstalk itself stays unanalysed
+     - The layout logs of layout1, layout2 and the record run: no crosstalk warning. Crosstalk itself stays unanalysed
      - passes

@@ -2043,7 +2043,7 @@ stage aims at. Since that stage repairs on extracted wires within about
 0.01 ns of sign-off, the SRAM class now takes the register margin of
 0.05 ns on the global routes and keeps 0.15 ns after the tree (section
 Hold repair margins), and the routed stage adds what the paths still need.
-In area2 that stage changed 229 cells where it had changed 6 in layout1, and the
+In layout2 that stage changed 229 cells where it had changed 6 in layout1, and the
 cell area fell to 761,081 um2, under the goal, with sign-off setup at
 +0.880 ns and hold at +0.064 ns at the fast corner.
 
@@ -2052,7 +2052,7 @@ Crosstalk warning
 
 Release 1.2's timing repair warned that switching neighbours could flip
 the reset net ``net3560`` (RSZ-9971). The repairs of the release 2.0
-layouts (layout1, area2 and the record run) give no such warning. The
+layouts (layout1, layout2 and the record run) give no such warning. The
 block's timing still takes no account of crosstalk.
 
 Estimate and goals

@@ -167,7 +167,7 @@ set tree_sram_hold_margin 0.15
 set global_hold_margin 0.05
 # On the SRAM branch the global routes left routed writes into the SRAMs 0.10
 # to 0.16 ns past what the routed stage needs (clock runs), so the SRAM class
-# takes the register margin there and the routed stage adds the rest (area2).
+# takes the register margin there and the routed stage adds the rest (layout2).
 set global_sram_hold_margin 0.05
 set hold_uncertainty 0.05
 # Scan links into a later leaf clock cost this many um of wire a ns

@@ -24,7 +24,7 @@ After the tree, the register and scan classes stay within their 0.10 ns
 margin. Ports into the SRAMs (0.175 ns against 0.15) and the other ports,
 outputs and removal checks (0.144 ns against 0.05) have larger gaps than
 their margins, and on the global routes every class but the SRAM outputs
-does, by 4 to 76 ps (the SRAM class now takes 0.05 ns there, area2). The
+does, by 4 to 76 ps (the SRAM class now takes 0.05 ns there, layout2). The
 repairs before routing therefore aim short of what sign-off needs, and the
 routed hold stage, which repairs on extracted wires to 0.02 ns, makes up
 the difference: sign-off's worst hold at the fast corner is +0.064 ns, on

@@ -1,5 +1,5 @@
-trial1, layout1 and area2: the first release 2.0 layouts
-=========================================================
+trial1, layout1 and layout2: the first release 2.0 layouts
+===========================================================
 
 Three runs took the merged flow to a routed layout and judged it with
 sign-off before the record run.
@@ -27,7 +27,7 @@ under its limit. Its cell area missed the goal by 27 um2 (762,592 against
 
 The clock runs had shown that the global-route repair left routed writes
 into the SRAMs 0.10 to 0.16 ns past the 0.02 ns that the routed hold stage
-needs, because the SRAM class took 0.15 ns there. area2 (commit
+needs, because the SRAM class took 0.15 ns there. layout2 (commit
 ``3abffa0``) gives that class the register margin of 0.05 ns on the global
 routes and leaves the rest to the routed stage, which then repaired 229
 cells and routed 410 nets again with no violation left.
@@ -38,7 +38,7 @@ cells and routed 410 nets again with no violation left.
    * - Figure
      - trial1
      - layout1
-     - area2
+     - layout2
    * - Cell area, spares included (flow)
      - 766,105 um2
      - 762,592 um2
@@ -64,7 +64,7 @@ cells and routed 410 nets again with no violation left.
      - under 64 fF
      - under 64 fF
 
-Neither layout1 nor area2 warned of crosstalk in its repairs (no
+Neither layout1 nor layout2 warned of crosstalk in its repairs (no
 RSZ-9971, the warning that release 1.2's repair gave on ``net3560``).
-Not run on layout1 and area2: DRC, LVS, IR drop and the other checks of
-the whole sign-off, which the record run signoff6 made on area2's flow.
+Not run on layout1 and layout2: DRC, LVS, IR drop and the other checks of
+the whole sign-off, which the record run signoff6 made on layout2's flow.

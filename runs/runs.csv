@@ -76,7 +76,7 @@ clock5,c5,final (branch from the pin; S2 and S3 at 0.11 ns; flow figures),0.594,
 clock6,c6,final (release 2.0 SRAM branch; sign-off slack and clocks; flow figures),0.695,0.00,0.099,0,0,744989,58.5
 trial1,t1,signoff (spares and pins, SRAMs on taps; electrical goals record fail),0.835,0.00,0.100,,0,766105,59.4
 layout1,ly1,final and sign-off slack electrical clocks power (cell area 27 um2 over its goal),0.822,0.00,0.109,,0,762592,59.3
-area2,a2,final and sign-off slack electrical clocks power (SRAM class at the register margin on global routes),0.880,0.00,0.064,,0,761081,59.2
+layout2,ly2,final and sign-off slack electrical clocks power (SRAM class at the register margin on global routes),0.880,0.00,0.064,,0,761081,59.2
 signoff6,s6,signoff (SIGNOFF PASS; record written),0.880,0.00,0.064,,0,761081,59.2
 release5,rel5,signoff (release bars: SIGNOFF PASS) and views,0.880,0.00,0.064,,0,761081,59.2
 holdgap2,hg2,hold gap per class on signoff6's layout (routed stage covers the classes over their margins),,,0.064,,,,

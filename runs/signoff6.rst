@@ -4,7 +4,7 @@ signoff6: whole sign-off of release 2.0
 ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean checkout of
 commit ``872bb4e``, with an empty build cache, took 57 minutes. It rebuilt
 release 1.3 from its commit (routed DEF equal to the released one) for the
-frozen table, synthesized and laid out the block (the layout of area2),
+frozen table, synthesized and laid out the block (the layout of layout2),
 ran the whole sign-off and then every own check. The verdict is
 ``SIGNOFF PASS``, the first of release 2.0::
 

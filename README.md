@@ -77,7 +77,7 @@ records.
 | Fit lanes kept flat in synthesis | keeping their border cost 0.3 to 0.4 ns of placed slack (lanes1, plan section Lane synthesis) |
 | 147 spare islands laid out before global placement, off the bit-slice sites and the chains, each with a `buf_2` leaf spare | reach of 110 um for every kind (spares1, plan section Spare cells at placement) |
 | SRAM clock branch from the tree's root net, leads of 0.45 ns (S0, S1, road table) and 0.30 ns (S2, S3); trunk of `buf_4` and larger, every register on a `buf_2` leaf | leads from each SRAM's own slack; skew 0.231 ns (clock1 to clock6, plan section Clock tree and SRAM branch) |
-| Paths into the SRAMs take the register hold margin on the global routes | the routed hold stage tops them up; cell area under its goal (layout1, area2, plan section Cell area against the goal) |
+| Paths into the SRAMs take the register hold margin on the global routes | the routed hold stage tops them up; cell area under its goal (layout1, layout2, plan section Cell area against the goal) |
 | Placement density 0.62 kept | an even spread cost wire, power and setup (place5) |
 
 ## Status
