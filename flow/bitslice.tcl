@@ -120,25 +120,11 @@ foreach item [lsort -index 4 [lsort -integer -index 3 $registers]] {
     set bit_count [expr {max($bit_count, $bit + 1)}]
 }
 
-# Stack one band a lane below the road table, with a whole number of row pairs a band
-set band_top [$core yMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $road_master} {
-        set band_top [expr {[[$inst getBBox] yMin] - round($macro_halo * $dbu)}]
-    }
+# Size each column for its fullest bit at rows_per_bit rows a bit
+if {$rows_per_bit < 4} {
+    error "bitslice: $rows_per_bit rows a bit, a band keeps at least 4"
 }
-set band_top [expr {[$core yMin] + (($band_top - [$core yMin]) / $row_step) * $row_step}]
-set band_rows [expr {(($band_top - [$core yMin]) / $row_step / [llength $lanes]) / 2 * 2}]
-set rows_per_bit [expr {$band_rows / $bit_count}]
-if {$rows_per_bit < 1} {
-    error "bitslice: $bit_count bits do not fit in a band of $band_rows rows"
-}
-puts "bitslice: bands of $band_rows rows, $bit_count bits of $rows_per_bit rows"
-
-# Size each column for its fullest bit, and share the spare width between columns
 set slot_pitch [expr {$widest + $slot_spacing * $site_width}]
-set lane_left [expr {[$core xMin] + round([lindex $lane_x 0] * $dbu)}]
-set lane_width [expr {round(([lindex $lane_x 1] - [lindex $lane_x 0]) * $dbu)}]
 set needed 0
 for {set column 0} {$column < $column_count} {incr column} {
     set most 0
@@ -150,15 +136,41 @@ for {set column 0} {$column < $column_count} {incr column} {
     set per_row($column) [expr {max(1, ($most + $rows_per_bit - 1) / $rows_per_bit)}]
     incr needed [expr {$per_row($column) * $slot_pitch}]
 }
-if {$needed > $lane_width} {
-    error "bitslice: columns need [expr {$needed / $dbu}] um, lanes are [expr {$lane_width / $dbu}] um wide"
+
+# Put the lanes west of the east strip, each column lane_column_gap apart
+set gap [expr {round($lane_column_gap / $x_pitch) * $site_width}]
+set lane_right [expr {[$core xMax] - round($east_strip / $x_pitch) * $site_width}]
+set lane_left [expr {$lane_right - $needed - $column_count * $gap}]
+set lane_left [expr {[$core xMin] + (($lane_left - [$core xMin]) / $site_width) * $site_width}]
+set column_east [$core xMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set column_east [expr {max($column_east, [[$inst getBBox] xMax] + round($macro_halo * $dbu))}]
+    }
 }
-set spare [expr {($lane_width - $needed) / $column_count}]
+if {$lane_left < $column_east} {
+    error [format "bitslice: lanes from x %.2f um reach into the macro column, which ends at %.2f um" \
+        [expr {double($lane_left) / $dbu}] [expr {double($column_east) / $dbu}]]
+}
 set x $lane_left
 for {set column 0} {$column < $column_count} {incr column} {
-    set column_x($column) [expr {$x + $spare / 2}]
-    set x [expr {$x + $per_row($column) * $slot_pitch + $spare}]
+    set column_x($column) [expr {$x + $gap / 2}]
+    set x [expr {$x + $per_row($column) * $slot_pitch + $gap}]
 }
+
+# Stack one band a lane in the middle of the core, a whole number of row pairs a band
+set band_rows [expr {($rows_per_bit * $bit_count + 1) / 2 * 2}]
+set core_row_count [expr {([$core yMax] - [$core yMin]) / $row_step}]
+set free_rows [expr {$core_row_count - [llength $lanes] * $band_rows}]
+if {$free_rows < 0} {
+    error "bitslice: [llength $lanes] bands of $band_rows rows do not fit in $core_row_count rows"
+}
+set band_top [expr {[$core yMax] - ($free_rows / 2) * $row_step}]
+puts [format "bitslice: lanes x %.2f to %.2f um, %d columns, %.2f um of slots and %.2f um between columns" \
+    [expr {double($lane_left - [$core xMin]) / $dbu}] [expr {double($lane_right - [$core xMin]) / $dbu}] \
+    $column_count [expr {double($needed) / $dbu}] [expr {double($gap) / $dbu}]]
+puts [format "bitslice: bands of %d rows, %d bits of %d rows, top at %.2f um, %d rows left north and south" \
+    $band_rows $bit_count $rows_per_bit [expr {double($band_top - [$core yMin]) / $dbu}] $free_rows]
 
 # Place and fix every lane register on its site, and write the site table
 set rows [dict create]

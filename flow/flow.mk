@@ -34,7 +34,7 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256 | $(if $(4),$(PNR_DIR)/$(4).odb)
 $(PNR_DIR)/$(1).def: $(PNR_DIR)/$(1).odb
 endef
 
-$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,,,$(PNR_NETLIST) $(PNR_SDC)))
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,,,$(PNR_NETLIST) $(PNR_SDC) signoff/fedaia_tof.limits.toml))
 $(eval $(call layout_stage,2_macros,flow/macros.tcl,,1_floorplan))
 $(eval $(call layout_stage,3_pins,flow/pins.tcl,,2_macros,flow/pins_release_1.3.tsv))
 $(eval $(call layout_stage,4_pdn,flow/pdn.tcl,,3_pins))

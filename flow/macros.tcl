@@ -38,27 +38,26 @@ proc grid_y {y} {
     return [expr {$::core_y + floor($y / $::row_height) * $::row_height}]
 }
 
-# Stack the station column from the north edge
+# Stack the road table and the station column from the north-west corner
 set db [ord::get_db]
 set station_height [expr {double([[$db findMaster $station_master] getHeight]) / $dbu}]
-set station_width [expr {double([[$db findMaster $station_master] getWidth]) / $dbu}]
+set road_height [expr {double([[$db findMaster $road_master] getHeight]) / $dbu}]
 set top [expr {$core_top - $core_y}]
-set s0_y [expr {$top - $station_height}]
-set s1_y [expr {$s0_y - $pin_channel - $station_height}]
-set s2_y [expr {$s1_y - $station_column_gap - $station_height}]
-set s3_y [expr {$s2_y - $pin_channel - $station_height}]
+set road_y [grid_y [expr {$top - $road_height}]]
+set s0_y [grid_y [expr {$road_y - $core_y - $road_channel - $station_height}]]
+set s1_y [grid_y [expr {$s0_y - $core_y - $pin_channel - $station_height}]]
+set s2_y [grid_y [expr {$s1_y - $core_y - $station_column_gap - $station_height}]]
+set s3_y [grid_y [expr {$s2_y - $core_y - $pin_channel - $station_height}]]
+
+# Face the road table's pins south into channel C, above S0's pinless top
+set column_x [grid_x 0]
+place_macro -macro_name [lindex $roads 0] -location [list $column_x $road_y] -orientation R0 -exact
 
 # Place S0 and S2 with pins facing south, S1 and S3 mirrored with pins facing north
-set column_x [grid_x 0]
-place_macro -macro_name [lindex $stations 0] -location [list $column_x [grid_y $s0_y]] -orientation R0 -exact
-place_macro -macro_name [lindex $stations 1] -location [list $column_x [grid_y $s1_y]] -orientation MX -exact
-place_macro -macro_name [lindex $stations 2] -location [list $column_x [grid_y $s2_y]] -orientation R0 -exact
-place_macro -macro_name [lindex $stations 3] -location [list $column_x [grid_y $s3_y]] -orientation MX -exact
-
-# Place the road table on the north edge with pins facing the gather
-set road_height [expr {double([[$db findMaster $road_master] getHeight]) / $dbu}]
-place_macro -macro_name [lindex $roads 0] \
-    -location [list [grid_x $road_table_x] [grid_y [expr {$top - $road_height}]]] -orientation R0 -exact
+place_macro -macro_name [lindex $stations 0] -location [list $column_x $s0_y] -orientation R0 -exact
+place_macro -macro_name [lindex $stations 1] -location [list $column_x $s1_y] -orientation MX -exact
+place_macro -macro_name [lindex $stations 2] -location [list $column_x $s2_y] -orientation R0 -exact
+place_macro -macro_name [lindex $stations 3] -location [list $column_x $s3_y] -orientation MX -exact
 
 # Fix the macros and keep cells off a halo around each
 foreach name [concat $stations $roads] {

@@ -27,11 +27,15 @@ set build_dir $::env(PNR_DIR)
 # Floorplan
 set core_utilization 0.56
 set aspect_limit 1.6
-# Outline frozen at RTL freeze: 1,893.12 x 1,300.32 um core, 1,923.84 x 1,330.56 um die
-set frozen_core_width 1893.12
-set frozen_core_rows 344
+# Release 3.0 outline in the chip's square slot: 1,569.60 x 1,568.70 um core,
+# 1,600.32 x 1,598.94 um die, 55.95% for release 1.3's netlist
+set core_sites 3270
+set core_rows 415
 set core_margin_x 15.36
 set core_margin_y 15.12
+# Widest die that the slot takes, and the die area limit of the specification
+set slot_width 1600.32
+set limits_file signoff/fedaia_tof.limits.toml
 set site_name CoreSite
 set row_height 3.78
 set x_pitch 0.48
@@ -39,10 +43,12 @@ set y_pitch 0.42
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Macros
+# The road table sits in the north-west corner above the station column,
+# with channel C between its pins and S0's pinless top.
 set pin_channel 140.0
+set road_channel 80.0
 set macro_halo 6.0
 set station_column_gap 4.0
-set road_table_x 850.0
 
 # Pins
 # Every signal pin as release 1.3 placed it (make pin-table writes the table)
@@ -85,7 +91,12 @@ set wire_capacitance 0.000173
 # Bit slice
 # One column a pipeline stage, west to east, each listing the register base names that it holds
 set lane_pattern {^gen_lane\[([0-9]+)\]\.u_fit_lane\.}
-set lane_x {1100.0 1700.0}
+# The lanes' width follows from the map: each column takes its fullest bit's
+# slots spread over rows_per_bit rows. At least 4 rows a bit keep a band
+# narrow enough to leave the gather west of it and the east strip east of it.
+set rows_per_bit 6
+set lane_column_gap 2.0
+set east_strip 170.0
 set lane_columns {
     {const_abscissa_q const_weight_q}
     {op_valid_q op_first_q op_last_q op_bank_q op_index_q op_slope_prod_q op_icpt_prod_q op_time_q}

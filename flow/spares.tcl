@@ -250,8 +250,6 @@ set columns [expr {int(ceil(double($core_x1 - $core_x0) / $reach))}]
 set grid_rows [expr {int(ceil(double($core_y1 - $core_y0) / $reach))}]
 set pitch_x [expr {double($core_x1 - $core_x0) / $columns}]
 set pitch_y [expr {double($core_y1 - $core_y0) / $grid_rows}]
-set lane_left [expr {$core_x0 + round([lindex $lane_x 0] * $dbu)}]
-set lane_right [expr {$core_x0 + round([lindex $lane_x 1] * $dbu)}]
 set lane_bottom [expr {$band_top - [llength $lanes] * $band_rows * $row_step}]
 set lane_points 0
 set lane_moved 0
