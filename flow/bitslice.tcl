@@ -198,7 +198,9 @@ foreach item $registers {
 close $table
 puts "bitslice: fixed [llength $registers] registers"
 
-# Reserve the spare islands before global placement
+# Fix the SRAM capture flops, then reserve the spare islands before global placement
+source [file dirname [info script]]/sram_pins.tcl
+place_sram_captures
 source [file dirname [info script]]/spares.tcl
 
 write_db $build_dir/6_bitslice.odb

@@ -84,6 +84,7 @@ estimate_parasitics -placement
 
 # Find the mean clock arrival of the clk_core registers
 source [file dirname [info script]]/sram_clocks.tcl
+source [file dirname [info script]]/sram_pins.tcl
 set register_mean [register_clock_mean]
 puts [format "cts: clk_core registers at %.3f ns on average" $register_mean]
 
@@ -382,6 +383,7 @@ write_db $build_dir/10_2_setup.odb
 
 # Repair hold at both corners
 repair_timing -hold -hold_margin $hold_margin
+place_sram_input_cells
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement
 check_placement -verbose

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 source [file dirname [info script]]/extract.tcl
+source [file dirname [info script]]/sram_pins.tcl
 
 # Extract the routed wires and give each corner its own capacitance
 define_process_corner -ext_model_index 0 X
@@ -35,6 +36,7 @@ foreach {layer adjustment} $route_adjustments {
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin
+place_sram_input_cells
 detailed_placement
 check_placement -verbose
 

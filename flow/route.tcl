@@ -17,6 +17,7 @@ source $rc_script
 set hold_margin $global_hold_margin
 set sram_hold_margin $global_sram_hold_margin
 source [file dirname [info script]]/hold_margins.tcl
+source [file dirname [info script]]/sram_pins.tcl
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
@@ -45,6 +46,7 @@ if {$route_step eq "global"} {
     repair_design -slew_margin $repair_margin -cap_margin $repair_margin
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
+    place_sram_input_cells
     repair_design -slew_margin $repair_margin -cap_margin $repair_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt

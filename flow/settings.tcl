@@ -119,6 +119,12 @@ set lane_element_width {
 }
 set slot_spacing 2
 
+# SRAM pin neighbours
+# Capture flops and input delay cells go on the first rows outside the halo
+# that face the pin. An input cell within sram_input_reach of its pin stays.
+set sram_pin_row_count 4
+set sram_input_reach 40.0
+
 # Placement
 set place_density 0.62
 set place_pad 1

@@ -107,7 +107,15 @@ while {[gets $site_table line] >= 0} {
     incr register_count
 }
 close $site_table
-puts "spares: $register_count bit-slice register sites kept clear"
+set fixed_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+        set box [$inst getBBox]
+        block_span [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]
+        incr fixed_count
+    }
+}
+puts "spares: $register_count bit-slice register sites and [expr {$fixed_count - $register_count}] other fixed cells kept clear"
 
 # Return the free stretches of a row pair, after the row ends are trimmed
 proc free_stretches {y} {

@@ -1,0 +1,181 @@
+# SRAM pin neighbours
+
+# An SRAM's read data pin drives one capture flop and its inputs are driven
+# by hold delay cells, both of which the placer would pull towards the
+# logic. Across a channel that wire alone breaks the read pin's 64 fF limit
+# (road table A_DOUT[40] reached 66.34 fF), and a delay cell's weak output
+# on a long wire breaks the input's slew limit. Both cells are therefore
+# put on the rows just outside the macro's halo, in front of their pin.
+
+# Return the rows that face a macro pin, nearest first, with the side that the pin faces
+proc sram_pin_rows {iterm} {
+    set box [$iterm getBBox]
+    set macro_box [[$iterm getInst] getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set halo [expr {round($::macro_halo * $::dbu)}]
+    set rows {}
+    if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
+        foreach y [lsort -integer -decreasing [dict keys $::sram_row_orient]] {
+            if {$y + $::row_step <= [$macro_box yMin] - $halo} {
+                lappend rows $y
+            }
+        }
+    } else {
+        foreach y [lsort -integer -increasing [dict keys $::sram_row_orient]] {
+            if {$y >= [$macro_box yMax] + $halo} {
+                lappend rows $y
+            }
+        }
+    }
+    return [lrange $rows 0 [expr {$::sram_pin_row_count - 1}]]
+}
+
+# Mark the spans taken on each row by cells that are already fixed
+proc sram_pin_spans {} {
+    set block [ord::get_db_block]
+    set ::sram_row_orient [dict create]
+    foreach row [$block getRows] {
+        dict set ::sram_row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+    }
+    set ::sram_taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend ::sram_taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+# Put one cell on the free place nearest to a pin among the facing rows
+proc place_at_sram_pin {inst iterm status} {
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set width [[$inst getMaster] getWidth]
+    set pad [expr {$::place_pad * $::site_width}]
+    set core [[ord::get_db_block] getCoreArea]
+    set best {}
+    set rank 0
+    foreach y [sram_pin_rows $iterm] {
+        foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+            set x [expr {$pin_x - $width / 2 + $step * ($width + 2 * $pad)}]
+            set x [expr {[$core xMin] + (($x - [$core xMin]) / $::site_width) * $::site_width}]
+            if {$x - $pad < [$core xMin] || $x + $width + $pad > [$core xMax]} {
+                continue
+            }
+            set free 1
+            if {[dict exists $::sram_taken $y]} {
+                foreach span [dict get $::sram_taken $y] {
+                    if {[lindex $span 0] < $x + $width + $pad && [lindex $span 1] > $x - $pad} {
+                        set free 0
+                        break
+                    }
+                }
+            }
+            if {!$free} {
+                continue
+            }
+            set cost [expr {abs($x + $width / 2 - $pin_x) + $rank * $::row_step}]
+            if {$best eq {} || $cost < [lindex $best 0]} {
+                set best [list $cost $x $y]
+            }
+        }
+        incr rank
+    }
+    if {$best eq {}} {
+        error "sram pins: no free place for [$inst getName] in front of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign $best cost x y
+    $inst setOrient [dict get $::sram_row_orient $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    dict lappend ::sram_taken $y [list $x [expr {$x + $width}]]
+    return [expr {double($cost) / $::dbu}]
+}
+
+# Fix the capture flop of every SRAM read data pin in front of the pin
+proc place_sram_captures {} {
+    set block [ord::get_db_block]
+    set ::dbu [$block getDbUnitsPerMicron]
+    set ::row_step [expr {round($::row_height * $::dbu)}]
+    set ::site_width [expr {round($::x_pitch * $::dbu)}]
+    sram_pin_spans
+    set count 0
+    set farthest 0.0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set sinks {}
+            foreach sink [[$iterm getNet] getITerms] {
+                if {$sink ne $iterm} {
+                    lappend sinks $sink
+                }
+            }
+            if {[llength $sinks] == 0} {
+                continue
+            }
+            if {[llength $sinks] != 1 || [[lindex $sinks 0] getMTerm] eq "NULL"
+                    || [[[lindex $sinks 0] getMTerm] getName] ne "D"} {
+                error "sram pins: [$macro getName]/[[$iterm getMTerm] getName] drives [llength $sinks] pins, not one capture flop"
+            }
+            set distance [place_at_sram_pin [[lindex $sinks 0] getInst] $iterm FIRM]
+            set farthest [expr {max($farthest, $distance)}]
+            incr count
+        }
+    }
+    puts [format "sram pins: fixed %d capture flops in front of their pins, farthest %.1f um" $count $farthest]
+}
+
+# Move the delay cell or buffer that drives each SRAM input alone in front of the pin
+# The stage's detailed_placement legalizes them afterwards.
+proc place_sram_input_cells {} {
+    set block [ord::get_db_block]
+    set ::dbu [$block getDbUnitsPerMicron]
+    set ::row_step [expr {round($::row_height * $::dbu)}]
+    set ::site_width [expr {round($::x_pitch * $::dbu)}]
+    sram_pin_spans
+    set moved 0
+    set kept 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"
+                    || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                continue
+            }
+            set driver {}
+            set loads 0
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                } else {
+                    incr loads
+                }
+            }
+            if {$loads != 1} {
+                continue
+            }
+            if {$driver eq {} || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]
+                    || [$driver getPlacementStatus] in {FIRM LOCKED FIXED}} {
+                continue
+            }
+            set box [$iterm getBBox]
+            lassign [$driver getLocation] x y
+            set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+            if {$distance <= $::sram_input_reach * $::dbu} {
+                incr kept
+                continue
+            }
+            place_at_sram_pin $driver $iterm PLACED
+            incr moved
+        }
+    }
+    puts "sram pins: moved $moved delay cells in front of the SRAM inputs that they drive, $kept already within $::sram_input_reach um"
+}
