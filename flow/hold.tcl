@@ -38,6 +38,13 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin
 place_sram_input_cells
 detailed_placement
+
+# Top up the paths whose delay cells were moved
+# A moved cell's wire now hangs on the cell before it, which changes the
+# path's delay by up to about 0.05 ns, more than the routed margin.
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+report_sram_input_cells
 check_placement -verbose
 
 # Free the wires of every net on a new, resized or moved cell

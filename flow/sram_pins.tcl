@@ -131,7 +131,38 @@ proc place_sram_captures {} {
     puts [format "sram pins: fixed %d capture flops in front of their pins, farthest %.1f um" $count $farthest]
 }
 
-# Move the delay cell or buffer that drives each SRAM input alone in front of the pin
+# Return the delay cell or buffer that alone drives an SRAM input, if any
+# Port buffers stay at their ports.
+proc sram_input_driver {iterm} {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"
+            || [[$iterm getMTerm] getSigType] eq "CLOCK" || [llength [$net getITerms]] != 2} {
+        return {}
+    }
+    foreach other [$net getITerms] {
+        if {$other ne $iterm} {
+            set driver [$other getInst]
+        }
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+        return {}
+    }
+    foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] > 0} {
+            return {}
+        }
+    }
+    return $driver
+}
+
+# Return how far a cell lies from a pin, in um
+proc sram_pin_distance {inst iterm} {
+    set box [$iterm getBBox]
+    lassign [$inst getLocation] x y
+    return [expr {double(abs($x - [$box xMin]) + abs($y - [$box yMin])) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Move the delay cell or buffer that alone drives each SRAM input in front of the pin
 # The stage's detailed_placement legalizes them afterwards.
 proc place_sram_input_cells {} {
     set block [ord::get_db_block]
@@ -146,30 +177,11 @@ proc place_sram_input_cells {} {
             continue
         }
         foreach iterm [$macro getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"
-                    || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set driver [sram_input_driver $iterm]
+            if {$driver eq {} || [$driver getPlacementStatus] in {FIRM LOCKED FIXED}} {
                 continue
             }
-            set driver {}
-            set loads 0
-            foreach other [[$iterm getNet] getITerms] {
-                if {[$other isOutputSignal]} {
-                    set driver [$other getInst]
-                } else {
-                    incr loads
-                }
-            }
-            if {$loads != 1} {
-                continue
-            }
-            if {$driver eq {} || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]
-                    || [$driver getPlacementStatus] in {FIRM LOCKED FIXED}} {
-                continue
-            }
-            set box [$iterm getBBox]
-            lassign [$driver getLocation] x y
-            set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-            if {$distance <= $::sram_input_reach * $::dbu} {
+            if {[sram_pin_distance $driver $iterm] <= $::sram_input_reach} {
                 incr kept
                 continue
             }
@@ -177,5 +189,30 @@ proc place_sram_input_cells {} {
             incr moved
         }
     }
-    puts "sram pins: moved $moved delay cells in front of the SRAM inputs that they drive, $kept already within $::sram_input_reach um"
+    puts "sram pins: moved $moved cells in front of the SRAM inputs that they drive, $kept already within $::sram_input_reach um"
+}
+
+# Count the cells that alone drive an SRAM input from beyond the reach
+proc report_sram_input_cells {} {
+    set block [ord::get_db_block]
+    set far 0
+    set farthest 0.0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$macro getITerms] {
+            set driver [sram_input_driver $iterm]
+            if {$driver eq {}} {
+                continue
+            }
+            set distance [sram_pin_distance $driver $iterm]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > $::sram_input_reach} {
+                incr far
+            }
+        }
+    }
+    puts [format "sram pins: %d cells drive an SRAM input alone from beyond %.0f um, farthest %.1f um" \
+        $far $::sram_input_reach $farthest]
 }
