@@ -285,17 +285,17 @@ $(eval $(call release_build,1.1,ac07c33,a5d225d677ace29053ffd287286a7940,finish,
 $(eval $(call release_build,1.2,3266600,96c895eb65f8592bb84c5a423994e4eb,synth eco,build/eco/final.def))
 $(eval $(call release_build,1.3,1a719fe,09891815e092acb39d2848a20f473df1,synth eco,build/eco/final.def))
 
-# Pin table of release 1.3, which the pin stage places
-# The table is generated from the released routed DEF and committed, so that
-# the layout needs no rebuilt release. make pin-table writes it again and
-# fails if it differs from the committed one.
-PIN_TABLE := flow/pins_release_1.3.tsv
+# Pin table of release 3.0, which the pin stage places
+# The table follows from the placed macros and is committed, so that a change
+# of the pin plan shows in review. make pin-table writes it again from the
+# macro stage and fails if it differs from the committed one.
+PIN_TABLE := flow/pins_release_3.0.tsv
 
 .PHONY: pin-table pin-table-cases
-pin-table: $(RELEASE_DEF_1.3)
-	python3 scripts/pin_table.py --def $(RELEASE_DEF_1.3) --out build/pins_release_1.3.tsv
-	diff $(PIN_TABLE) build/pins_release_1.3.tsv
-	@echo "pin-table: $(PIN_TABLE) equals the pins of release 1.3"
+pin-table: $(PNR_DIR)/2_macros.def
+	python3 scripts/pin_plan.py --def $(PNR_DIR)/2_macros.def --settings $(LAYOUT_SETTINGS) --out build/pins_release_3.0.tsv
+	diff $(PIN_TABLE) build/pins_release_3.0.tsv
+	@echo "pin-table: $(PIN_TABLE) equals the plan written from $(PNR_DIR)/2_macros.def"
 
 # Show the pin stage refusing a table without a port or with an unknown one
 pin-table-cases: $(PNR_DIR)/2_macros.odb

@@ -36,7 +36,7 @@ endef
 
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,,,$(PNR_NETLIST) $(PNR_SDC) signoff/fedaia_tof.limits.toml))
 $(eval $(call layout_stage,2_macros,flow/macros.tcl,,1_floorplan))
-$(eval $(call layout_stage,3_pins,flow/pins.tcl,,2_macros,flow/pins_release_1.3.tsv))
+$(eval $(call layout_stage,3_pins,flow/pins.tcl,,2_macros,flow/pins_release_3.0.tsv))
 $(eval $(call layout_stage,4_pdn,flow/pdn.tcl,,3_pins))
 $(eval $(call layout_stage,5_scan_swap,flow/scan.tcl,SCAN_STEP=swap,4_pdn))
 $(eval $(call layout_stage,6_bitslice,flow/bitslice.tcl,,5_scan_swap,flow/spares.tcl))

@@ -12,9 +12,9 @@ read_db $build_dir/2_macros.odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# Place every signal pin where release 1.3 has it
-# The chip has placed release 1.3's abstract, so each pin keeps its layer,
-# shape and place. The table comes from that release's routed DEF.
+# Place every signal pin from release 3.0's pin table
+# The table is written from the placed macros and gives each pin its layer,
+# shape and place, which the stage keeps as they are.
 set table [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : $pin_table}]
 set placed [dict create]
 set handle [open $table]

@@ -51,10 +51,24 @@ set macro_halo 6.0
 set station_column_gap 4.0
 
 # Pins
-# Every signal pin as release 1.3 placed it (make pin-table writes the table)
-set pin_table flow/pins_release_1.3.tsv
+# Release 3.0's pin plan, written from the placed macros by make pin-table
+set pin_table flow/pins_release_3.0.tsv
 set pin_layers_horizontal {Metal3 Metal5}
 set pin_layers_vertical {Metal2 Metal4}
+# Pin shape across and along the edge, the size of release 1.3's pins
+set pin_width 0.20
+set pin_depth 0.72
+# Tracks from one pin to the next
+set pin_step_north 2
+set pin_step_west 3
+set pin_step_east 3
+# North pins keep this far east of the road table's halo and west of the
+# north-east corner, and hit pins this far inside their channel's halos
+set pin_macro_clearance 2.0
+set pin_corner_clearance 20.0
+set pin_channel_inset 5.0
+# Gap between the candidate and result pins, which sit at the middle of the east edge
+set pin_group_gap 5.0
 
 # Power grid
 set rail_width 0.44

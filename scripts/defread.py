@@ -41,7 +41,7 @@ def read_sizes():
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "die": None}
+    design = {"components": {}, "pins": {}, "nets": {}, "die": None, "tracks": {}}
     section = None
     buffer = ""
     for line in open(path):
@@ -51,6 +51,9 @@ def read_def(path):
         elif stripped.startswith("DIEAREA"):
             numbers = [int(n) for n in re.findall(r"-?\d+", stripped)]
             design["die"] = numbers[:4]
+        elif stripped.startswith("TRACKS "):
+            words = stripped.split()
+            design["tracks"][(words[8], words[1])] = (int(words[2]), int(words[4]), int(words[6]))
         elif re.match(r"^(COMPONENTS|PINS|NETS|SPECIALNETS) ", stripped):
             section = stripped.split()[0]
         elif stripped.startswith("END ") and stripped.split()[1] == section:
@@ -80,7 +83,11 @@ def parse_statement(design, section, text):
     elif section == "PINS":
         layer = re.search(r"\+ LAYER (\w+)", text)
         place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+        direction = re.search(r"\+ DIRECTION (\w+)", text)
+        use = re.search(r"\+ USE (\w+)", text)
         design["pins"][name] = {
+            "direction": direction.group(1) if direction else None,
+            "use": use.group(1) if use else "SIGNAL",
             "layer": layer.group(1) if layer else None,
             "x": int(place.group(2)) if place else None,
             "y": int(place.group(3)) if place else None,
