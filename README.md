@@ -144,7 +144,7 @@ tools, their versions and the step each runs are listed in
 | `make place` | Placed design in `build/pnr/` with the floorplan, scan and bit-slice checks |
 | `make finish` | Release 2.0: the full flow to a routed layout, `build/pnr/final.def`, `final.gds` and `final.v` |
 | `make release-1.0` to `make release-1.3` | Each release rebuilt from its commit in `build/release-N/`, checked against the released DEF |
-| `make pin-table`, `make pin-table-cases` | The pin table written again from release 1.3's routed DEF and compared, and the pin stage refusing bad tables |
+| `make pin-table`, `make pin-table-cases` | The pin table written again from the macro placement and compared with the committed one, and the pin stage refusing bad tables |
 | `make spares-check`, `make spares-floorplan`, `make spares-cases` | The spare cells' reach over every row on the routed layout and on the floorplan, their ties and open outputs, and their bad inputs failing |
 | `make sram-clocks`, `make clock-leaves-cases` | The SRAM clock leads and path slack on the routed layout, and the clock leaf check failing on broken trees |
 | `make lane-cone`, `make place-density` | The lane multiplier cone compared between netlists, and the even-spread density of a floorplan (plan, sections Lane synthesis and Placement density) |
@@ -166,7 +166,8 @@ release 1.3's abstract, so its routed DEF (`build/release-1.3/final.def`)
 is the start of sign-off's frozen table, which keeps the ports, the
 outline, and the shape, layer, edge and order of every pin. `make signoff`
 builds it first. The layout itself takes its pins from
-`flow/pins_release_1.3.tsv`, which `make pin-table` writes from that DEF.
+`flow/pins_release_3.0.tsv`, which `make pin-table` writes from the macro
+placement.
 
 ## Documents
 
