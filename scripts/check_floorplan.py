@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+import tomllib
 
 from defread import read_def, read_settings, read_sizes
 
@@ -37,6 +38,24 @@ def boxes(design, sizes, settings):
         y = component["y"] / dbu
         result[name] = (x, y, x + width, y + height)
     return result
+
+
+def die_area_limit(path):
+    """The specification's die area in um2, or None if the limits file cannot give it"""
+    try:
+        with open(path, "rb") as handle:
+            limits = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError):
+        return None
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2" and "max" in goal:
+            return float(goal["max"])
+    return None
+
+
+def bit_of(port):
+    match = re.match(r"^(.*)\[(\d+)\]$", port)
+    return (match.group(1), int(match.group(2))) if match else (None, None)
 
 
 def trace_chain(design, index):
@@ -145,6 +164,19 @@ def main():
     checker.check("aspect", aspect <= float(settings["aspect_limit"]),
                   f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
 
+    # Slot width and die area
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    slot_width = float(settings["slot_width"])
+    checker.check("slot width", die_width <= slot_width + 0.001,
+                  f"die {die_width:.2f} um wide, slot {slot_width:.2f} um")
+    limit = die_area_limit(settings["limits_file"])
+    if limit is None:
+        checker.check("die area", False, f"no die_area_um2 limit could be read from {settings['limits_file']}")
+    else:
+        checker.check("die area", die_width * die_height <= limit,
+                      f"die {die_width:.2f} x {die_height:.2f} um, {die_width * die_height:.0f} um2, limit {limit:.0f} um2")
+
     # Macros and their orientation
     checker.check("macro count", len(stations) == 4 and len(roads) == 1,
                   f"{len(stations)} station memories, {len(roads)} road tables")
@@ -158,18 +190,26 @@ def main():
     grid = all(design["components"][n]["x"] % round(float(settings["x_pitch"]) * dbu) == 0 for n in macros)
     checker.check("macros fixed, inside the core, on the track grid", legal and inside and grid,
                   f"fixed {legal}, inside {inside}, on grid {grid}")
+    row_height = float(settings["row_height"])
     if roads:
         road = placed[roads[0]]
-        checker.check("road table", design["components"][roads[0]]["orient"] == "N"
-                      and core[3] - road[3] < float(settings["row_height"]),
-                      f"orientation {design['components'][roads[0]]['orient']}, top at {road[3]:.2f} um")
+        orient = design["components"][roads[0]]["orient"]
+        west_gap = road[0] - core[0]
+        top_gap = core[3] - road[3]
+        checker.check("road table", orient == "N" and abs(west_gap) < 0.01 and -0.01 < top_gap < row_height,
+                      f"orientation {orient}, west edge {west_gap:.2f} um and top {top_gap:.2f} um inside the core's north-west corner")
     channels = []
     if len(column) == 4:
         channels = [(placed[column[1]][3], placed[column[0]][1]), (placed[column[3]][3], placed[column[2]][1])]
         width = [high - low for low, high in channels]
         wanted = float(settings["pin_channel"])
-        checker.check("pin channels", all(abs(value - wanted) < float(settings["row_height"]) for value in width),
+        checker.check("pin channels", all(abs(value - wanted) < row_height for value in width),
                       f"channel A {width[0]:.1f} um, channel B {width[1]:.1f} um, planned {wanted:.0f} um")
+    if roads and column:
+        channel = placed[roads[0]][1] - placed[column[0]][3]
+        wanted = float(settings["road_channel"])
+        checker.check("road channel", abs(channel - wanted) < row_height,
+                      f"channel C {channel:.1f} um between the road table and {column[0]}, planned {wanted:.0f} um")
 
     # Macro clocks from the free-running clk_core tree
     wrong_clock = []
@@ -223,6 +263,55 @@ def main():
                   f"{len(design['pins'])} pins, {len(wrong_side)} on the wrong side" + (f", first {wrong_side[0]}" if wrong_side else ""))
     checker.check("pin layers", not wrong_layer,
                   f"{len(wrong_layer)} signal pins off Metal1 to Metal5" + (f", first {wrong_layer[0]}" if wrong_layer else ""))
+
+    # Pins clear of the macros and their halos
+    # A north pin over a macro would need a vertical route across it, and a
+    # west pin beside a macro at the west edge a route around it.
+    halo = float(settings["macro_halo"])
+    signal_pins = {port: pin for port, pin in design["pins"].items() if port not in ("VDD", "VSS") and "box" in pin}
+    edge_of = {}
+    for port, pin in signal_pins.items():
+        x0, y0, x1, y1 = (value / dbu for value in pin["box"])
+        if x0 < die[0] + margin_x:
+            edge_of[port] = "west"
+        elif x1 > die[2] - margin_x:
+            edge_of[port] = "east"
+        elif y1 > die[3] - margin_y:
+            edge_of[port] = "north"
+        else:
+            edge_of[port] = "south"
+    over_macro = []
+    beside_macro = []
+    for port, pin in signal_pins.items():
+        x0, y0, x1, y1 = (value / dbu for value in pin["box"])
+        for macro in macros:
+            keep = placed[macro]
+            if edge_of[port] == "north" and x0 < keep[2] + halo and x1 > keep[0] - halo:
+                over_macro.append(f"{port} over {macro}")
+                break
+            if edge_of[port] == "west" and keep[0] - halo <= core[0] and y0 < keep[3] + halo and y1 > keep[1] - halo:
+                beside_macro.append(f"{port} beside {macro}")
+                break
+    checker.check("north pins clear of macros", not over_macro,
+                  f"{len(over_macro)} north pins over a macro or its {halo:.0f} um halo" + (f", first {over_macro[0]}" if over_macro else ""))
+    checker.check("west pins clear of macros", not beside_macro,
+                  f"{len(beside_macro)} west pins beside a macro or its {halo:.0f} um halo" + (f", first {beside_macro[0]}" if beside_macro else ""))
+
+    # Bus bits in order along their edge
+    # Bits rise west to east on the north edge and south to north on the others.
+    buses = {}
+    for port, pin in signal_pins.items():
+        base, bit = bit_of(port)
+        if base is not None:
+            buses.setdefault(base, []).append((bit, pin["x"] if edge_of[port] in ("north", "south") else pin["y"]))
+    out_of_order = []
+    for base, bits in sorted(buses.items()):
+        places = [place for _bit, place in sorted(bits)]
+        if any(later <= earlier for earlier, later in zip(places, places[1:])):
+            out_of_order.append(base)
+    checker.check("bus order", not out_of_order,
+                  f"{len(buses)} buses, {len(out_of_order)} out of bit order along their edge"
+                  + (f", first {out_of_order[0]}" if out_of_order else ""))
 
     # Routing layers of the flow
     flow_layers = settings.get("signal_layers", []) + settings.get("pin_layers_horizontal", []) + settings.get("pin_layers_vertical", [])

@@ -81,7 +81,7 @@ def parse_statement(design, section, text):
             "orient": place.group(4) if place else None,
         }
     elif section == "PINS":
-        layer = re.search(r"\+ LAYER (\w+)", text)
+        layer = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
         direction = re.search(r"\+ DIRECTION (\w+)", text)
         use = re.search(r"\+ USE (\w+)", text)
@@ -92,6 +92,10 @@ def parse_statement(design, section, text):
             "x": int(place.group(2)) if place else None,
             "y": int(place.group(3)) if place else None,
         }
+        if layer and place:
+            x, y = int(place.group(2)), int(place.group(3))
+            corners = [int(value) for value in layer.groups()[1:]]
+            design["pins"][name]["box"] = (x + corners[0], y + corners[1], x + corners[2], y + corners[3])
     else:
         connections = text.split(" + ")[0]
         pins = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", connections)]
