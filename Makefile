@@ -367,7 +367,7 @@ ci: check-tools
 	$(MAKE) $(PLACED_DEF) $(PLACED_NETLIST)
 	$(MAKE) equiv EQ_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
-	$(MAKE) layout-checks layout-check-cases pin-table-cases
+	$(MAKE) layout-checks layout-check-cases floorplan-cases pin-table-cases
 	$(MAKE) own-sims
 
 clean:

@@ -72,6 +72,14 @@ OWN_CHECKS += layout-checks final-checks
 layout-check-cases: $(DETAILED_DEF)
 	bash scripts/test_layout_checks.sh $(DETAILED_DEF) $(PNR_DIR)/bitslice_sites.tsv $(PNR_DIR)/bitslice_registers.tsv
 
+# Show the floorplan stage refusing a die wider than the slot or larger than
+# the die area limit, and passing the committed outline
+.PHONY: floorplan-cases
+floorplan-cases: $(PNR_NETLIST)
+	bash scripts/test_floorplan_outline.sh "$(PNR_RUN)" $(PNR_NETLIST) $(PNR_SDC)
+
+OWN_CHECKS += floorplan-cases
+
 # Spread the cells of a database evenly over the free rows, for the density target
 DENSITY_DB ?= $(PNR_DIR)/6_bitslice.odb
 

@@ -144,6 +144,7 @@ tools, their versions and the step each runs are listed in
 | `make place` | Placed design in `build/pnr/` with the floorplan, scan and bit-slice checks |
 | `make finish` | Release 2.0: the full flow to a routed layout, `build/pnr/final.def`, `final.gds` and `final.v` |
 | `make release-1.0` to `make release-1.3` | Each release rebuilt from its commit in `build/release-N/`, checked against the released DEF |
+| `make floorplan-cases` | The floorplan stage refusing a die wider than the slot and one larger than the die area limit, and passing the committed outline |
 | `make pin-table`, `make pin-table-cases` | The pin table written again from the macro placement and compared with the committed one, and the pin stage refusing bad tables |
 | `make spares-check`, `make spares-floorplan`, `make spares-cases` | The spare cells' reach over every row on the routed layout and on the floorplan, their ties and open outputs, and their bad inputs failing |
 | `make sram-clocks`, `make clock-leaves-cases` | The SRAM clock leads and path slack on the routed layout, and the clock leaf check failing on broken trees |
