@@ -36,7 +36,7 @@ endef
 
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,,,$(PNR_NETLIST) $(PNR_SDC) signoff/fedaia_tof.limits.toml))
 $(eval $(call layout_stage,2_macros,flow/macros.tcl,,1_floorplan))
-$(eval $(call layout_stage,3_pins,flow/pins.tcl,,2_macros,flow/pins_release_1.3.tsv))
+$(eval $(call layout_stage,3_pins,flow/pins.tcl,,2_macros,flow/pins_release_3.0.tsv))
 $(eval $(call layout_stage,4_pdn,flow/pdn.tcl,,3_pins))
 $(eval $(call layout_stage,5_scan_swap,flow/scan.tcl,SCAN_STEP=swap,4_pdn))
 $(eval $(call layout_stage,6_bitslice,flow/bitslice.tcl,,5_scan_swap,flow/spares.tcl flow/sram_pins.tcl))
@@ -71,6 +71,14 @@ OWN_CHECKS += layout-checks final-checks
 # Show that every layout check fails on its bad input
 layout-check-cases: $(DETAILED_DEF)
 	bash scripts/test_layout_checks.sh $(DETAILED_DEF) $(PNR_DIR)/bitslice_sites.tsv $(PNR_DIR)/bitslice_registers.tsv
+
+# Show the floorplan stage refusing a die wider than the slot or larger than
+# the die area limit, and passing the committed outline
+.PHONY: floorplan-cases
+floorplan-cases: $(PNR_NETLIST)
+	bash scripts/test_floorplan_outline.sh "$(PNR_RUN)" $(PNR_NETLIST) $(PNR_SDC)
+
+OWN_CHECKS += floorplan-cases
 
 # Spread the cells of a database evenly over the free rows, for the density target
 DENSITY_DB ?= $(PNR_DIR)/6_bitslice.odb
