@@ -2102,6 +2102,329 @@ add leakage only, since every input is tied. Full layouts of one RTL have
 varied by about 10k um2 (740.7k to 751.4k), so the cell area goal has
 little margin. The outline goal of the specification holds unchanged.
 
+Release 3.0
+-----------
+
+Release 3.0 lays out release 1.3's RTL, as signed off in release 2.0, in
+the chip's new slot, which is at most 1,600.32 um wide and takes no more
+area than release 2.0's die. The RTL, the ports and the testbench stay as
+they are. The outline, the pins, the macro places, the power grid, the
+clock tree, the scan chains, the bit-slice bands and the spare lattice are
+laid out again from the data flow. Release 2.0 stays buildable with ``make
+release-2.0`` and stays the released design until release 3.0 is signed
+off.
+
+Start and frozen table
+^^^^^^^^^^^^^^^^^^^^^^
+
+``make release-2.0`` rebuilds release 2.0 from its release commit
+(``5003b69``) in a cache of its own, and fails unless its routed DEF equals
+the released one. That DEF is the start of sign-off's frozen table, which
+keeps the ports alone, because the chip gives the block a new slot: the
+outline, the pins and the placement are new. Release 1.3's pin table stays
+in release 2.0's commit, which ``make release-2.0`` builds. The pin stage of
+release 3.0 reads a table that ``scripts/pin_plan.py`` writes from the pin
+plan below.
+
+Outline
+^^^^^^^
+
+The core keeps release 2.0's area and is made square. At 3,270 sites of
+0.48 um it is 1,569.60 um wide, and 415 rows of 3.78 um make it 1,568.70 um
+high, 2.462 mm². With release 2.0's margins (15.36 um at the sides and
+15.12 um at the top and bottom) the die is 1,600.32 x 1,598.94 um,
+2,558,816 um², 969 um² under the specification's die area, with an aspect
+of 1.001. Release 1.3's netlist, with every flop at its scan twin's area,
+holds 681,922 um² of cells and 695,781 um² of macros, 55.95% of the core.
+A 414-row core would give 56.09%.
+
+The floorplan stage refuses a die wider than the slot (``slot_width``) or
+larger than the die area limit of the specification, which it reads from
+the limits file, and the floorplan check holds the routed layout to the
+same bounds. ``make floorplan-cases`` shows the stage refusing a die 3310
+sites wide and one of 420 rows.
+
+Macros and channels
+^^^^^^^^^^^^^^^^^^^
+
+S0 (685.49 um) and the road table (784.48 um) side by side on the north
+edge would take 1,483 um of the 1,570 um with their halos, and no pin can
+sit above a macro. The 522 north pins would be left under 90 um of edge,
+about 187 slots. The road table therefore moves to the north-west corner,
+above the station column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Macro or channel
+     - Core y (um)
+     - Contents
+   * - Road table, R0
+     - 1,447.74 to 1,566.52
+     - pins face south into channel C
+   * - Channel C
+     - 1,365.11 to 1,447.74 (82.6 um)
+     - the road table's pins, its input delay cells and its 64 capture flops, against S0's pinless top
+   * - S0, R0
+     - 1,145.34 to 1,365.11
+     - pins face south into channel A
+   * - Channel A
+     - 1,002.23 to 1,145.34 (143.1 um)
+     - hit links 0 and 1, S0's and S1's pins
+   * - S1, MX
+     - 782.46 to 1,002.23
+     - pins face north into channel A
+   * - S2, R0
+     - 555.66 to 775.43
+     - 7.0 um below S1, pins face south into channel B
+   * - Channel B
+     - 412.55 to 555.66 (143.1 um)
+     - hit links 2 and 3, S2's and S3's pins
+   * - S3, MX
+     - 192.78 to 412.55
+     - pins face north into channel B
+
+Every macro stands at core x 0 with a halo of 6 um. Each position is
+snapped down to the row grid, so each channel comes out a little wider
+than its setting (80 and 140 um). The column with the road table and
+channel C takes 1,374 um of the core's height, and leaves 187 um of rows
+below S3 over the column's width.
+
+The BIST corridor runs east of the station column, at x 691.5 to about
+800, from below the road table's halo (y 1,441.7) down to channel B. The
+road table and its halo cover the corridor's top 125 um, so the station
+BIST nets enter it from the north pins across the mouth of channel C,
+which the road table's nets also use.
+
+Pins
+^^^^
+
+Every signal pin is placed from a table, ``flow/pins_release_3.0.tsv``,
+which ``scripts/pin_plan.py`` writes from the placed macros and ``make
+pin-table`` writes again and compares. No pin sits above a macro or beside
+one, and every bus is in bit order along its edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 10
+
+   * - Edge segment
+     - Pins, in order
+     - Count
+   * - West, channel A
+     - Hit links 0 and 1
+     - 66
+   * - West, channel B
+     - Hit links 2 and 3
+     - 66
+   * - East, middle
+     - Candidates (18) and results (33)
+     - 51
+   * - North, x 791 to 1,570
+     - ``bist_en`` and the station BIST bus (216) at the west end, the
+       road-table BIST bus (203), APB with ``pclk`` and ``presetn`` (83),
+       scan (18), ``clk_core`` and ``rst_core_n``
+     - 522
+
+``scripts/pin_plan.py`` puts north pins two tracks apart (0.96 um) and
+west and east pins three tracks apart (1.26 um), on alternate layers, and
+shares the spare slots of a segment out as equal gaps between its groups.
+It prints the slots of every segment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 12 12 12
+
+   * - Segment
+     - Core span (um)
+     - Step (um)
+     - Slots
+     - Pins
+     - Used
+   * - West, channel A
+     - y 1,013.23 to 1,134.34
+     - 1.26
+     - 96
+     - 66
+     - 69%
+   * - West, channel B
+     - y 423.55 to 544.66
+     - 1.26
+     - 96
+     - 66
+     - 69%
+   * - East
+     - y 0 to 1,568.70
+     - 1.26
+     - 1,246
+     - 51
+     - 4%
+   * - North
+     - x 792.48 to 1,564.96
+     - 0.96
+     - 805
+     - 522
+     - 65%
+
+On the north edge the station BIST pins take x 792 to 999, the road-table
+BIST pins 1,068 to 1,262, APB 1,331 to 1,410 and scan 1,479 to 1,495, with
+``clk_core`` and ``rst_core_n`` at 1,563 and 1,564. Buses rise from south
+to north on the west and east edges and from west to east on the north
+edge.
+
+Lane bands and east strip
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The band width follows from the bit-slice map, not from release 2.0's lane
+x range. A column takes its fullest bit's slots spread over the rows of a
+bit, at a slot pitch of 18.24 um (the widest lane flop and two sites of
+padding). With 27 bits at 6 rows a bit, the nine columns need 21 slots,
+383.04 um, and a band is 162 rows (612.4 um). The bit-slice stage puts the
+lanes east of the gather and west of an east strip of 170 um, with 1.92 um
+between columns: x 999.36 to 1,399.68. Two bands take 324 rows, centred in
+the core (y 173.9 to 1,398.6), which leaves 46 rows below the lanes and 45
+above them for the gather.
+
+Fewer rows a bit make the band wider (4 rows need about 529 um), which
+leaves too little of the 770 um east of the corridor for the gather and the
+east strip, so a band keeps at least 4 rows a bit and the stage refuses
+fewer. It also refuses lanes that reach into the macro column.
+
+The east strip, x 1,399.68 to 1,569.60 over the full height (0.27 mm²),
+holds the candidate queue (617 flops), the decision (198 flops) and the
+result register beside their pins. Release 2.0's strip held 2,686 cells
+(42.7k um²). The gather sits between the corridor and the lanes (x 800 to
+1,000), with its read logic at the mouths of channels A, B and C, and
+above and below the lanes.
+
+SRAM pin neighbours
+^^^^^^^^^^^^^^^^^^^
+
+Every SRAM read data pin that is used drives exactly one capture flop. The
+bit-slice stage fixes each of these 192 flops on the first free place of
+the four rows in front of its pin, outside the halo, before global
+placement. At the 0.173 fF/um of the flow's wire estimate the 64 fF limit
+of a read pin would allow about 350 um of wire, and the fixed flops lie at
+most 21.4 um from their pins.
+
+After each hold repair (tree, global routes, routed layout) the stage
+moves every delay cell or buffer that alone drives an SRAM input and lies
+more than 40 um from it to the rows in front of the pin, and the stage's
+legalization follows. The SRAM inputs' slew limit of 0.595 ns then no
+longer depends on a delay cell driving a wire across the channel.
+
+Clock tree
+^^^^^^^^^^
+
+``clk_core`` enters at the north edge, east of the APB pins, and the tree
+keeps release 2.0's structure: a trunk of ``buf_4`` and larger, every
+register on a ``buf_2`` leaf, and the SRAM branch from the root net with a
+lead for each SRAM.
+
+S3's clock pin lies on its top edge in channel B, at x 328. From a root at
+x 800 on the north edge that is at least 1,628 um of route (about 470 um
+west and 1,156 um south around the column). The pin plan puts
+``clk_core`` at x 1,563, at the east end of the north pins, which gives
+about 2,390 um. At the branch's repeater pitch of
+400 um that takes 4 to 6 repeaters, against 3 to 4 in release 2.0. The
+leads start from release 2.0's values and are set again from the release
+3.0 layout's own BIST, write and read slack, keeping the setup goal with
+about 0.1 ns to spare (section Leads). The station BIST paths grow: from
+the nearest north pin at x 791 to S3's ``B_BIST_REN`` is about 1,620 um
+against 1,362 um in release 2.0, and the far ``bist_st_dout`` bits of S2
+and S3 about 260 um more.
+
+Power grid
+^^^^^^^^^^
+
+The grid keeps its layers and rule (section Power grid): Metal1 rails,
+TopMetal1 straps 6 um wide at 100 um for each net running north to south,
+and Metal5 straps across each SRAM. The rail term allows a TopMetal1 pitch
+of about 2.6 mm at the workload's current density, so the drop does not
+set the pitch. The straps start 25 um from the core's west edge and
+alternate every 50 um, so the 1,569.6 um core takes 31 straps, 16 of VDD
+and 15 of VSS, where release 2.0's 1,893 um took 19 and 18. Release 2.0's drop was 0.078%.
+
+Scan chains and spares
+^^^^^^^^^^^^^^^^^^^^^^
+
+The chains are stitched again by location after the first global
+placement and balanced to within one flop, with the spare flops off the
+chains, as in release 2.0.
+
+The spare lattice is laid again over the new core by the bit-slice stage:
+a checkerboard of 16 x 16 steps at a pitch of 98.1 x 98.0 um, with 12 of
+the 26 points in the lane bands moved off register sites and the fixed
+capture flops kept clear. It holds 157 islands (21,080 um²). On the
+bit-slice stage's placement every kind of spare reaches every row point
+within 99.8 to 100.0 um, under the 110 um limit (``make
+spares-floorplan``).
+
+Hold margins
+^^^^^^^^^^^^
+
+The first release 3.0 layout repairs with release 2.0's margins by class.
+The hold gap between the flow's estimates and sign-off is then measured on
+that layout (``make hold-gap``), and each class's margin before routing is
+set from it, not from the cell area goal. Release 2.0 met its area goal by
+1,484 um² once the SRAM class took the register margin on the global
+routes, and fast-corner hold fell from +0.109 to +0.064 ns with it (layout1
+against layout2).
+
+Estimate and goals
+^^^^^^^^^^^^^^^^^^
+
+The goals of release 3.0 were set from this estimate before the first
+release 3.0 layout run, and are not moved after it. The cell area starts
+from release 2.0's routed layout (signoff6) without its hold delay cells
+and spares, adds what the new floorplan is expected to add, and then counts
+the hold delay cells by class and the spares apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Item
+     - Cell area (um2)
+     - Basis
+   * - Release 2.0's layout without hold delay cells and spares
+     - 732,240
+     - 761,081 less 9,104 of hold delay cells and 19,737 of spares
+       (signoff6, ``scripts/cell_origins.py``)
+   * - Longer SRAM clock branch
+     - +136
+     - three more ``buf_16`` repeaters for about 2,400 um to S3
+   * - Longer BIST port nets
+     - +1,300
+     - about 140 more ``buf_2``, for 216 station BIST nets each about
+       260 um longer and the road table's BIST nets through the corridor
+   * - Capture flops at the SRAM pins
+     - +1,742
+     - one more ``buf_2`` on each of the 192 read data nets, which now
+       cross the channel after the flop
+   * - Logic
+     - 735,418
+     -
+   * - Hold delay cells, as in release 2.0
+     - +9,104
+     - by class (cells, um2): station BIST ports 71, 586; flops into the
+       station SRAMs 400, 4,111; road table BIST ports 93, 1,230; flops
+       into the road table 115, 1,027; other ports into flops 114, 1,686;
+       elsewhere 39, 464
+   * - Spare islands, 157 of 134.27 um2
+     - +21,080
+     - the new lattice (section Scan chains and spares)
+   * - Total
+     - 765,602
+     -
+
+The goals in ``signoff/fedaia_tof.toml`` follow: cell area at most
+765,602 um2, setup at least +0.45 ns at the slow corner, and power at most
+41.0 mW on the workload run. Fast-corner hold is reported by path class
+against release 2.0's +0.064 ns. Full layouts of one RTL have varied by
+about 10k um2, so the cell area goal has little margin.
+
 References
 ----------
 

@@ -12,9 +12,9 @@ synth = "build/syn/fedaia_tof.v"
 def = "$routed_def"
 gds = "build/pnr/final.gds"
 
-# Release 2.0 goals: release 1.3's RTL laid out afresh
-# Set from the plan's estimate (Release 2.0, Estimate and goals) before the
-# first release 2.0 layout run.
+# Release 3.0 goals: release 1.3's RTL laid out in the square slot
+# Set from the plan's estimate (Release 3.0, Estimate and goals) before the
+# first release 3.0 layout run.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.45
@@ -25,7 +25,7 @@ max = 41.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 762565
+max = 765602
 
 # Pins and outline of release 1.3
 [frozen]
