@@ -30,7 +30,7 @@ proc sram_pin_rows {iterm} {
     return [lrange $rows 0 [expr {$::sram_pin_row_count - 1}]]
 }
 
-# Mark the spans taken on each row by cells that are already fixed
+# Mark the spans taken on each row by cells that are already fixed, padding included
 proc sram_pin_spans {} {
     set block [ord::get_db_block]
     set ::sram_row_orient [dict create]
@@ -43,7 +43,8 @@ proc sram_pin_spans {} {
             continue
         }
         set box [$inst getBBox]
-        dict lappend ::sram_taken [$box yMin] [list [$box xMin] [$box xMax]]
+        set pad [expr {$::place_pad * $::site_width}]
+        dict lappend ::sram_taken [$box yMin] [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
     }
 }
 
@@ -89,7 +90,7 @@ proc place_at_sram_pin {inst iterm status} {
     $inst setOrient [dict get $::sram_row_orient $y]
     $inst setLocation $x $y
     $inst setPlacementStatus $status
-    dict lappend ::sram_taken $y [list $x [expr {$x + $width}]]
+    dict lappend ::sram_taken $y [list [expr {$x - $pad}] [expr {$x + $width + $pad}]]
     return [expr {double($cost) / $::dbu}]
 }
 
