@@ -479,15 +479,19 @@ proc size_buffer {x y loads} {
 }
 
 # Build one buffer that drives a group of loads {x y capacitance iterm}
+# The buffer is sized from where it ends up, since a centroid on a macro
+# moves it to the macro's side and lengthens every wire.
 proc drive_group {name group x y} {
-    lassign [size_buffer $x $y $group] master load
-    set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    set buffer [odb::dbInst_create $::block [$::db findMaster [lindex $::scan_enable_buffers 0]] $name]
     set net [odb::dbNet_create $::block "${name}_out"]
     [$buffer findITerm X] connect $net
     foreach item $group {
         [lindex $item 3] connect $net
     }
     place_near $buffer $x $y
+    lassign [$buffer getLocation] x y
+    lassign [size_buffer $x $y $group] master load
+    $buffer swapMaster [$::db findMaster $master]
     dict incr ::buffer_sizes $master
     set ::largest_load [expr {max($::largest_load, $load)}]
     return $buffer
@@ -523,6 +527,35 @@ if {$scan_step eq "stitch"} {
     }
     [port_net scan_en] setDoNotTouch 0
 
+    # Move the cells that global placement left on a macro to its nearest side
+    # The chains, ties and scan enable tree are built by location, and a
+    # cell on a macro would give them wires that cannot be routed so.
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set halo [expr {round($macro_halo * $dbu)}]
+            lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    set moved_off 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach macro $macro_boxes {
+            lassign $macro left bottom right top
+            if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+                place_near $inst [$box xMin] [$box yMin]
+                incr moved_off
+                break
+            }
+        }
+    }
+    puts "scan: moved $moved_off cells off the macros and their halos"
+
     # Stitch balanced chains
     set strip_height [expr {round(10 * $row_height * $dbu)}]
     set lockup_count 0
@@ -539,15 +572,6 @@ if {$scan_step eq "stitch"} {
     set hilbert_order 1
     while {(1 << $hilbert_order) * $hilbert_cell < max([$die xMax], [$die yMax])} {
         incr hilbert_order
-    }
-    set macro_boxes {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            set halo [expr {round($macro_halo * $dbu)}]
-            lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-        }
     }
     # Find the constants
     # Each tie cell is followed through the buffers and inverters that
@@ -688,13 +712,17 @@ if {$scan_step eq "stitch"} {
     source $rc_script
     estimate_parasitics -placement
     set worst_slew 0.0
+    set worst_pin none
     foreach net [get_nets scan_en_buffer_*_out] {
         foreach pin [get_pins -of_objects $net] {
-            set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+            if {[get_property $pin slew_max] > $worst_slew} {
+                set worst_slew [get_property $pin slew_max]
+                set worst_pin [get_full_name $pin]
+            }
         }
     }
     set slew_bound [expr {(1.0 - $electrical_margin) * $liberty_max_transition}]
-    puts [format "scan: worst slew in the scan enable tree %.3f ns, bound %.3f ns" $worst_slew $slew_bound]
+    puts [format "scan: worst slew in the scan enable tree %.3f ns at %s, bound %.3f ns" $worst_slew $worst_pin $slew_bound]
     if {$worst_slew > $slew_bound} {
         error "scan: the scan enable tree exceeds its slew bound"
     }

@@ -44,9 +44,12 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Macros
 # The road table sits in the north-west corner above the station column,
-# with channel C between its pins and S0's pinless top.
+# with channel C between its pins and S0's pinless top. Every road-table
+# net leaves channel C at its east end: at 80 um that mouth overflowed by
+# about 790 tracks on the global routes, at 120 um by about 100 (runs
+# place6a and place6b).
 set pin_channel 140.0
-set road_channel 80.0
+set road_channel 120.0
 set macro_halo 6.0
 set station_column_gap 4.0
 
@@ -135,8 +138,11 @@ set slot_spacing 2
 
 # SRAM pin neighbours
 # Capture flops and input delay cells go on the first rows outside the halo
-# that face the pin. An input cell within sram_input_reach of its pin stays.
+# that face the pin. A read pin allows 64 fF, about 350 um of wire at
+# wire_capacitance, so a capture flop keeps within 250 um of wire of its
+# pin. An input cell within sram_input_reach of its pin stays.
 set sram_pin_row_count 4
+set sram_capture_reach 250.0
 set sram_input_reach 40.0
 
 # Placement

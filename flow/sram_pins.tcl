@@ -48,20 +48,26 @@ proc sram_pin_spans {} {
     }
 }
 
-# Put one cell on the free place nearest to a pin among the facing rows
-proc place_at_sram_pin {inst iterm status} {
+# Put one cell on the free place of the facing rows nearest to target_x
+# The place must keep the cell within reach um of wire from the pin.
+proc place_at_sram_pin {inst iterm status target_x reach} {
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set width [[$inst getMaster] getWidth]
     set pad [expr {$::place_pad * $::site_width}]
+    set slot [expr {$width + 2 * $pad}]
     set core [[ord::get_db_block] getCoreArea]
+    set reach [expr {round($reach * $::dbu)}]
     set best {}
     set rank 0
     foreach y [sram_pin_rows $iterm] {
-        foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
-            set x [expr {$pin_x - $width / 2 + $step * ($width + 2 * $pad)}]
+        set dy [expr {abs($y + $::row_step / 2 - $pin_y)}]
+        for {set step [expr {-$reach / $slot - 1}]} {$step <= $reach / $slot + 1} {incr step} {
+            set x [expr {$target_x - $width / 2 + $step * $slot}]
             set x [expr {[$core xMin] + (($x - [$core xMin]) / $::site_width) * $::site_width}]
-            if {$x - $pad < [$core xMin] || $x + $width + $pad > [$core xMax]} {
+            if {$x - $pad < [$core xMin] || $x + $width + $pad > [$core xMax]
+                    || abs($x + $width / 2 - $pin_x) + $dy > $reach} {
                 continue
             }
             set free 1
@@ -76,33 +82,34 @@ proc place_at_sram_pin {inst iterm status} {
             if {!$free} {
                 continue
             }
-            set cost [expr {abs($x + $width / 2 - $pin_x) + $rank * $::row_step}]
+            set cost [expr {abs($x + $width / 2 - $target_x) + $rank * $::row_step}]
             if {$best eq {} || $cost < [lindex $best 0]} {
-                set best [list $cost $x $y]
+                set best [list $cost $x $y [expr {abs($x + $width / 2 - $pin_x) + $dy}]]
             }
         }
         incr rank
     }
     if {$best eq {}} {
-        error "sram pins: no free place for [$inst getName] in front of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        error "sram pins: no free place for [$inst getName] within reach of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    lassign $best cost x y
+    lassign $best cost x y wire
     $inst setOrient [dict get $::sram_row_orient $y]
     $inst setLocation $x $y
     $inst setPlacementStatus $status
     dict lappend ::sram_taken $y [list [expr {$x - $pad}] [expr {$x + $width + $pad}]]
-    return [expr {double($cost) / $::dbu}]
+    return [expr {double($wire) / $::dbu}]
 }
 
-# Fix the capture flop of every SRAM read data pin in front of the pin
+# Fix the capture flop of every SRAM read data pin in front of the macro
+# Each flop goes as far towards the channel's open east end as its pin's
+# load allows, which keeps the logic that it feeds out of the channel.
 proc place_sram_captures {} {
     set block [ord::get_db_block]
     set ::dbu [$block getDbUnitsPerMicron]
     set ::row_step [expr {round($::row_height * $::dbu)}]
     set ::site_width [expr {round($::x_pitch * $::dbu)}]
     sram_pin_spans
-    set count 0
-    set farthest 0.0
+    set pins {}
     foreach macro [$block getInsts] {
         if {![[$macro getMaster] isBlock]} {
             continue
@@ -124,12 +131,20 @@ proc place_sram_captures {} {
                     || [[[lindex $sinks 0] getMTerm] getName] ne "D"} {
                 error "sram pins: [$macro getName]/[[$iterm getMTerm] getName] drives [llength $sinks] pins, not one capture flop"
             }
-            set distance [place_at_sram_pin [[lindex $sinks 0] getInst] $iterm FIRM]
-            set farthest [expr {max($farthest, $distance)}]
-            incr count
+            lappend pins [list [[$iterm getBBox] xMax] $iterm [[lindex $sinks 0] getInst]]
         }
     }
-    puts [format "sram pins: fixed %d capture flops in front of their pins, farthest %.1f um" $count $farthest]
+    set farthest 0.0
+    set reach [expr {round($::sram_capture_reach * $::dbu)}]
+    foreach item [lsort -integer -decreasing -index 0 $pins] {
+        lassign $item pin_x iterm flop
+        set east [expr {[[[$iterm getInst] getBBox] xMax] - [[$flop getMaster] getWidth]}]
+        set target [expr {min($pin_x + $reach, $east)}]
+        set wire [place_at_sram_pin $flop $iterm FIRM $target $::sram_capture_reach]
+        set farthest [expr {max($farthest, $wire)}]
+    }
+    puts [format "sram pins: fixed %d capture flops towards the channel ends, at most %.1f um of wire from their pins" \
+        [llength $pins] $farthest]
 }
 
 # Return the delay cell or buffer that alone drives an SRAM input, if any
@@ -186,7 +201,8 @@ proc place_sram_input_cells {} {
                 incr kept
                 continue
             }
-            place_at_sram_pin $driver $iterm PLACED
+            set box [$iterm getBBox]
+            place_at_sram_pin $driver $iterm PLACED [expr {([$box xMin] + [$box xMax]) / 2}] $::sram_input_reach
             incr moved
         }
     }
