@@ -336,6 +336,24 @@ dict for {name point} $sram_points {
         [lindex $stages 0] swapMaster [[ord::get_db] findMaster $head_master]
     }
     $final swapMaster [[ord::get_db] findMaster $master]
+
+    # Trim further with the sizes of the other stages, one at a time
+    if {$error > $sram_lead_tolerance} {
+        foreach stage [lrange $stages 1 end] {
+            set kept [[$stage getMaster] getName]
+            foreach trial $cts_buffers {
+                $stage swapMaster [[ord::get_db] findMaster $trial]
+                estimate_parasitics -placement
+                set trial_arrival [get_property $clock_pin arrival_max_rise]
+                if {$trial_arrival >= $aim && $trial_arrival - $aim < $error} {
+                    set error [expr {$trial_arrival - $aim}]
+                    set arrival $trial_arrival
+                    set kept $trial
+                }
+            }
+            $stage swapMaster [[ord::get_db] findMaster $kept]
+        }
+    }
     if {$error > $sram_lead_tolerance} {
         error [format "cts: %s reaches %.3f ns against its aim of %.3f ns" $name $arrival $aim]
     }

@@ -138,7 +138,8 @@ set slot_spacing 2
 
 # SRAM pin neighbours
 # Capture flops and input delay cells go on the first rows outside the halo
-# that face the pin. A read pin allows 64 fF, about 350 um of wire at
+# that face the pin, capture flops on the first sram_pin_row_count and input
+# cells on any row within their reach. A read pin allows 64 fF, about 350 um of wire at
 # wire_capacitance, so a capture flop keeps within 250 um of wire of its
 # pin. An input cell within sram_input_reach of its pin stays.
 set sram_pin_row_count 4

@@ -8,7 +8,7 @@
 # put on the rows just outside the macro's halo, in front of their pin.
 
 # Return the rows that face a macro pin, nearest first, with the side that the pin faces
-proc sram_pin_rows {iterm} {
+proc sram_pin_rows {iterm count} {
     set box [$iterm getBBox]
     set macro_box [[$iterm getInst] getBBox]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -27,7 +27,7 @@ proc sram_pin_rows {iterm} {
             }
         }
     }
-    return [lrange $rows 0 [expr {$::sram_pin_row_count - 1}]]
+    return [lrange $rows 0 [expr {$count - 1}]]
 }
 
 # Mark the spans taken on each row by cells that are already fixed, padding included
@@ -50,7 +50,7 @@ proc sram_pin_spans {} {
 
 # Put one cell on the free place of the facing rows nearest to target_x
 # The place must keep the cell within reach um of wire from the pin.
-proc place_at_sram_pin {inst iterm status target_x reach} {
+proc place_at_sram_pin {inst iterm status target_x reach rows} {
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -61,7 +61,7 @@ proc place_at_sram_pin {inst iterm status target_x reach} {
     set reach [expr {round($reach * $::dbu)}]
     set best {}
     set rank 0
-    foreach y [sram_pin_rows $iterm] {
+    foreach y [sram_pin_rows $iterm $rows] {
         set dy [expr {abs($y + $::row_step / 2 - $pin_y)}]
         for {set step [expr {-$reach / $slot - 1}]} {$step <= $reach / $slot + 1} {incr step} {
             set x [expr {$target_x - $width / 2 + $step * $slot}]
@@ -140,7 +140,7 @@ proc place_sram_captures {} {
         lassign $item pin_x iterm flop
         set east [expr {[[[$iterm getInst] getBBox] xMax] - [[$flop getMaster] getWidth]}]
         set target [expr {min($pin_x + $reach, $east)}]
-        set wire [place_at_sram_pin $flop $iterm FIRM $target $::sram_capture_reach]
+        set wire [place_at_sram_pin $flop $iterm FIRM $target $::sram_capture_reach $::sram_pin_row_count]
         set farthest [expr {max($farthest, $wire)}]
     }
     puts [format "sram pins: fixed %d capture flops towards the channel ends, at most %.1f um of wire from their pins" \
@@ -202,7 +202,8 @@ proc place_sram_input_cells {} {
                 continue
             }
             set box [$iterm getBBox]
-            place_at_sram_pin $driver $iterm PLACED [expr {([$box xMin] + [$box xMax]) / 2}] $::sram_input_reach
+            place_at_sram_pin $driver $iterm PLACED [expr {([$box xMin] + [$box xMax]) / 2}] $::sram_input_reach \
+                [expr {int($::sram_input_reach / $::row_height)}]
             incr moved
         }
     }
