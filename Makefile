@@ -284,6 +284,7 @@ $(eval $(call release_build,1.0,5b9efa6,7aec2d50978cba3d060a5408abe55d44,finish,
 $(eval $(call release_build,1.1,ac07c33,a5d225d677ace29053ffd287286a7940,finish,build/pnr/final.def))
 $(eval $(call release_build,1.2,3266600,96c895eb65f8592bb84c5a423994e4eb,synth eco,build/eco/final.def))
 $(eval $(call release_build,1.3,1a719fe,09891815e092acb39d2848a20f473df1,synth eco,build/eco/final.def))
+$(eval $(call release_build,2.0,5003b69,206c224168357dda22444f1d560635ac,finish,build/pnr/final.def))
 
 # Pin table of release 1.3, which the pin stage places
 # The table is generated from the released routed DEF and committed, so that
