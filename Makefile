@@ -237,10 +237,10 @@ density: $(FINAL_GDS)
 	grep -o "[A-Za-z0-9]* *Density % = .*" build/density/density.log
 
 # Released layouts, rebuilt from their commits
-# The chip has placed release 1.3's outline, ports and pins, so its routed DEF
-# is the start of the frozen check. Each release is built from an archive of its commit with a build cache of its own, never from
-# the working tree. Thread counts 2, 3 and 4 give the same DEF, and the count
-# is pinned all the same so that the reference never rests on THREADS.
+# Release 2.0's routed DEF is the start of the frozen check. Each release is
+# built from an archive of its commit with a build cache of its own, never
+# from the working tree. Thread counts 2, 3 and 4 give the same DEF, and the
+# count is pinned all the same so that the reference never rests on THREADS.
 RELEASE_THREADS := 4
 
 # Keep the settings given to this make out of the release builds
@@ -335,7 +335,7 @@ OWN_CHECKS += spares-cases
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = $(OWN_CHECKS) current-density spares-check
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_DEF_1.3)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_DEF_2.0)
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	summary=""; \

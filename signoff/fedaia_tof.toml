@@ -27,11 +27,11 @@ max = 41.0
 figure = "cell_area_um2"
 max = 762565
 
-# Pins and outline of release 1.3
+# Ports of release 2.0
 [frozen]
-start = "build/release-1.3/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the chip has placed release 1.3's abstract, so the new layout keeps its outline, its ports and the shape, layer, edge and order of every pin, while placement and base layers are laid out afresh"
+start = "build/release-2.0/final.def"
+keep = ["ports"]
+reason = "the chip gives the block a new slot, so only the ports (names and directions) stay, while the outline, pins, macros and placement are laid out afresh"
 
 # Modes
 [[mode]]
