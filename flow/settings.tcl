@@ -148,6 +148,7 @@ set sram_input_reach 40.0
 
 # Placement
 set place_density 0.62
+set channel_open 340.0
 set place_pad 1
 set signal_layers {Metal2 Metal5}
 
