@@ -80,3 +80,9 @@ layout2,ly2,final and sign-off slack electrical clocks power (SRAM class at the 
 signoff6,s6,signoff (SIGNOFF PASS; record written),0.880,0.00,0.064,,0,761081,59.2
 release5,rel5,signoff (release bars: SIGNOFF PASS) and views,0.880,0.00,0.064,,0,761081,59.2
 holdgap2,hg2,hold gap per class on signoff6's layout (routed stage covers the classes over their margins),,,0.064,,,,
+place6a,p6a,11_global (release 3.0 plan: channel C 80 um; overflow 1923),0.42,0.00,0.09,1923,,,59.0
+place6b,p6b,11_global (channel C 120 um; overflow 1141),0.55,0.00,0.11,1141,,,59.0
+place6c,p6c,10_cts (east strip 90 um; tree stage stopped on S3's lead),-0.60,,,,,,58.0
+place6d,p6d,11_global (capture flops towards the channel mouths; overflow 1530),0.85,0.00,0.09,1530,,,59.0
+place6e,p6e,11_global (soft blockages over the channels' closed ends; overflow 5),0.74,0.00,0.08,5,,,59.0
+place6f,p6f,9_detail (routability-driven placement; same as place6d; stopped),-0.09,,,,,,59.0
