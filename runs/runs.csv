@@ -86,3 +86,4 @@ place6c,p6c,10_cts (east strip 90 um; tree stage stopped on S3's lead),-0.60,,,,
 place6d,p6d,11_global (capture flops towards the channel mouths; overflow 1530),0.85,0.00,0.09,1530,,,59.0
 place6e,p6e,11_global (soft blockages over the channels' closed ends; overflow 5),0.74,0.00,0.08,5,,,59.0
 place6f,p6f,9_detail (routability-driven placement; same as place6d; stopped),-0.09,,,,,,59.0
+holdgap3,hg3,hold gap per class on square1's layout (SRAM class 0.156 ns on the global routes against a 0.05 ns margin),,,0.086,,,,
