@@ -167,22 +167,22 @@ set cts_max_slew 0.16
 # SRAM clock branch
 # Each SRAM clock leads the register mean by at most its own value on the
 # routed layout. A lead gives the SRAM's read paths and its input hold what
-# it takes from the setup of its BIST and write paths. The BIST buses reach
-# all four stations, and their hold cells stand ahead of the fan-out, so the
-# near stations S0 and S1 set the cells that the far S2 and S3 pay for in
-# setup: in clock4, with S0 and S1 at 0.34 ns, the S2 and S3 BIST paths fell
-# to +0.46 ns. S0, S1 and the road table therefore take the most that the
-# plan's 0.5 ns window allows, with 0.05 ns for the spread of routing.
-# S0: BIST +1.292 ns at 0.454 ns in clock3, reads +1.109 ns
+# it takes from the setup of its BIST and write paths, and a station's lead
+# is the routed lead plus its worst BIST or write slack less 0.55 ns (the
+# 0.45 ns goal and 0.10 ns to spare), at most the plan's 0.5 ns window less
+# 0.05 ns for the spread of routing. On the release 3.0 layout every SRAM
+# reaches that cap.
+# S0: BIST +0.972 ns at 0.466 ns in square1, reads +0.822 ns
 dict set sram_clock_lead {gen_station[0].u_station_mem.u_macro} 0.45
-# S1: BIST +1.265 ns at 0.515 ns in clock3, reads +1.140 ns
+# S1: BIST +0.969 ns at 0.482 ns in square1, reads +0.845 ns
 dict set sram_clock_lead {gen_station[1].u_station_mem.u_macro} 0.45
-# S2: BIST +0.799 ns at 0.051 ns in clock2, so 0.30 ns keeps 0.55 ns, and
-# clock3 gave +0.763 ns at 0.319 ns
-dict set sram_clock_lead {gen_station[2].u_station_mem.u_macro} 0.30
-# S3: BIST +0.798 ns at 0.051 ns in clock2, +0.762 ns at 0.319 ns in clock3
-dict set sram_clock_lead {gen_station[3].u_station_mem.u_macro} 0.30
-# Road table: BIST +1.417 ns at 0.449 ns in clock3, reads +2.052 ns
+# S2: BIST +0.775 ns at 0.364 ns in square1, reads +0.704 ns, so 0.45 ns
+# keeps about 0.64 ns of BIST slack
+dict set sram_clock_lead {gen_station[2].u_station_mem.u_macro} 0.45
+# S3: BIST +0.773 ns at 0.364 ns in square1, reads +0.643 ns, the layout's
+# worst setup path
+dict set sram_clock_lead {gen_station[3].u_station_mem.u_macro} 0.45
+# Road table: BIST +1.094 ns at 0.478 ns in square1, reads +2.131 ns
 dict set sram_clock_lead {u_road_mem.u_macro} 0.45
 # Routing took 0.06 to 0.07 ns of the tree's lead in clock3, so the tree aims
 # that much further ahead.
@@ -197,17 +197,21 @@ set sram_group_reach 200.0
 set sram_max_stages 12
 set sram_lead_tolerance 0.06
 
-# Hold margins of the repairs by class, from the gaps measured in holdgap1
-# Paths into the SRAMs get their margin as hold uncertainty on the macro clock
-# pins. It stays below their measured gap, because their setup and hold share
-# a narrow window, and the hold stage after routing adds what they still need.
-set tree_hold_margin 0.10
-set tree_sram_hold_margin 0.15
-set global_hold_margin 0.05
-# On the SRAM branch the global routes left routed writes into the SRAMs 0.10
-# to 0.16 ns past what the routed stage needs (clock runs), so the SRAM class
-# takes the register margin there and the routed stage adds the rest (layout2).
-set global_sram_hold_margin 0.05
+# Hold margins of the repairs by class
+# Each margin covers the largest gap between the stage's hold slack and
+# sign-off's at the fast corner, over the endpoints within 0.3 ns of a
+# repair, measured on the release 3.0 layout (holdgap3). Paths into the
+# SRAMs, from ports and from flops, get their margin as hold uncertainty
+# on the macro clock pins. The register margin covers registers, scan
+# shift and ports into flops.
+# After the tree: registers 0.045, scan 0.070, ports into flops 0.063,
+# into the SRAMs 0.181 ns
+set tree_hold_margin 0.07
+set tree_sram_hold_margin 0.18
+# On the global routes: registers 0.029, scan 0.035, ports into flops
+# 0.026, into the SRAMs 0.156 ns
+set global_hold_margin 0.04
+set global_sram_hold_margin 0.16
 set hold_uncertainty 0.05
 # Scan links into a later leaf clock cost this many um of wire a ns
 set scan_late_cost 1000
