@@ -214,8 +214,10 @@ dict for {name point} $sram_points {
 
 # Run the branch from the tree root to each group, nearest first
 # Each group hangs from the nearest point that the branch already reaches,
-# the root or another group, by a route whose repeaters stay off the macros,
-# with a repeater every sram_repeater_pitch or less.
+# the root or any repeater, by a route whose repeaters stay off the macros,
+# with a repeater every sram_repeater_pitch or less. Routes to the three
+# channels share their way down the block this way, which saves repeaters
+# and clock power.
 set branch_points [list [list $root_net $root_x $root_y]]
 set group_nets [dict create]
 set pitch [expr {$sram_repeater_pitch * $dbu}]
@@ -245,9 +247,9 @@ while {[llength $groups] > 0} {
         lassign $repeater repeater_x repeater_y
         set inst [add_branch_buffer sram_clock_buffer_r$repeaters $sram_clock_buffer $repeater_x $repeater_y $net]
         set net [[$inst findITerm X] getNet]
+        lappend branch_points [list $net $repeater_x $repeater_y]
         incr repeaters
     }
-    lappend branch_points [list $net $x $y]
     foreach name $members {
         dict set group_nets $name $net
     }
