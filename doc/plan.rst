@@ -2164,32 +2164,37 @@ above the station column.
      - 1,447.74 to 1,566.52
      - pins face south into channel C
    * - Channel C
-     - 1,365.11 to 1,447.74 (82.6 um)
+     - 1,327.31 to 1,447.74 (120.4 um)
      - the road table's pins, its input delay cells and its 64 capture flops, against S0's pinless top
    * - S0, R0
-     - 1,145.34 to 1,365.11
+     - 1,107.54 to 1,327.31
      - pins face south into channel A
    * - Channel A
-     - 1,002.23 to 1,145.34 (143.1 um)
+     - 964.43 to 1,107.54 (143.1 um)
      - hit links 0 and 1, S0's and S1's pins
    * - S1, MX
-     - 782.46 to 1,002.23
+     - 744.66 to 964.43
      - pins face north into channel A
    * - S2, R0
-     - 555.66 to 775.43
+     - 517.86 to 737.63
      - 7.0 um below S1, pins face south into channel B
    * - Channel B
-     - 412.55 to 555.66 (143.1 um)
+     - 374.75 to 517.86 (143.1 um)
      - hit links 2 and 3, S2's and S3's pins
    * - S3, MX
-     - 192.78 to 412.55
+     - 154.98 to 374.75
      - pins face north into channel B
 
 Every macro stands at core x 0 with a halo of 6 um. Each position is
 snapped down to the row grid, so each channel comes out a little wider
-than its setting (80 and 140 um). The column with the road table and
-channel C takes 1,374 um of the core's height, and leaves 187 um of rows
+than its setting (120 and 140 um). The column with the road table and
+channel C takes 1,412 um of the core's height, and leaves 149 um of rows
 below S3 over the column's width.
+
+Channel C was planned at 80 um. Every road-table net leaves it at its east
+end, and at 80 um that mouth overflowed by about 790 tracks on the global
+routes. At 120 um, with the column 40 um lower, it overflowed by about 100
+(runs place6a and place6b).
 
 The BIST corridor runs east of the station column, at x 691.5 to about
 800, from below the road table's halo (y 1,441.7) down to channel B. The
@@ -2243,13 +2248,13 @@ It prints the slots of every segment.
      - Pins
      - Used
    * - West, channel A
-     - y 1,013.23 to 1,134.34
+     - y 975.43 to 1,096.54
      - 1.26
      - 96
      - 66
      - 69%
    * - West, channel B
-     - y 423.55 to 544.66
+     - y 385.75 to 506.86
      - 1.26
      - 96
      - 66
@@ -2301,12 +2306,15 @@ above and below the lanes.
 SRAM pin neighbours
 ^^^^^^^^^^^^^^^^^^^
 
-Every SRAM read data pin that is used drives exactly one capture flop. The
-bit-slice stage fixes each of these 192 flops on the first free place of
-the four rows in front of its pin, outside the halo, before global
-placement. At the 0.173 fF/um of the flow's wire estimate the 64 fF limit
-of a read pin would allow about 350 um of wire, and the fixed flops lie at
-most 21.4 um from their pins.
+Every SRAM read data pin that is used drives exactly one capture flop. At
+the 0.173 fF/um of the flow's wire estimate the 64 fF limit of a read pin
+allows about 350 um of wire. Before global placement the bit-slice stage
+fixes each of these 192 flops on the four rows in front of its macro,
+outside the halo, as far towards the channel's open east end as 250 um of
+wire from its pin allows. Flops right in front of their pins (at most
+21.4 um away) pulled the gather logic that reads them into the channels'
+closed ends (run place6a). Placed towards the mouths, the flops lie at most
+249.5 um of wire from their pins.
 
 After each hold repair (tree, global routes, routed layout) the stage
 moves every delay cell or buffer that alone drives an SRAM input and lies
@@ -2356,10 +2364,28 @@ chains, as in release 2.0.
 The spare lattice is laid again over the new core by the bit-slice stage:
 a checkerboard of 16 x 16 steps at a pitch of 98.1 x 98.0 um, with 12 of
 the 26 points in the lane bands moved off register sites and the fixed
-capture flops kept clear. It holds 157 islands (21,080 um²). On the
-bit-slice stage's placement every kind of spare reaches every row point
-within 99.8 to 100.0 um, under the 110 um limit (``make
-spares-floorplan``).
+capture flops kept clear. With channel C at 80 um it held 157 islands
+(21,080 um², the figure of the estimate below), and with the column moved
+for the 120 um channel it holds 164 (22,020 um²), since more points fall
+on macros and are replaced by islands in the holes. On the bit-slice
+stage's placement every kind of spare reaches every row point within 99.8
+to 100.0 um, under the 110 um limit (``make spares-floorplan``).
+
+Channels
+^^^^^^^^
+
+Only Metal5 crosses a macro, so a net between channels A and B, or from
+the closed west end of a channel, routes round the column's west side
+through the 15 um die margin, or out through the channel's east mouth.
+The placer's wire model does not see that detour. In place6a it filled the
+west halves of channels A and B with gather logic that reads more than one
+station, and the nets between them overflowed the west margin by about
+1,160 tracks. Routability-driven placement did not see it either (run
+place6f). Before global placement the placement stage therefore puts a
+soft blockage over the part of each channel that lies farther than
+``channel_open`` (340 um) from its east mouth. The fixed capture flops
+stay there, and repair and legalization may still place cells there. With
+the blockages the global routes overflowed by 5 tracks (place6e).
 
 Hold margins
 ^^^^^^^^^^^^
