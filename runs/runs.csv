@@ -87,3 +87,6 @@ place6d,p6d,11_global (capture flops towards the channel mouths; overflow 1530),
 place6e,p6e,11_global (soft blockages over the channels' closed ends; overflow 5),0.74,0.00,0.08,5,,,59.0
 place6f,p6f,9_detail (routability-driven placement; same as place6d; stopped),-0.09,,,,,,59.0
 holdgap3,hg3,hold gap per class on square1's layout (SRAM class 0.156 ns on the global routes against a 0.05 ns margin),,,0.086,,,,
+square1,sq1,final and sign-off slack (release 2.0 hold margins and leads),0.665,0.00,0.086,5,0,764585,59.1
+square2,sq2,final and sign-off slack clocks power (margins from holdgap3; power 41.10 mW over its goal; area on the global routes),0.813,0.00,0.081,5,0,767676,59.2
+square3,sq3,final and sign-off slack clocks power (shared SRAM branch; power 40.88 mW; cell area 1169 um2 over its goal),0.722,0.00,0.094,5,0,766771,59.2
