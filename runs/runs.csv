@@ -90,3 +90,6 @@ holdgap3,hg3,hold gap per class on square1's layout (SRAM class 0.156 ns on the 
 square1,sq1,final and sign-off slack (release 2.0 hold margins and leads),0.665,0.00,0.086,5,0,764585,59.1
 square2,sq2,final and sign-off slack clocks power (margins from holdgap3; power 41.10 mW over its goal; area on the global routes),0.813,0.00,0.081,5,0,767676,59.2
 square3,sq3,final and sign-off slack clocks power (shared SRAM branch; power 40.88 mW; cell area 1169 um2 over its goal),0.722,0.00,0.094,5,0,766771,59.2
+square4,sq4,final and sign-off slack clocks power (power recovery on the global routes at 0.75 ns; setup under its goal),0.394,0.00,0.091,5,0,764946,59.1
+square5,sq5,13_hold (recovery at 0.90 ns on the global routes; nothing recovered; stopped),,,,5,,,59.2
+square6,sq6,final and sign-off slack clocks power (power recovery on the routed layout at 0.55 ns),0.641,0.00,0.094,5,0,763514,59.1

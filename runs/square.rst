@@ -1,9 +1,10 @@
-square1 to square3: the first routed layouts of release 3.0
+square1 to square6: the first routed layouts of release 3.0
 ===========================================================
 
 Each run is ``make finish THREADS=4`` on the floorplan of place6e,
 followed by sign-off's slack, clock and power checks (``signoff run
---only slack,clocks,power``) on its routed DEF. Cell areas are the
+--only slack,clocks,power``) on its routed DEF. square1 had a whole
+sign-off run (``make signoff`` in the working checkout). Cell areas are the
 layout's cells without the macros, as sign-off counts them.
 
 square1 (commit ``eb846eb``) repaired hold with release 2.0's margins and
@@ -30,15 +31,15 @@ from any repeater that it already has.
      - +0.081 ns
      - +0.094 ns
    * - Power on the workload run
-     -
+     - 40.99 mW
      - 41.10 mW
      - 40.88 mW
    * - Clock power
-     -
+     - 7.62 mW
      - 7.63 mW
      - 7.49 mW
    * - Clock skew, port skew
-     -
+     - 0.314, 0.174 ns
      - 0.317, 0.187 ns
      - 0.287, 0.155 ns
    * - SRAM branch repeaters
@@ -76,6 +77,57 @@ the first floorplan, its logic 914 um2 more, and its hold delay cells
 release 2.0 had 4,342. The next run gives the slack beyond a margin back
 as smaller cells.
 
+Area recovery
+-------------
+
+square4 to square6 give the setup slack beyond a margin back as smaller
+cells (``repair_timing -recover_power``). square4 does it on the global
+routes with a margin of 0.75 ns: 693 cells became smaller and the cell
+area fell to 764,946 um2, but sign-off setup fell to +0.394 ns, under the
+goal. Its worst path runs from ``u_gather.issue_select_q[27]`` through a
+chain of ``buf_1`` repeaters to an ``a22oi_1`` and a ``nand3_1`` that now
+drive 104 and 107 fF with slews of 1.37 and 1.60 ns, which the global
+routes' wire estimate had not foreseen. square5 raised the margin to
+0.90 ns to cover that loss, and then no cell was made smaller, because the
+worst slack on the global routes was +0.72 ns; it was stopped after the
+routed hold stage. square6 (commit ``e2b7c76``) recovers on the routed
+layout instead, with the extracted wires, after square3's tree and routes:
+865 cells became smaller and 2,041 nets were routed again without a
+violation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - square4
+     - square5
+     - square6
+   * - Recovery
+     - global routes, 0.75 ns
+     - global routes, 0.90 ns
+     - routed layout, 0.55 ns
+   * - Setup, slow corner with OCV
+     - +0.394 ns
+     -
+     - +0.641 ns
+   * - Hold, fast corner
+     - +0.091 ns
+     -
+     - +0.094 ns
+   * - Power on the workload run
+     - 40.89 mW
+     -
+     - 40.81 mW
+   * - Cell area
+     - 764,946 um2
+     - 766,700 um2 on the global routes
+     - 763,514 um2
+
+square6's settings are the release's. Its whole sign-off is signoff7.
+
 Not checked in these runs: DRC, LVS, antennas, drop and the rest of
-sign-off, which square1's whole sign-off run in the working checkout and
-the record run cover.
+sign-off. square1's whole sign-off in the working checkout passed every
+check but the record comparison with release 2.0 (setup and wire length
+moved, as expected of a new layout), and every own check but the spare
+case that named an island beyond the new lattice, which was renamed.
