@@ -2338,7 +2338,16 @@ about 2,390 um. At the branch's repeater pitch of
 400 um that takes 4 to 6 repeaters, against 3 to 4 in release 2.0. The
 leads start from release 2.0's values and are set again from the release
 3.0 layout's own BIST, write and read slack, keeping the setup goal with
-about 0.1 ns to spare (section Leads). The station BIST paths grow: from
+about 0.1 ns to spare (section Leads).
+
+A route to each channel from the root gave 14 ``buf_16`` repeaters
+(square2), because the routes to channels A and B run down the east side
+of the block together. The branch now hangs each group from the nearest
+repeater that it already has, which gives 10 repeaters and 0.13 mW less
+clock power (square3). On square1, with release 2.0's leads, the routed
+S2 and S3 BIST paths kept +0.77 ns at a lead of 0.36 ns, and reads into S3
+were the layout's worst path at +0.64 ns. Every SRAM therefore takes the
+0.45 ns cap, and the routed leads come out 0.41 to 0.47 ns. The station BIST paths grow: from
 the nearest north pin at x 791 to S3's ``B_BIST_REN`` is about 1,620 um
 against 1,362 um in release 2.0, and the far ``bist_st_dout`` bits of S2
 and S3 about 260 um more.
@@ -2397,6 +2406,29 @@ set from it, not from the cell area goal. Release 2.0 met its area goal by
 1,484 um² once the SRAM class took the register margin on the global
 routes, and fast-corner hold fell from +0.109 to +0.064 ns with it (layout1
 against layout2).
+
+On square1 the largest gap near a repair was 0.045 ns for registers,
+0.070 ns for scan shift and 0.063 ns for ports into flops after the tree,
+and 0.181 ns into the SRAMs. On the global routes it was 0.029, 0.035,
+0.026 and 0.156 ns (run holdgap3). The margins are these gaps rounded up
+to 10 ps: 0.07 ns for registers and 0.18 ns for the SRAM class after the
+tree, and 0.04 and 0.16 ns on the global routes. With them the routed hold
+stage changed 20 cells where it had changed 78 (square2).
+
+Area recovery
+^^^^^^^^^^^^^
+
+With the margins from the gap the routed layout held 766,771 um² of cells,
+1,169 um² over the goal, with sign-off setup at +0.72 ns (square3). The
+routed hold stage now gives the setup slack beyond 0.55 ns back as smaller
+cells (``repair_timing -recover_power``) before it repairs hold, on the
+extracted wires, where a resized cell keeps its wires. The flow's
+extraction reads about 0.2 ns under sign-off, so sign-off keeps about
+0.3 ns over the 0.45 ns goal. Recovery on the global routes' wire estimate
+made weak gates drive long wires and lost 0.32 ns more than it gave
+(square4). On the routed layout 865 cells became smaller, and the cell
+area came to 763,514 um² with setup at +0.641 ns and power at 40.81 mW
+(square6).
 
 Estimate and goals
 ^^^^^^^^^^^^^^^^^^
