@@ -1,2 +1,2 @@
 # Abstract fault for the layout view check: the outline 0.48 um wider than the layout
-s/^\( *SIZE \+\)1923\.84 \+BY/\11924.32 BY/
+s/^\( *SIZE \+\)1600\.32 \+BY/\11600.80 BY/
