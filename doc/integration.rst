@@ -14,18 +14,25 @@ plan (Fedaia-TOF design plan).
 Hand-off views
 --------------
 
-Release 2.0 lays out release 1.3's RTL afresh, so the chip takes new base
-layers and new metal masks. The outline, the ports and every pin's layer,
-shape, edge and order are release 1.3's, which sign-off's frozen check
-holds against release 1.3's routed DEF, so the pins of the abstract stay
-where the chip has placed them. The abstract's obstructions and antenna
-figures follow the new routing, and the timing models, parasitics and
-reference registers of the constraints are new: take all of them again.
-Against release 1.3's abstract (release4), the release 2.0 abstract
-(release5) has the same 707 pins with the same layers and shapes and the
-same obstructions, one rectangle over the whole block on each of Metal1
-to Metal5 and TopMetal1. The antenna figures changed on 618 of the 666
-pins that carry them, so check the chip's antennas again.
+Release 3.0 lays out release 1.3's RTL, as signed off in release 2.0, in
+the chip's new square slot, so the chip takes every view again: new base
+layers and metal masks, a new outline and new pin places. Only the ports
+stay, with their names and directions, which sign-off's frozen check holds
+against release 2.0's routed DEF. The release 3.0 abstract is 1,600.32 x
+1,598.94 um (release 2.0: 1,923.84 x 1,330.56 um). It has the same 707
+pins, 705 signal pins and the two supply nets, every one in a new place
+(section Pins and layers), and its obstructions are one rectangle over the
+whole block on each of Metal1 to Metal5 and TopMetal1. The antenna
+figures, the timing models, the parasitics and the reference registers of
+the constraints are new as well. What the chip must take again:
+
+* the outline and every pin place, for the slot, the pin assignment of the
+  neighbouring blocks and the chip's routes to the pins;
+* the supply straps, which now run at new x positions (section Power);
+* the antenna figures of every pin, for the chip's antenna check;
+* the timing models and parasitics, and the reference registers of the
+  hand-off constraints, for chip timing;
+* the GDS, for the chip's DRC, LVS and fill.
 
 ``make views`` writes the views below into ``build/views/`` from the routed
 block (``build/pnr/final.def``, ``final.gds`` and ``final.v``), and then
@@ -85,8 +92,10 @@ environment works out on the loaded layout. The hand-off copies do not need
 that library. Each port delay names, with ``-reference_pin``, the register
 clock pin whose arrival was nearest the mean at the slow corner, and every
 clock is propagated. The header of each file gives the mean arrival of each
-clock and its reference register (``clk_core`` 1.693 ns, ``pclk``
-0.440 ns in release5). The reference pins are inside the block, so a chip session that
+clock and its reference register (``clk_core`` 1.624 ns at
+``gen_lane[1].u_fit_lane.resid_magnitude_q[21]``, ``pclk`` 0.458 ns at
+``u_apb_slave.prdata_q[18]`` in release 3.0, against 1.693 and 0.440 ns in
+release 2.0). The reference pins are inside the block, so a chip session that
 reads the block flat must prefix them with the block's instance path. Use
 ``fedaia_tof_func.sdc`` for functional timing and ``fedaia_tof_shift.sdc``
 for scan shift, at block level or flat in the chip. With the Liberty
@@ -103,10 +112,11 @@ over the cell inputs on its net) or its diffusion area (the driving cell's
 output, plus the diode where the router added one), the partial metal and
 cut areas of the block's own wire, and the block's cumulative ratios. The
 abstract writer puts them in, and the views step sums them again from the
-routed DEF and the kit's LEFs and fails on any difference. Input gate
-areas range from 0.109 to 1.451 um² (``clk_core`` and ``pclk``, behind
-``sg13g2_buf_16``), and output diffusion areas from 0.707 to 0.709 um².
-``test_mode`` carries a 2.015 um² diode. Where a net climbs through several
+routed DEF and the kit's LEFs and fails on any difference. In release 3.0,
+398 inputs carry a gate area, from 0.181 to 1.451 um² (``clk_core``,
+behind ``sg13g2_buf_16``), and 268 outputs a diffusion area, from 0.707 to
+0.709 um². No input carries a diode (release 2.0's ``test_mode`` had one
+of 2.015 um²). Where a net climbs through several
 layers, the abstract gives one figure a layer, each counting the area
 joined up to that layer, and the largest is the net's. The inputs
 ``hit*_data[31:24]``, ``cand_data[15:10]`` and ``apb_penable`` reach no
@@ -119,10 +129,11 @@ Clock insertion
 The Liberty models give the clock insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core`` and
 ``pclk``. The table gives the rising edge at the first entry of each table,
-in the views of release5 (release 2.0). The ``clk_core`` maximum is
-0.15 ns lower at the slow corner than in release 1.3 (1.869 ns), because
-no register hangs behind a ``buf_2`` trunk buffer or a spare-mux leaf any
-more.
+in the views of release 3.0, with release 2.0's (release5) beside them.
+``clk_core`` enters at x 1,563 um, at the north-east end of the pins, and
+its minimum is 0.10 ns lower at the slow corner than in release 2.0,
+because the SRAM branch starts earlier on the tree's root net. Balance the
+chip's clock to the block's ``clk_core`` pin against these figures.
 
 .. list-table::
    :header-rows: 1
@@ -133,20 +144,20 @@ more.
      - ``pclk`` min (ns)
      - ``pclk`` max (ns)
    * - slow
-     - 1.194
-     - 1.717
-     - 0.351
-     - 0.377
+     - 1.094 (1.194)
+     - 1.707 (1.717)
+     - 0.361 (0.351)
+     - 0.386 (0.377)
    * - typ
-     - 0.780
-     - 1.120
-     - 0.224
-     - 0.242
+     - 0.704 (0.780)
+     - 1.083 (1.120)
+     - 0.231 (0.224)
+     - 0.248 (0.242)
    * - fast
-     - 0.546
-     - 0.770
-     - 0.155
-     - 0.169
+     - 0.492 (0.546)
+     - 0.721 (0.770)
+     - 0.160 (0.155)
+     - 0.173 (0.169)
 
 Checking the views
 ^^^^^^^^^^^^^^^^^^
@@ -172,7 +183,7 @@ earliest and the latest register, and the midpoint of the two is not the
 mean. To apply the budgets to a model, add the arrival of the reference
 register to each budget. These times run from the clock edge at the input
 of the port's ``sg13g2_buf_4`` and are printed by ``make view-checks``;
-the table gives them from the views of release5.
+the table gives them from the views of release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -183,20 +194,20 @@ the table gives them from the views of release5.
      - Early (ns)
    * - ``clk_core``
      - slow
-     - 1.803
-     - 1.582
+     - 1.731
+     - 1.516
    * - ``clk_core``
      - fast
-     - 0.799
-     - 0.692
+     - 0.744
+     - 0.643
    * - ``pclk``
      - slow
-     - 0.469
-     - 0.411
+     - 0.488
+     - 0.428
    * - ``pclk``
      - fast
-     - 0.200
-     - 0.173
+     - 0.207
+     - 0.179
 
 Apply your on-chip variation derates to the block's instance as well. The
 models' setup and hold arcs already hold the block's 5% derates, which cell
@@ -215,12 +226,12 @@ makes the ``clk_core`` driver about 10 ps slower. An input whose port drives
 a long wire, as ``scan_in[0]`` did to a buffer that placement repair had put
 at its chain's first flop, differs by up to 44 ps, which is why every input
 gets its buffer at the pin. Reading the tables between their points adds at
-most 5 ps. The largest difference measured in the views of release5
-(release 2.0) is 7 ps, as in releases 1.1 to 1.3 (18 ps in release 1.0),
-which leaves room for a changed layout. A model that counts the port drivers into its arcs
+most 5 ps. The largest difference measured in the views of release 3.0 is
+8 ps, against 7 ps in release 2.0 and releases 1.1 to 1.3 (18 ps in release
+1.0), which leaves room for a changed layout. A model that counts the port drivers into its arcs
 differs by 0.18 to 0.31 ns.
 
-.. list-table:: View against flat block, worst slack (ns), views of release5
+.. list-table:: View against flat block, worst slack (ns), views of release 3.0
    :header-rows: 1
 
    * - Group
@@ -229,55 +240,55 @@ differs by 0.18 to 0.31 ns.
      - Fast setup
      - Fast hold
    * - ``hit*``
-     - 1.525 / 1.520
-     - 0.356 / 0.362
-     - 3.540 / 3.536
-     - 0.095 / 0.099
+     - 1.384 / 1.380
+     - 0.303 / 0.308
+     - 3.462 / 3.459
+     - 0.077 / 0.080
    * - ``cand_*`` inputs
-     - 1.689 / 1.684
-     - 0.611 / 0.617
-     - 3.017 / 3.014
-     - 0.214 / 0.219
+     - 1.162 / 1.157
+     - 0.268 / 0.273
+     - 2.808 / 2.805
+     - 0.089 / 0.093
    * - ``cand_ready``
-     - 2.149 / 2.156
-     - 0.984 / 0.979
-     - 3.214 / 3.219
-     - 0.302 / 0.299
+     - 1.436 / 1.442
+     - 1.553 / 1.549
+     - 3.005 / 3.010
+     - 0.472 / 0.469
    * - ``res_*``
-     - 3.220 / 3.227
-     - 0.321 / 0.316
-     - 3.907 / 3.912
-     - 0.080 / 0.077
+     - 3.168 / 3.174
+     - 0.319 / 0.314
+     - 3.900 / 3.905
+     - 0.079 / 0.076
    * - ``apb_*`` inputs
-     - 7.795 / 7.791
-     - 0.361 / 0.366
-     - 8.959 / 8.956
-     - 0.115 / 0.118
+     - 7.160 / 7.154
+     - 0.374 / 0.381
+     - 8.721 / 8.718
+     - 0.118 / 0.123
    * - ``apb_*`` outputs
-     - 8.992 / 8.998
-     - 0.405 / 0.401
-     - 9.449 / 9.452
-     - 0.128 / 0.126
+     - 8.865 / 8.872
+     - 0.415 / 0.410
+     - 9.409 / 9.414
+     - 0.132 / 0.128
    * - ``bist_*`` inputs
-     - 1.063 / 1.059
-     - 0.288 / 0.294
-     - 2.757 / 2.754
-     - 0.073 / 0.078
+     - 0.687 / 0.682
+     - 0.441 / 0.447
+     - 2.596 / 2.593
+     - 0.093 / 0.097
    * - ``bist_*`` outputs
-     - 1.627 / 1.634
-     - 0.398 / 0.393
-     - 3.377 / 3.382
-     - 0.081 / 0.077
+     - 1.342 / 1.349
+     - 0.820 / 0.815
+     - 3.271 / 3.275
+     - 0.232 / 0.229
    * - ``scan_in``
-     - 2.327 / 2.322
-     - 0.347 / 0.353
+     - 2.354 / 2.350
+     - 0.310 / 0.317
      - 3.301 / 3.298
-     - 0.069 / 0.074
+     - 0.052 / 0.056
    * - ``scan_out``
-     - 2.635 / 2.641
-     - 0.424 / 0.419
-     - 3.686 / 3.691
-     - 0.101 / 0.098
+     - 1.315 / 1.321
+     - 0.662 / 0.656
+     - 3.260 / 3.264
+     - 0.185 / 0.183
 
 Pins and layers
 ---------------
@@ -289,11 +300,11 @@ Pins and layers
    * - Edge
      - Pins
    * - West
-     - Hit links 0 and 1 at the height of the upper pin channel, links 2 and 3 at the lower one
+     - Hit links 0 and 1 in channel A (die y 990.6 to 1,111.7 um), links 2 and 3 in channel B (y 400.9 to 522.0 um), 1.26 um apart
    * - East
-     - ``cand_valid``, ``cand_data``, ``cand_ready``, ``res_valid`` and ``res_data``
+     - ``cand_valid``, ``cand_data``, ``cand_ready``, ``res_valid`` and ``res_data`` at the middle of the edge, 1.26 um apart
    * - North
-     - Station BIST bus and ``bist_en`` west of the road table, and APB with ``pclk`` and ``presetn``, the road-table BIST bus, scan, ``clk_core`` and ``rst_core_n`` east of it
+     - East of the road table only, 0.96 um apart, west to east: ``bist_en`` and the station BIST bus (die x 807.8 to 1,014.2 um), the road-table BIST bus (1,083.4 to 1,277.3), APB with ``pclk`` and ``presetn`` (1,346.4 to 1,425.1), scan (1,494.2 to 1,510.6), then ``clk_core`` and ``rst_core_n`` (1,578.7 and 1,579.7)
 
 Signal pins are on Metal2 to Metal5. The block routes its signals on
 Metal1 to Metal5 and has its power grid on Metal5 and TopMetal1. The supply
@@ -303,8 +314,11 @@ which connects to the supply pins with TopVia2 where its TopMetal2 straps
 cross them. The chip may route its own signals over the block on
 TopMetal2 only.
 
-The outline is fixed at RTL freeze and will not grow, so you can place the
-neighbouring blocks against it from then on.
+Every bus runs in bit order along its edge: from south to north on the
+west and east edges, and from west to east on the north edge. No pin sits
+above a macro or beside one. ``flow/pins_release_3.0.tsv`` gives every pin's
+layer and rectangle in DEF units. The outline is the slot's and will not
+grow, so you can place the neighbouring blocks against it.
 
 Power
 -----
@@ -373,7 +387,7 @@ The block is delivered without metal or active fill, and its density was
 not checked against the kit's rules. Density is left to the chip's fill
 and the chip's density check. As delivered, the block's GDS has these
 global densities (the kit's density deck, run alone by ``make density``
-on the release 2.0 GDS of signoff6):
+on the release 3.0 GDS of square6, the layout of signoff7):
 
 .. list-table::
    :header-rows: 1
@@ -382,28 +396,28 @@ on the release 2.0 GDS of signoff6):
      - Density
      - Kit limits
    * - Activ
-     - 33.9%
+     - 33.8%
      - 35% to 55%
    * - GatPoly
-     - 22.6%
+     - 22.5%
      - at least 15%
    * - Metal1
      - 26.9%
      - 35% to 60%
    * - Metal2
-     - 16.8%
+     - 17.1%
      - 35% to 60%
    * - Metal3
-     - 20.1%
+     - 20.4%
      - 35% to 60%
    * - Metal4
-     - 20.1%
+     - 21.1%
      - 35% to 60%
    * - Metal5
-     - 10.2%
+     - 11.3%
      - 35% to 60%
    * - TopMetal1
-     - 11.9%
+     - 11.6%
      - 25% to 70%
 
 Your fill must bring every layer into its limits over the block, and must
@@ -478,13 +492,13 @@ netlist (``make final-sims``).
 Spare cells
 -----------
 
-The block holds 147 islands of spare cells for metal-only fixes, laid out
-before placement on a checkerboard of about 100 um over the standard-cell
-rows and kept off the bit-slice register sites. Each island holds one
+The block holds 164 islands of spare cells for metal-only fixes, laid out
+before placement on a checkerboard of about 98 um over the standard-cell
+rows and kept off the bit-slice register sites and the SRAM capture flops. Each island holds one
 ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``,
 ``sg13g2_mux2_1``, ``sg13g2_sdfrbpq_1`` and ``sg13g2_buf_2``, the kind of
-the clock tree's leaf buffers, and two ``sg13g2_tielo``: 1,176 cells and
-19,737 um2, counted apart from the logic in the README. Their names begin
+the clock tree's leaf buffers, and two ``sg13g2_tielo``: 1,312 cells and
+22,020 um2, counted apart from the logic in the README. Their names begin
 with ``spare``, followed by the island's grid row and column and the kind
 (``spare_6_8_xor2`` or ``spare_6_8_buf``, for example), so that a
 metal-only change can list them. Every spare input is tied low through a
