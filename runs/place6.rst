@@ -95,7 +95,7 @@ Fixing each capture flop as far east as its pin's 64 fF allows (place6d,
 250 um of wire) improved slack but left the west-side overflow: gather
 logic still came to the channels' west ends. Routability-driven placement
 (place6f) saw no congestion in its own estimate, which does not follow the
-detour round the column (``GPL-0047``: top 1% at 1.145 of the target), and
+detour round the column (its most congested 1% at 1.145 of the target), and
 gave the same placement as place6d, so it was stopped after detailed
 placement. Soft blockages over the parts of channels A, B and C farther
 than 340 um from their east mouths (place6e) removed the overflow: 5 tracks
