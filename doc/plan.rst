@@ -2483,6 +2483,16 @@ The goals in ``signoff/fedaia_tof.toml`` follow: cell area at most
 against release 2.0's +0.064 ns. Full layouts of one RTL have varied by
 about 10k um2, so the cell area goal has little margin.
 
+Against the layout of square6 (the record run signoff7), the logic holds
+733,077 um2 against 735,418 estimated, the hold delay cells 8,417 um2
+(725 cells) against 9,104, and the spares 22,020 um2 (164 islands) against
+21,080 (157), 763,514 um2 in all. Before the recovery of setup slack on
+the routed layout the logic held 736,332 um2 and the total 766,771 um2,
+over the goal (square3): the estimate had foreseen the longer branch,
+BIST nets and capture nets, but not the 914 um2 more of repair buffers
+that the new floorplan needed, nor the seven islands that the wider
+channel C added.
+
 References
 ----------
 
