@@ -263,80 +263,80 @@ passed in the sign-off run that the README names.
      - Lanes at release 2.0's 600 um width leave a 19.6 um east strip, about 30.7k um2 of rows, where the queue's 617 flops and the decision's flops alone take 51.8k um2
      - high
      - The lane width follows from the bit-slice map: 21 slots of 18.24 um at 6 rows a bit, lanes at x 999.36 to 1,399.68 and an east strip of 170 um. A band keeps at least 4 rows a bit, and the bit-slice stage refuses fewer (plan, section Lane bands and east strip)
-     - Global placement runs place6a to place6e, and the bit-slice report (2,080 of 2,080 registers within 2 um) on the record run's routed layout
-     - open
+     - Global placement runs place6a to place6e, and the bit-slice report (2,080 of 2,080 registers within 2 um) on signoff7's routed layout
+     - passes
    * - P2
      - The road table and its halo cover the north edge from x 0 to 790, so station BIST nets enter the corridor across channel C's mouth, and ``bist_st_ren`` to S3 grows from 1,362 to about 1,620 um on the class that set release 2.0's worst path
      - medium
      - The corridor starts below the road table's halo, the station BIST pins take the west end of the north pins, and the S2 and S3 leads are taken from a routed release 3.0 run
-     - The routed timing of the BIST classes per SRAM with the leads chosen, in the record run and ``make sram-clocks``
-     - open
+     - The routed timing of the BIST classes per SRAM with the leads chosen, in signoff7 and ``make sram-clocks``
+     - passes
    * - P3
      - The frozen table starts from release 1.3's DEF and keeps pins and outline, and the pin stage reads release 1.3's table (``apb_paddr[0]`` at x 1,814, outside a 1,600 um die), so ``frozen`` fails and no SIGNOFF PASS is possible
      - medium
      - The frozen table starts from release 2.0's routed DEF and keeps the ports alone, with its reason, and the pin stage reads a table written from release 3.0's pin plan (``make pin-table``)
-     - Sign-off's frozen check on the record run, and ``make release-2.0`` with its DEF check
-     - open
+     - Sign-off's frozen check in signoff7, and ``make release-2.0`` with its DEF check
+     - passes
    * - P4
      - 414 rows give 56.09% for release 1.3's netlist, not 56%
      - low
      - 415 rows: core 1,569.60 x 1,568.70 um, 55.95%, die 1,600.32 x 1,598.94 um, 969 um2 under the die area limit
      - The floorplan log and the floorplan check's utilization, and ``make floorplan-cases``
-     - open
+     - passes
    * - P5
      - S3's clock pin lies at x 328 in channel B, at least 1,610 um of route from a root at x 800 on the north edge, not about 1,300 um
      - low
      - The branch is estimated from the real distance, 4 to 6 repeaters at the 400 um pitch (plan, section Clock tree)
      - The tree log's branch and the SRAM arrivals of the routed layout (``make sram-clocks``)
-     - open
+     - passes
    * - P6
      - Nothing holds an SRAM's capture flops and input delay cells near its pins: release 2.0's trial1 had the road table's ``A_DOUT[40]`` at 66.34 fF against 64 fF
      - high
      - The bit-slice stage fixes every read pin's capture flop within 250 um of wire of its pin, and each hold repair moves a delay cell that alone drives an SRAM input to within 40 um of it (plan, section SRAM pin neighbours)
-     - The stage logs (``sram pins:`` lines) and sign-off's capacitance and slew checks on the record run
-     - open
+     - The stage logs (``sram pins:`` lines) and sign-off's capacitance and slew checks in signoff7
+     - passes
    * - P7
      - Release 2.0 met its cell area goal by giving the SRAM class the register margin on the global routes, and fast-corner hold fell from +0.109 to +0.064 ns with it
      - medium
      - The hold margins by class are set from the hold gap measured on the release 3.0 layout, not from the cell area goal
-     - ``make hold-gap`` on the first routed release 3.0 layout, and fast-corner hold by class in the record run
-     - open
+     - ``make hold-gap`` on the first routed release 3.0 layout, and fast-corner hold by class in signoff7
+     - passes
    * - P8
      - The gather, about 0.33 mm2 of cells, has 0.45 mm2 of rows between the corridor and the lanes and above and below them, near 0.9 at the placement density of 0.62, while the east strip's flops need about a third of its 0.27 mm2
      - high
      - None in the plan: the regions are not fences, and global placement spreads the gather into the east strip and the rows south of S3. A strip of 90 um was tried and made the lanes' own paths 0.6 ns slower, so the strip stays at 170 um
-     - Runs place6a and place6c, and setup on the record run
-     - open
+     - Runs place6a and place6c, and setup in signoff7
+     - passes
    * - P9
      - Channel C's east mouth, 82.6 um high, is the only way out for at least 250 road-table nets, 63 to 71% of its tracks before local wiring
      - high
      - Channel C is 120 um wide, and soft blockages keep the placer's logic out of the channels' closed ends, which leaves the mouths to the nets that must pass
-     - Global routes of place6a, place6b and place6e (overflow 1,923, 1,141 and 5 tracks), and the record run's routing
-     - open
+     - Global routes of place6a, place6b and place6e (overflow 1,923, 1,141 and 5 tracks), and signoff7's routing
+     - passes
    * - P10
      - With ``clk_core`` east of 520 other north pins, S3 is at least 1,869 um of route from the root, and the branch could take 7 to 8 stages, making S2 and S3 late against their 0.30 ns lead
      - medium
      - The branch routes turn once from the root or from a point it already reaches, and each SRAM's stages are tuned one at a time until the arrival is within 0.06 ns of its aim. The tree stage stops otherwise
-     - The tree logs of place6c (stopped on S3) and place6e (10 repeaters, every SRAM within 0.06 ns of its aim), and ``make sram-clocks`` on the record run
-     - open
+     - The tree logs of place6c (stopped on S3) and place6e (10 repeaters, every SRAM within 0.06 ns of its aim), and ``make sram-clocks`` in signoff7
+     - passes
    * - P11
      - Moving a delay cell next to its SRAM pin after the routed hold repair changes the path by about 0.05 ns, past the routed margin of 0.02 ns
      - medium
      - The routed hold stage repairs, moves the cells, and repairs once more before it routes the changes
-     - The hold stage log and sign-off's fast-corner hold on the record run
-     - open
+     - The hold stage log and sign-off's fast-corner hold in signoff7
+     - passes
    * - P12
      - No release 3.0 goal was set, and the new lattice alone takes 1,343 of the 1,484 um2 that release 2.0 had under its goal
      - medium
      - The goals were set from the plan's estimate before the first release 3.0 layout run (plan, section Estimate and goals)
-     - The goals in sign-off's configuration against the record run's figures
-     - open
+     - The goals in sign-off's configuration against signoff7's figures
+     - passes
    * - P13
      - The outline cases of the floorplan stage lie about 19 um beyond each bound, so a rounding error in the check would pass them
      - low
      - Cases one site wider than the slot and one row over the die area limit are added
      - ``make floorplan-cases``
-     - open
+     - passes
    * - P14
      - Several figures of the plan were wrong: rows above and below the lanes, the route to S3, the decision's flops, the pin slots and the TopMetal1 strap count
      - low

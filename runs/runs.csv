@@ -93,3 +93,4 @@ square3,sq3,final and sign-off slack clocks power (shared SRAM branch; power 40.
 square4,sq4,final and sign-off slack clocks power (power recovery on the global routes at 0.75 ns; setup under its goal),0.394,0.00,0.091,5,0,764946,59.1
 square5,sq5,13_hold (recovery at 0.90 ns on the global routes; nothing recovered; stopped),,,,5,,,59.2
 square6,sq6,final and sign-off slack clocks power (power recovery on the routed layout at 0.55 ns),0.641,0.00,0.094,5,0,763514,59.1
+signoff7,s7,signoff (SIGNOFF PASS; record written),0.641,0.00,0.094,5,0,763514,59.3
