@@ -339,21 +339,24 @@ chip's budget, because the drop in the chip's grid and the drop in the
 block add. The chip's grid, from the pads to the block's pins, must keep
 its own drop within the chip budget minus the block's 3%. The block's
 analysis feeds every TopMetal1 strap along its whole length, as if the
-chip's TopMetal2 grid reached it everywhere, and measures 0.847 mV on VDD
-and 0.937 mV on VSS (0.078%) at the workload's 40.3 mW (sign-off run
-signoff6, release 2.0). A chip grid that lands on the straps at a coarse
+chip's TopMetal2 grid reached it everywhere, and measures 0.956 mV on VDD
+and 0.535 mV on VSS (0.080%) at the workload's 40.8 mW (sign-off run
+signoff7, release 3.0; release 2.0 had 0.847 and 0.937 mV). In the square
+outline the straps start 25 um from the core's west edge (die x 40.36 um)
+and alternate every 50 um, 15 of VDD and 16 of VSS, where release 2.0 had
+19 and 19 at other x positions. A chip grid that lands on the straps at a coarse
 pitch moves part of the drop into the block, so tell the block's owners
 before you widen it.
 
 The grid meets the DC current density limits of the technology LEF, read
 per um of width for the metals and per cut for the vias. The worst ratio of
 current to limit on each layer is given below, from
-``scripts/check_current_density.py`` on the drop analysis of signoff6
-(release 2.0), the larger of VDD and VSS. Releases 1.1 to 1.3 read 0.412
-on Metal1, where a ``buf_16`` clock leaf stood at the west end of a rail
-fed from one side. Each TopMetal1 strap delivers at most 3.1 mA, well
-within its limit wherever you feed it, and one TopVia2 cut (10 mA) can
-carry it.
+``scripts/check_current_density.py`` on the drop analysis of signoff7
+(release 3.0), the larger of VDD and VSS. Release 2.0 read 0.291 on
+Metal1, and releases 1.1 to 1.3 read 0.412, where a ``buf_16`` clock leaf
+stood at the west end of a rail fed from one side. Each TopMetal1 strap
+delivers at most 4.1 mA, well within its limit wherever you feed it, and
+one TopVia2 cut (10 mA) can carry it.
 
 .. list-table::
    :header-rows: 1
@@ -363,22 +366,22 @@ carry it.
      - Ratio
    * - Metal1
      - Cell supply pins and rails
-     - 0.291
+     - 0.337
    * - Via1 to Via4
      - Rail via stacks
-     - 0.016
+     - 0.012
    * - Metal2 to Metal4
      - Via stack pads, SRAM supply pins on Metal4
      - 0.061
    * - Metal5
      - Via stack pads and SRAM straps
-     - 0.006
+     - 0.004
    * - TopVia1
      - Rail via stacks
-     - 0.011
+     - 0.008
    * - TopMetal1
      - Strap, all the current that it delivers
-     - 0.034
+     - 0.046
 
 Fill and density
 ----------------

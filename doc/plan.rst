@@ -2360,8 +2360,11 @@ TopMetal1 straps 6 um wide at 100 um for each net running north to south,
 and Metal5 straps across each SRAM. The rail term allows a TopMetal1 pitch
 of about 2.6 mm at the workload's current density, so the drop does not
 set the pitch. The straps start 25 um from the core's west edge and
-alternate every 50 um, so the 1,569.6 um core takes 31 straps, 16 of VDD
-and 15 of VSS, where release 2.0's 1,893 um took 19 and 18. Release 2.0's drop was 0.078%.
+alternate every 50 um, so the 1,569.6 um core takes 31 straps, 15 of VDD
+and 16 of VSS, where release 2.0's 1,893 um took 19 of each. The drop is
+0.956 mV (0.080%) on VDD and 0.535 mV on VSS, and the worst ratio of
+current to the DC limit is 0.337, on the cells' Metal1 supply pins
+(signoff7). Release 2.0's drop was 0.078%.
 
 Scan chains and spares
 ^^^^^^^^^^^^^^^^^^^^^^
