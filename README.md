@@ -18,37 +18,47 @@ lattice are laid out afresh. The RTL, the ports and the testbench are
 unchanged. Release 2.0 stays buildable with `make release-2.0` and is the
 released design until release 3.0 is signed off.
 
-Release 3.0 status: see [Status](#status). Its figures come from the
-layout run square6 (commit `e2b7c76`, record [runs/square.rst](runs/square.rst));
-the whole sign-off of that commit on a clean checkout is signoff7.
+Release 3.0 is signed off. The whole sign-off run `signoff7` (`make
+signoff` with `--record` on a clean checkout of commit `e2b7c76`, record
+[runs/signoff7.rst](runs/signoff7.rst)) ended in `SIGNOFF PASS`, and every
+own check of the project passed after it. Its layout is that of the
+layout run square6 (record [runs/square.rst](runs/square.rst)). The
+release run with the release bars and the hand-off views is release6 (see
+[Status](#status)).
 
-![Routed layout of release 3.0: road table in the north-west corner, station memories below it, gather and fit lanes east of them](runs/floorplan3.png)
+![Routed layout of release 3.0: road table in the north-west corner, station memories below it, gather and fit lanes east of them](runs/signoff7.png)
 
 ## Targets and results
 
-Release 3.0's figures come from square6, with sign-off's slack, clock and
-power checks on its routed DEF. Release 2.0 is commit `5003b69` (runs
+Release 3.0's figures come from signoff7 (commit `e2b7c76`). Release 2.0 is commit `5003b69` (runs
 `signoff6` and `release5`, signed off), release 1.3 is commit `1a719fe`
 (not signed off: sign-off's equivalence proof left 125 lane registers
 undecided), and release 1.1 is commit `ac07c33` (open on its cell area
 goal). Releases 1.0 (`5b9efa6`) and 1.2 (`3266600`) are described in their
 run records.
 
-| Target | Specification or goal | Release 1.1 (signoff3) | Release 2.0 (signoff6) | Release 3.0 (square6) |
+| Target | Specification or goal | Release 1.1 (signoff3) | Release 2.0 (signoff6) | Release 3.0 (signoff7) |
 |---|---|---|---|---|
 | Setup, func, slow corner with 5% OCV | met at 8.316 ns; goal at least +0.45 ns | +0.788 ns | +0.880 ns | +0.641 ns |
-| Hold, fast corner | met | +0.118 ns | +0.064 ns | +0.094 ns |
-| Power on the workload run (goal) | at most 41.0 mW | 39.7 mW | 40.3 mW | 40.81 mW |
+| Hold, slow corner with OCV / fast corner | met | +0.262 / +0.118 ns | +0.290 / +0.064 ns | +0.313 / +0.094 ns |
+| Setup, shift (40 ns) | met | +6.647 ns | +6.728 ns | +6.663 ns |
+| Power on the workload run (goal) | at most 41.0 mW | 39.7 mW | 40.3 mW | 40.81 mW (clock trees 7.50) |
 | Cell area (goal, the plan's estimate) | release 3.0: at most 765,602 um² | 741,516 um² | 761,081 um² | 763,514 um², 22,020 of it spares |
 | Die, aspect | slot at most 1,600.32 um wide, at most 2,559,785 um² | 1,923.84 x 1,330.56 um, 1.456 | the same | 1,600.32 x 1,598.94 um, 1.001 |
 | Utilization at the outline's fixing | 56% | 55.9% | 55.9% | 55.95% (415 rows) |
-| Ports against release 2.0 | unchanged (`frozen`) | | | unchanged (square1) |
-| Throughput, latency | at most 41 and 72 cycles | 41, 69 | 41, 69 | 41, 69 (square1) |
-| Fit-lane registers at their bit-slice sites | within 2 um | 2,080 of 2,080 | 2,080 of 2,080 | 2,080 of 2,080 (square1) |
-| Clock skew, port skew | sign-off's limits | 0.397, 0.220 ns | 0.231, 0.082 ns | 0.287, 0.155 ns (square3) |
-| Static IR drop | 3% per rail | 0.062% | 0.078% | passes (square1) |
-| DRC, LVS, antennas | clean | 0, match, 0 | 0, match, 0 | 0, match, 0 (square1) |
-| Spare reach, every kind over every row | 110 um | | 99.0 to 106.7 um | 99.8 to 100.0 um (square1) |
+| Placed cells | | 44,771 | 46,078 | 46,392, 1,312 of them spares |
+| Ports against release 2.0 | unchanged (`frozen`) | | | unchanged |
+| Throughput, latency | at most 41 and 72 cycles | 41, 69 | 41, 69 | 41, 69 |
+| Fit-lane registers at their bit-slice sites | within 2 um | 2,080 of 2,080 | 2,080 of 2,080 | 2,080 of 2,080 at 0.000 um |
+| Clock skew, port skew, clock slew at typical | sign-off's limits (slew 150 ps) | 0.397, 0.220 ns | 0.231, 0.082 ns, 96 ps | 0.284, 0.151 ns, 97 ps |
+| Static IR drop | 3% per rail | 0.062% | 0.078% | 0.080% (0.956 mV) |
+| DC current density, supply grid | technology LEF limits | worst ratio 0.412 | 0.291 | 0.337 |
+| DRC (with the kit's extra rules), LVS, antennas | clean | 0, match, 0 | 0, match, 0 | 0, match, 0 |
+| Equivalence with the RTL | proved | proved | proved | proved |
+| Mutants caught all / control, coverage lines / branches | 85% / 70%, 90% | 100 / 100%, 99.4 / 99.3% | 100 / 100%, 99.4 / 99.4% | 100 / 100%, 99.4 / 99.4% |
+| Spare reach, every kind over every row | 110 um | | 99.0 to 106.7 um | 99.8 to 100.0 um |
+| Scan shift through every chain | every flop on a chain, spares apart | 6,098 flops | 6,119 | 6,119 (chains of 861 or 862 and 88) |
+| Control outputs known after reset | no X | none unknown | none unknown | none unknown |
 
 ## What release 3.0 changed
 
@@ -65,13 +75,19 @@ run records.
 
 ## Status
 
-Release 3.0 is not yet signed off. square6 passes every goal of sign-off's
-slack, clock and power checks, and square1, one step earlier on the same
-floorplan, passed every other sign-off check (DRC, LVS, antennas, drop,
-equivalence, frozen ports, bench, coverage and mutants), failing only the
-record comparison with release 2.0. The whole sign-off of square6's
-commit on a clean checkout (signoff7) and the release run follow.
-`signoff/pending` is empty.
+Closed: every sign-off check of release 3.0 in signoff7, its goals (setup
++0.641 ns against +0.45, power 40.81 mW against 41.0, cell area 763,514
+um² against 765,602), and the project's own checks of the targets that the
+sign-off command does not measure (floorplan, slot and scan targets, the
+floorplan stage's outline refusal, bit-slice placement, the pin table,
+the spare cells' reach, ties and open outputs, the clock leaves, current
+density, and the reset four-state and scan shift simulations). Each own
+check is seen to fail on a bad input kept in `tests/cases/`.
+`signoff/pending` is empty. `make release-1.0` to `make release-2.0` each
+rebuilt its release equal to the released layout. CI passed on a clean
+clone of `3140df4` in 1,549 s, over its 20-minute aim, with the record
+run sharing the machine; its bench, coverage and mutant runs took 1,306 s
+of it.
 
 Open, or not checked:
 
