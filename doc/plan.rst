@@ -2147,6 +2147,20 @@ sites wide and one of 420 rows.
 Macros and channels
 ^^^^^^^^^^^^^^^^^^^
 
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan after the bit-slice stage
+     - Routed block (signoff7)
+   * - .. image:: ../runs/floorplan3.png
+     - .. image:: ../runs/signoff7.png
+
+The pictures show the road table in the north-west corner, the station
+column below it, the capture flops at the channels' east ends, the
+bit-slice register sites of the two lanes and the spare islands, and then
+the placed block with the soft blockages over the channels' closed ends
+left nearly empty.
+
 S0 (685.49 um) and the road table (784.48 um) side by side on the north
 edge would take 1,483 um of the 1,570 um with their halos, and no pin can
 sit above a macro. The 522 north pins would be left under 90 um of edge,
