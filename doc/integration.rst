@@ -129,7 +129,7 @@ Clock insertion
 The Liberty models give the clock insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core`` and
 ``pclk``. The table gives the rising edge at the first entry of each table,
-in the views of release 3.0, with release 2.0's (release5) beside them.
+in the views of release6 (release 3.0), with release 2.0's (release5) beside them.
 ``clk_core`` enters at x 1,563 um, at the north-east end of the pins, and
 its minimum is 0.10 ns lower at the slow corner than in release 2.0,
 because the SRAM branch starts earlier on the tree's root net. Balance the
@@ -183,7 +183,7 @@ earliest and the latest register, and the midpoint of the two is not the
 mean. To apply the budgets to a model, add the arrival of the reference
 register to each budget. These times run from the clock edge at the input
 of the port's ``sg13g2_buf_4`` and are printed by ``make view-checks``;
-the table gives them from the views of release 3.0.
+the table gives them from the views of release6 (release 3.0).
 
 .. list-table::
    :header-rows: 1
@@ -226,12 +226,12 @@ makes the ``clk_core`` driver about 10 ps slower. An input whose port drives
 a long wire, as ``scan_in[0]`` did to a buffer that placement repair had put
 at its chain's first flop, differs by up to 44 ps, which is why every input
 gets its buffer at the pin. Reading the tables between their points adds at
-most 5 ps. The largest difference measured in the views of release 3.0 is
+most 5 ps. The largest difference measured in the views of release6 (release 3.0) is
 8 ps, against 7 ps in release 2.0 and releases 1.1 to 1.3 (18 ps in release
 1.0), which leaves room for a changed layout. A model that counts the port drivers into its arcs
 differs by 0.18 to 0.31 ns.
 
-.. list-table:: View against flat block, worst slack (ns), views of release 3.0
+.. list-table:: View against flat block, worst slack (ns), views of release6
    :header-rows: 1
 
    * - Group
@@ -390,7 +390,7 @@ The block is delivered without metal or active fill, and its density was
 not checked against the kit's rules. Density is left to the chip's fill
 and the chip's density check. As delivered, the block's GDS has these
 global densities (the kit's density deck, run alone by ``make density``
-on the release 3.0 GDS of square6, the layout of signoff7):
+on the release 3.0 GDS of signoff7 and release6):
 
 .. list-table::
    :header-rows: 1

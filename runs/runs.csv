@@ -94,3 +94,4 @@ square4,sq4,final and sign-off slack clocks power (power recovery on the global 
 square5,sq5,13_hold (recovery at 0.90 ns on the global routes; nothing recovered; stopped),,,,5,,,59.2
 square6,sq6,final and sign-off slack clocks power (power recovery on the routed layout at 0.55 ns),0.641,0.00,0.094,5,0,763514,59.1
 signoff7,s7,signoff (SIGNOFF PASS; record written),0.641,0.00,0.094,5,0,763514,59.3
+release6,rel6,signoff (release bars: SIGNOFF PASS) and views,0.641,0.00,0.094,5,0,763514,59.3

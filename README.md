@@ -23,8 +23,13 @@ signoff` with `--record` on a clean checkout of commit `e2b7c76`, record
 [runs/signoff7.rst](runs/signoff7.rst)) ended in `SIGNOFF PASS`, and every
 own check of the project passed after it. Its layout is that of the
 layout run square6 (record [runs/square.rst](runs/square.rst)). The
-release run with the release bars and the hand-off views is release6 (see
-[Status](#status)).
+release run `release6` (`make signoff` with the release bars, then `make
+views`, on a clean checkout of commit `fe251fa`, record
+[runs/release6.rst](runs/release6.rst)) rebuilt release 2.0 equal to the
+released layout, gave signoff7's figures, DEF and GDS again with `SIGNOFF
+PASS`, compared signoff7's record, and wrote every view and read each back:
+the timing views agree with the flat block within 8 ps (integration notes,
+section Hand-off views).
 
 ![Routed layout of release 3.0: road table in the north-west corner, station memories below it, gather and fit lanes east of them](runs/signoff7.png)
 
