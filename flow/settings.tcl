@@ -137,11 +137,11 @@ set lane_element_width {
 set slot_spacing 2
 
 # SRAM pin neighbours
-# Capture flops and input delay cells go on the first rows outside the halo
-# that face the pin, capture flops on the first sram_pin_row_count and input
-# cells on any row within their reach. A read pin allows 64 fF, about 350 um of wire at
-# wire_capacitance, so a capture flop keeps within 250 um of wire of its
-# pin. An input cell within sram_input_reach of its pin stays.
+# Capture flops go on the first sram_pin_row_count rows outside the halo on
+# the side of the macro's pins, as far towards the channel's open east end
+# as 250 um of wire from the pin allows. A read pin allows 64 fF, about
+# 350 um of wire at wire_capacitance. Input delay cells go on any row within
+# sram_input_reach of their pin, and one already that close stays.
 set sram_pin_row_count 4
 set sram_capture_reach 250.0
 set sram_input_reach 40.0
@@ -165,8 +165,9 @@ set cts_leaf_buffer sg13g2_buf_2
 set cts_max_slew 0.16
 
 # SRAM clock branch
-# Each SRAM clock leads the register mean by at most its own value on the
-# routed layout. A lead gives the SRAM's read paths and its input hold what
+# The tree aims each SRAM clock ahead of the register mean by its lead plus
+# sram_lead_routing, and routing takes part of that back, so the routed
+# leads came out 0.41 to 0.47 ns for 0.45 ns (square6). A lead gives the SRAM's read paths and its input hold what
 # it takes from the setup of its BIST and write paths, and a station's lead
 # is the routed lead plus its worst BIST or write slack less 0.55 ns (the
 # 0.45 ns goal and 0.10 ns to spare), at most the plan's 0.5 ns window less
