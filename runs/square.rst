@@ -81,7 +81,10 @@ Area recovery
 -------------
 
 square4 to square6 give the setup slack beyond a margin back as smaller
-cells (``repair_timing -recover_power``). square4 does it on the global
+cells (``repair_timing -recover_power``). square4 and square5 ran from
+changes to ``flow/route.tcl`` and ``flow/settings.tcl`` on top of
+``b6b549d`` that were not committed, since neither was kept. square4 does
+it on the global
 routes with a margin of 0.75 ns: 693 cells became smaller and the cell
 area fell to 764,946 um2, but sign-off setup fell to +0.394 ns, under the
 goal. Its worst path runs from ``u_gather.issue_select_q[27]`` through a

@@ -35,7 +35,9 @@ section Hand-off views).
 
 ## Targets and results
 
-Release 3.0's figures come from signoff7 (commit `e2b7c76`). Release 2.0 is commit `5003b69` (runs
+Release 3.0's figures come from signoff7 (commit `e2b7c76`). Later
+commits change documents, run records, check cases and one comment of the
+layout settings, and leave every setting and script as `e2b7c76` has them. Release 2.0 is commit `5003b69` (runs
 `signoff6` and `release5`, signed off), release 1.3 is commit `1a719fe`
 (not signed off: sign-off's equivalence proof left 125 lane registers
 undecided), and release 1.1 is commit `ac07c33` (open on its cell area
