@@ -13,7 +13,7 @@ def = "$routed_def"
 gds = "build/pnr/final.gds"
 
 # Release 3.0 goals: release 1.3's RTL laid out in the square slot
-# Set from the plan's estimate (Release 3.0, Estimate and goals) before the
+# Set from the plan's estimate (section Estimate and goals) before the
 # first release 3.0 layout run.
 [[goal]]
 figure = "setup_slack_ns"
