@@ -196,13 +196,13 @@ passed in the sign-off run that the README names.
    * - T11
      - Spares beyond the planned reach of 110 um. The load and read-back muxes of the mode sit 160 um from the register unit, and the mode register drives the decision unit 410 um away, so the mode's wire reaches 575 um. The window buffer drives the window compare's 375 um wire. A spare so far out could miss setup or the slew limit with no cell left to mend it
      - low
-     - Each spare is the nearest of its kind to the pins it joins (plan, section Release 1.3 ECO). The register paths have over 6 ns to spare, the mode is quasi-static, and the buffer replaces a weaker driver on that wire. ``make spares-check`` gives each used spare's farthest joined pin
+     - Each spare is the nearest of its kind to the pins it joins (release history, section Spares chosen). The register paths have over 6 ns to spare, the mode is quasi-static, and the buffer replaces a weaker driver on that wire. ``make spares-check`` gives each used spare's farthest joined pin
      - ``make spares-check`` (used spares and their reach), the ECO timing stage's limit check on every changed net, sign-off slack and electrical
      - passes
    * - S1
      - A 0.45 ns SRAM lead costs 0.34 ns of setup over release 1.1's 0.11 ns. On release 1.1's worst path (+0.788 ns, a BIST path into S2 or S3) that leaves +0.448 ns, under the +0.45 ns goal, and earlier layouts had that path at +0.28 to +0.69 ns
      - high
-     - Each SRAM's lead is set from the new layout's own BIST, write and read slack, keeping the setup goal with about 0.1 ns to spare: 0.45 ns for S0, S1 and the road table, 0.30 ns for S2 and S3. The hold-cell estimate is rescaled to those leads (plan, section Clock tree and SRAM branch)
+     - Each SRAM's lead is set from the new layout's own BIST, write and read slack, keeping the setup goal with about 0.1 ns to spare: 0.45 ns for S0, S1 and the road table, 0.30 ns for S2 and S3. The hold-cell estimate is rescaled to those leads (release history, section Clock tree and SRAM branch)
      - Runs clock1 to clock6 (leads and slack per SRAM, hold cells by class before and after), the tree log of the record run, and sign-off setup in signoff6
      - passes
    * - S2
@@ -214,13 +214,13 @@ passed in the sign-off run that the README names.
    * - S3
      - On release 1.2's lattice 30 points fall in the lane bands and 8 put a 16.8 um spare flop over a bit-slice register slot (9.1 um between columns), so either a register moves more than 2 um or the placement is illegal
      - high
-     - Lane-band points move into rows that the bit-slice map leaves empty, and every island is checked against the bit-slice sites. The reach is checked on the floorplan before the first layout (plan, section Spare cells at placement)
+     - Lane-band points move into rows that the bit-slice map leaves empty, and every island is checked against the bit-slice sites. The reach is checked on the floorplan before the first layout (release history, section Spare cells at placement)
      - Run spares1 (36 points in the lane bands, 12 moved off a register site, reach on the floorplan), the bit-slice report (2,080 of 2,080 registers within 2 um) and ``make spares-check`` at 110 um on the record run's layout
      - passes
    * - S4
      - A cap of release 1.3's 758,185 um2 leaves no room: the islands, their clock buffers and the window logic synthesized outweigh what the SRAM branch saves, and full layouts of one RTL have varied from 740.7k to 751.4k um2
      - high
-     - The cell area goal is the plan's estimate, a sum with the spares apart, set before the first release 2.0 layout run: 762,565 um2 (plan, section Estimate and goals)
+     - The cell area goal is the plan's estimate, a sum with the spares apart, set before the first release 2.0 layout run: 762,565 um2 (release history, section Release 2.0 goals)
      - The goal in sign-off's configuration against signoff6's figure. layout1 missed it by 27 um2, and layout2 met it with the SRAM class at the register hold margin on the global routes
      - passes
    * - S5

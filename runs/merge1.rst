@@ -32,7 +32,7 @@ merge2 and merge2c
 The margin at the SRAM clock pins was lowered to 0.15 ns before routing,
 and the routed hold stage, which times extracted wires within 0.012 ns of
 sign-off, adds what the paths still need (it added 22 cells in merge2c).
-The plan's section Hold repair margins gives the reasoning.
+The release history's section Release 1.1 hold repair gives the reasoning.
 
 merge3 and merge4
 -----------------

@@ -134,8 +134,9 @@ scan data inputs (3,071 of 4,152), where a chain runs from one flop
 straight into the next. The broadcast of road coefficients and hit
 products to both lanes is not a large share: 833 repair buffers serve the
 hit-select control and the road coefficient and alignment registers that
-feed every lane. The plan's size table (Fedaia-TOF design plan, section
-Size by unit) now gives these figures and each unit's synthesized size.
+feed every lane. The release history (Fedaia-TOF release history, section Cells added in
+layout) gives these figures, and the plan (Fedaia-TOF design plan, section
+Size by unit) each unit's synthesized size.
 
 Not checked
 -----------

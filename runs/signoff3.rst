@@ -84,7 +84,7 @@ lines left out).
      - 3.06 m
 
 The clock skew doubled with the smaller leaf buffers and the later SRAM
-clocks of stations S2 and S3 (plan, section Clock tree), and the port skew
+clocks of stations S2 and S3 (release history, section Release 1.1 clock tree), and the port skew
 with it. Both stay within sign-off's limits, and hold is met at every
 corner. The worst current density ratio rose on the Metal1 cell pins; its
 cause was not analysed. The typical corner of the hand-off views and the

@@ -82,7 +82,7 @@ routed layout (``make sram-clocks``, the flow's extraction) they arrive at
 mean of 1.801 ns there. Both skews are below release 1.1's (0.397 and
 0.220 ns) and release 1.3's (0.451 and 0.269 ns). In release 1.1 the ends
 were ``scan_lockup_1`` (1.490 ns) and the register unit's sinks behind a
-``buf_2`` on a trunk net (1.886 ns, plan section Release 1.1 clock tree),
+``buf_2`` on a trunk net (1.886 ns, release history, section Release 1.1 clock tree),
 and in release 1.3 (release4) ``scan_lockup_1`` (1.493 ns) and
 ``u_regs.t0_min_q[8]`` on its spare-mux leaf (1.944 ns). A lockup latch
 still sets the early end, while the trunk now takes ``buf_4`` and larger

@@ -24,7 +24,7 @@ Fix
 ---
 
 The scan swap now keeps the tie nets and ``scan_en`` whole, and the stitch
-step replaces them (Fedaia-TOF design plan, section Scan). Each SRAM pin gets
+step replaces them (Fedaia-TOF design plan, section Scan chains). Each SRAM pin gets
 a tie cell of its own, and the cell pins get one tie for up to eight pins in
 a run along a Hilbert curve. ``scan_en`` gets a tree of at most eight loads
 for each buffer, sized from the Liberty limits less 25%. The new nets and

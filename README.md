@@ -73,7 +73,7 @@ run records.
 |---|---|
 | Core of 3,270 sites by 415 rows; the floorplan stage refuses a die wider than the slot or larger than the die area limit | the chip's new slot (plan, section Outline) |
 | Road table in the north-west corner over channel C of 120 um | 80 um overflowed at its mouth (place6a, place6b) |
-| Pins from release 3.0's own pin plan (`scripts/pin_plan.py`), every bus in bit order, none beside a macro | release 1.3's pins lie outside the new die (plan, section Pins) |
+| Pins from release 3.0's own pin plan (`scripts/pin_plan.py`), every bus in bit order, none beside a macro | release 1.3's pins lie outside the new die (plan, section Pins by edge) |
 | Lane bands from the bit-slice map, 6 rows a bit, x 999 to 1,400 um, east strip 170 um | plan, section Lane bands and east strip; a 90 um strip slowed the lanes (place6c) |
 | Capture flops of the SRAM read pins fixed within 250 um of wire; delay cells of SRAM inputs within 40 um | an SRAM pin load left to chance (plan, section SRAM pin neighbours) |
 | Soft blockages over the channels' closed ends | nets between channels ran round the column (place6e) |
