@@ -199,12 +199,13 @@ set sram_max_stages 12
 set sram_lead_tolerance 0.06
 
 # Hold margins of the repairs by class
-# Each margin covers the largest gap between the stage's hold slack and
-# sign-off's at the fast corner, over the endpoints within 0.3 ns of a
-# repair, measured on the release 3.0 layout (holdgap3). Paths into the
-# SRAMs, from ports and from flops, get their margin as hold uncertainty
-# on the macro clock pins. The register margin covers registers, scan
-# shift and ports into flops.
+# Each margin is the largest gap between the stage's hold slack and
+# sign-off's at the fast corner, rounded to 10 ps, over the endpoints within
+# 0.3 ns of a repair, measured on the release 3.0 layout (holdgap3). The
+# SRAM margin after the tree is 1 ps under its gap, and the routed hold
+# stage repairs what that leaves. Paths into the SRAMs, from ports and from
+# flops, get their margin as hold uncertainty on the macro clock pins. The
+# register margin serves registers, scan shift and ports into flops.
 # After the tree: registers 0.045, scan 0.070, ports into flops 0.063,
 # into the SRAMs 0.181 ns
 set tree_hold_margin 0.07
