@@ -12,10 +12,11 @@ and a fit datapath placed in bit slices.
 
 This plan describes release 3.0, the layout that the chip takes, which is
 release 1.3's RTL laid out in the chip's square slot. The block was planned at
-about 32,000 placed cells. Synthesis gives 37,563 cells (the record of the
-sign-off run signoff7), and signoff7 gives 46,392 placed cells, 1,312 of
-them spare cells. Earlier releases are described in the release history
-(Fedaia-TOF release history).
+about 32,000 placed cells. Synthesis gives 37,568 cells with the five
+macros (run lanes1), which the figures recorded by the sign-off run
+signoff7 (``runs/signoff.csv``) count as 37,563 standard cells. signoff7
+gives 46,392 placed cells, 1,312 of them spare cells. Earlier releases are
+described in the release history (Fedaia-TOF release history).
 
 What you see at the ports and in the registers is fixed in the interface
 specification (Fedaia-TOF interface). This plan describes how the block
@@ -38,13 +39,17 @@ valid bit, tag and age, and keeps the three earliest hits of each station.
 The candidate and its raw hits then wait in a four-entry queue, so the
 reads never wait for the fit lanes.
 
-When an operand bank is free, the oldest queued candidate moves into it.
-Its four road words are read so that they reach the aligners first. Each
-kept hit is aligned by its station's path delay and multiplied by the
-slope and intercept coefficients of its station. The gather has one
-multiplier pair per station, and each 13x12 multiply has a pipeline stage
-of its own. The gather then issues ``NUM_LANES`` combinations a cycle from
-the bank to the fit lanes, while the next candidate fills the other bank.
+The gather reads a queued candidate's four road words, one a cycle, once
+its road word registers are free (cycles 3 to 6 on an idle block, or when
+the candidate ahead starts its fill). The candidate moves into a free
+operand bank with these words later (cycle 14 on an idle block), so it
+misses an APB write that reaches the road table after the read of a word
+(specification, section Shared resources). During the fill each kept hit is
+aligned by its station's path delay and multiplied by the slope and
+intercept coefficients of its station. The gather has one multiplier pair
+per station, and each 13x12 multiply has a pipeline stage of its own. The
+gather then issues ``NUM_LANES`` combinations a cycle from the bank to the
+fit lanes, while the next candidate fills the other bank.
 
 Each fit lane sums the four slope products and the four intercept
 products, rounds both sums, forms the four residuals, squares and weights
@@ -93,9 +98,12 @@ not a chain such as the adder cascade network used in FPGA DSP columns
 (Husein, section 1.2.2, "Implementation of FIR filters in FPGA"). The two
 sums of 25-bit products fit one stage together. The weighted sum of the
 four squares is a second tree of the same shape, with the saturation to 16
-bits at its root. The residual multiply (12x10) and the square (17x17)
-each fill most of a cycle, so each has a stage of its own with registered
-inputs and outputs.
+bits at its root. The residual multiply (12x10) and the square each fill
+most of a cycle, so each has a stage of its own with registered inputs and
+outputs. The residual e takes 16 bits for any input, where the
+specification allows 17, and its magnitude is limited to 4,095, since 4,096
+or more saturates the chi-square at every weight (4,096² / 2^7 > 65,535).
+The square is therefore 12x12 and gives the same chi-square.
 
 Operand distribution
 ^^^^^^^^^^^^^^^^^^^^
@@ -128,12 +136,14 @@ A word left in a quiet group would read as a hit again once its tag and its
 14-bit stamp both repeat. The scrubber prevents this by reading each word
 on port B in cycles that the window reads leave idle, and rewriting it as
 empty on port B three cycles later when it is older than ``AGE_LIMIT``.
-The rewrite is cancelled when a hit has written the same address on port A
-since the scrub read. Because the rewrite does not need port A, a link that
-carries a hit every cycle cannot stop the scrubber. When the scrubber falls
-behind, ``cand_ready`` is held low until it has caught up (specification,
-section Scrubbing). After a core reset and after BIST, the scrubbers clear
-all 512 words of each station memory, and hits are dropped and counted
+The rewrite is cancelled when a hit writes the same address on port A
+from the scrub read up to the rewrite's own cycle. Because the rewrite
+does not need port A, a link that carries a hit every cycle cannot stop
+the scrubber. A visit falls due every 15 cycles and is granted once no
+window read is under way. On every visit ``cand_ready`` is low from the
+cycle in which it falls due until it is granted (specification, section
+Scrubbing). After a core reset and after BIST, the scrubbers clear all
+512 words of each station memory, and hits are dropped and counted
 meanwhile.
 
 Decision
@@ -144,10 +154,11 @@ The decision has three register stages behind a clock gate of its own.
 ======  ==========================================================================================================
 Stage   Work
 ======  ==========================================================================================================
-Merge   Takes the lane with the lowest chi-square, and of equal ones the lowest index, with the candidate's tag,
-        road, reference delay and fitted flag, held per operand bank
-Check   Compares the chi-square with ``CHI2_MAX`` and the slope with ``SLOPE_MIN`` and ``SLOPE_MAX``, limits the
-        slope to 10 bits, and forms slope times reference delay, whose bits 24 to 6 are floor(b D_ref / 64)
+Merge   Takes the lane with the lowest chi-square, and of equal ones the lowest combination index, with the
+        candidate's tag, road, reference delay and fitted flag, held per operand bank
+Check   Compares the chi-square with ``CHI2_MAX`` and the 12-bit slope with ``SLOPE_MIN`` and ``SLOPE_MAX``, forms the
+        12-bit slope times the reference delay, whose bits 24 to 6 are floor(b D_ref / 64), and limits a copy of
+        the slope to 10 bits for the result word
 Result  Subtracts the product from the intercept (19 bits), limits t0 to -512 to 511, compares the limited t0 with
         the window and registers the result word
 ======  ==========================================================================================================
@@ -183,10 +194,10 @@ Cycles      Step
 ==========  ==============================================================================================
 0           Candidate accepted
 1           Queue entry allocated, first read address registered
-2 to 10     Window reads j = 0 to 8 at the macro pins, all stations in parallel. Road words read in 3 to 6
+2 to 10     Window reads j = 0 to 8 at the macro pins, all stations in parallel. Road words at the road table's pins in 3 to 6
 4 to 12     Read data captured at DOUT, write forwarding, valid, tag and age test
 5 to 13     Insertion among the earliest three. The hit lists enter the queue at the end of cycle 13
-14          Operand bank fill starts: alignment of hit 0, lane constants loaded
+14          Operand bank fill starts: alignment of hit 0, bank constants registered for the lanes (loaded there in 15)
 15 to 17    13x12 multiplies of hits 0 to 2 into the operand bank
 18 to 58    Issue of 41 combination pairs to the two lanes
 59 to 65    Last combination in the lane: sums, rounding, residual multiply, residual, square, weighted
@@ -197,10 +208,12 @@ Cycles      Step
 69          ``res_valid`` at the port
 ==========  ==============================================================================================
 
-The testbench's workload run measures 69 cycles of latency and 41 cycles a
-candidate in the lanes (signoff7's record), three cycles under the latency
-limit of the specification (section Throughput and latency) and on its
-throughput limit. Any stage added later comes out of those three cycles.
+The testbench's workload run measures 69 cycles of latency and, between
+the results of back-to-back 81-combination candidates, a mean interval of
+41 cycles rounded up (signoff7's recorded figures). That is three cycles
+under the latency limit of the specification (section Throughput and
+latency) and on its throughput limit. Any stage added later comes out of
+those three cycles.
 
 The first read is at cycle 2 and the offset-0 crossing is read first, so a
 candidate accepted in the arrival window of the specification (section
@@ -248,9 +261,10 @@ cannot corrupt a live threshold or road word. The outcome of each reset
 alone is tabulated in the specification (section Resets).
 
 Every path between the two domains has a maximum-delay bound no longer
-than the specification's 8.0 ns, which is less than one ``clk_core``
-period, so a held word has settled before its synchronized request is
-seen.
+than the specification's 8.0 ns, which stands in the sign-off limits
+(``max_delay_ns``) rather than in the interface specification. It is less
+than one ``clk_core`` period, so a held word has settled before its
+synchronized request is seen.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 25 MHz and ``scan_en`` and ``test_mode`` are 1. ``test_mode`` releases the
@@ -261,24 +275,25 @@ Size by unit
 ------------
 
 The first plan gave 9,500 cells to each lane and 8,500 to the gather, with
-queue and selection, for about 32,000 placed cells. A synthesis that keeps
-the units' borders (``make unit-sizes``) was last run for all units on
-release 1.1's RTL (commit ``573365c``, 38,292 cells against 37,330 flat),
-and for the lanes on release 1.3's RTL in run lanes1. The register unit's
-cells are counted before the t0 window and its registers with it. SRAM
-wrappers include their macro.
+queue and selection, for about 32,000 placed cells. The cells below come
+from a synthesis that keeps every unit's border (``make unit-sizes``),
+last run for all units on release 1.1's RTL (commit ``573365c``), where the
+flat synthesis gives 37,330. The registers are those of release 1.3's flat
+netlist, with the 21 of the t0 window in the register unit. SRAM wrappers
+include their macro. On release 1.3's RTL, run lanes1 ran the unit-size
+synthesis again and recorded only the lanes, 6,715 and 6,692 cells.
 
-=============================================================  ==========  ===============  =========
-Unit                                                           First plan  Synthesized      Registers
-=============================================================  ==========  ===============  =========
-Gather, with its four station slices and the candidate queue   8,500       19,893           2,982
-Fit lane (each of 2)                                           9,500       6,715 and 6,692  1,040
-Decision                                                                   1,632            198
-Registers and APB slave                                                    1,329            338
-Scrubbers (4)                                                              1,433            200
-Hit writers, memories, road table, stamp counter, guard, top               589              321
-Block, flat synthesis (signoff7's record)                      32,000      37,563           6,119
-=============================================================  ==========  ===============  =========
+=============================================================  ==========  ==================  ======================
+Unit                                                           First plan  Cells, release 1.1  Registers, release 1.3
+=============================================================  ==========  ==================  ======================
+Gather, with its four station slices and the candidate queue   8,500       19,893              2,982
+Fit lane (each of 2)                                           9,500       6,709 and 6,707     1,040
+Decision                                                                   1,632               198
+Registers and APB slave                                                    1,329               338
+Scrubbers (4)                                                              1,433               200
+Hit writers, memories, road table, stamp counter, guard, top               589                 321
+Block, units' borders kept                                     32,000      38,292              6,119
+=============================================================  ==========  ==================  ======================
 
 The gather outgrew the plan. Its two operand banks hold the aligned times
 and both products of the hits of two candidates, the queue keeps up to
@@ -286,10 +301,10 @@ three raw hits per station for four candidates, and the hit-select muxes
 pick each lane's operands every cycle. The lanes came out smaller than
 estimated. Nothing was added or removed to move the count.
 
-Layout adds cells to the 37,563 of synthesis. signoff7 gives 46,392 placed
-cells: 1,312 spare cells (section Spare lattice), 725 hold delay cells
-(section Timing budget) and 6,792 more. The last figure is net of the
-synthesis cells that repair removes or merges. It holds the repair
+Layout adds cells to the 37,563 standard cells of synthesis. signoff7 gives
+46,392 placed cells: 1,312 spare cells (section Spare lattice), 725 hold
+delay cells (section Timing budget) and 6,792 more. The last figure is net
+of the synthesis cells that repair removes or merges. It holds the repair
 buffers, the clock trees with the SRAM branch, the port buffers, the
 constant ties, the scan enable tree, the lockup latches and the antenna
 diodes.
@@ -304,12 +319,16 @@ Macro                                 Count  Size (um)         Total area (um²)
 ``RM_IHPSG13_1P_256x64_c2_bm_bist``   1      784.48 x 118.78   93,180
 ====================================  =====  ================  ================
 
-All signal pins of these macros lie on one edge, the bottom edge in R0.
-The macros block Metal1 to Metal4, so only Metal5 and the top metals pass
-over them. ``A_DLY`` and ``B_DLY`` are tied to 1. Port A of the station
-memories never reads, and the road table's port is shared by the gather
-and APB with the gather first. Each read data pin that is used drives one
-capture flop and nothing else, 192 in all.
+All signal pins of these macros lie on one edge, the bottom edge in R0. The
+macros block Metal1 to Metal4, so only Metal5 and the top metals pass over
+them. ``A_DLY`` and ``B_DLY`` are tied to 1. Port A of the station memories
+never reads, and the road table's port is shared by the gather and APB with
+the gather first. Each read data pin that is used drives one capture flop
+and nothing else, 192 in all. The kit's GDS of the macros holds empty
+bit-kit cells (``RM_IHPSG13_2P_BITKIT_16x2_TAP`` and seven more in the
+two-port macro, four in the single-port one). The GDS merge refuses any
+cell without layout except these (``gds_allow_empty``), and DRC and LVS
+pass with them (signoff7).
 
 The chip's BIST controller drives all five macros through the ``bist_st_*``
 and ``bist_rt_*`` buses at speed in the ``clk_core`` domain. The block
@@ -335,7 +354,8 @@ BIST corridor   x 691.5 to about 800                          Station BIST nets 
 Gather          x about 800 to 999, rows above and below      Read logic at the channel mouths, operand banks, hit-select muxes
                 the lanes
 Fit lanes       x 999.36 to 1,399.68, y 173.9 to 1,398.6      One band per lane, lane 0 to the north. A bit slice is a fixed
-                                                              group of rows and a pipeline stage a fixed column, west to east
+                                                              group of rows, and the bank constants and each register stage
+                                                              a fixed column, west to east
 East strip      x 1,399.68 to 1,569.60                        Candidate queue, decision and result register, beside their pins
 ==============  ============================================  ===================================================================
 
@@ -348,7 +368,9 @@ Outline
 ^^^^^^^
 
 The chip gives the block a slot at most 1,600.32 um wide (``slot_width``),
-and the specification's die area limit is 2,559,785 um². The margins of
+and the specification's die area limit, which stands in the sign-off
+limits (``die_area_um2``) rather than the interface specification, is
+2,559,785 um², the die frozen at RTL freeze. The margins of
 15.36 um (32 sites) at the sides and 15.12 um (4 rows) at the top and
 bottom (``core_margin_x``, ``core_margin_y``) are kept from the first
 floorplan. The widest core in the slot is then 1,569.60 um, 3,270 sites of
@@ -392,10 +414,12 @@ bit-slice register sites and the spare islands. The routed block leaves the
 channels' closed ends nearly empty.
 
 S0 (685.49 um) and the road table (784.48 um) side by side on the north
-edge would take 1,483 um of the 1,570 um with their halos, and no pin can
-sit above a macro (section Pins by edge). The 522 north pins would be left
-under 90 um of edge, about 187 slots. The road table therefore sits in the
-north-west corner, and the macro stage stacks the station column below it.
+edge, each with its 6 um halo, would reach x 1,488 of the 1,569.6 um core,
+and no pin can sit above a macro (section Pins by edge). With that
+section's clearances, the 522 north pins would be left 75 um of edge,
+78 slots at the north step of 0.96 um. The road table therefore sits in
+the north-west corner, and the macro stage stacks the station column below
+it.
 
 ==============  =============================  ==================================================================
 Macro/channel   Core y (um)                    Contents
@@ -433,7 +457,8 @@ mouth (``channel_open``), where repair and legalization may still place
 cells. The global routes then overflowed by 5 tracks (run place6e).
 The router takes signals on Metal2 to Metal5 (``signal_layers``), since
 Metal1 holds the rails and cell pins, and keeps 30% of each layer back for
-detailed routing (``route_adjustments``), as it has since run route1.
+detailed routing (``route_adjustments``), a value kept from release 1.0
+(run route1) without a recorded derivation.
 
 The BIST corridor runs east of the station column from below the road
 table's halo (y 1,441.7) down to channel B. The road table and its halo
@@ -469,9 +494,11 @@ North             x 792.48 to 1,564.96    0.96  805    65%   ``bist_en`` and sta
 ================  ======================  ====  =====  ====  ===============================================================================
 
 West and east pins lie on Metal3 and Metal5, north pins on Metal2 and
-Metal4, alternating from pin to pin. North pins stand two tracks apart
-(``pin_step_north``), and west and east pins three tracks
-(``pin_step_west``, ``pin_step_east``), for which their segments have room.
+Metal4, alternating from pin to pin. North pins stand two tracks of 0.48 um
+apart (``pin_step_north``), and west and east pins three tracks of 0.42 um
+(``pin_step_west``, ``pin_step_east``). A segment's slots are every second
+or third track inside its span, so a west segment's 121.11 um hold 288
+tracks and 96 slots.
 
 A hit link's pins lie in its own channel, 5 um inside the halos
 (``pin_channel_inset``), next to its station's pins, so the link of
@@ -483,7 +510,8 @@ groups sit at the middle of the east edge, at least 5 um apart
 ends flush and equal gaps between them. The station BIST pins come first,
 nearest the corridor, at x 792 to 999, then the road-table BIST pins at
 1,068 to 1,262, APB at 1,331 to 1,410 and scan at 1,479 to 1,495, with
-``clk_core`` and ``rst_core_n`` at 1,563 and 1,564.
+``clk_core`` and ``rst_core_n`` at 1,563 and 1,564. These four distances
+came with release 3.0's pin plan without a recorded derivation.
 
 Lane bands and east strip
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -493,28 +521,37 @@ bit-slice map, the same map for both lanes shifted by the band pitch, and
 counts all registers of each lane against the map. The control bits
 (valid, first, last, bank and index of each stage) have columns like the
 data. After legalization and routing repair each register must lie within
-2 um of its site (``scripts/bitslice_report.py``). signoff7 gives 2,080 of
-2,080 registers placed by the script, all at 0.000 um.
+2 um of its site (``scripts/bitslice_report.py``). signoff7's own checks
+give 2,080 of 2,080 registers placed by the script, all at 0.000 um.
 
-The band width follows from the map. Each pipeline stage is a column, and
-a column takes its fullest bit's slots spread over the rows of a bit
-(``rows_per_bit``). A slot is the widest lane flop with two sites of
-padding (``slot_spacing``), 18.24 um. The widest value of a lane has 27
-bits. At 6 rows a bit the nine columns need 21 slots, 383.04 um, and with
-1.92 um between columns (``lane_column_gap`` in whole sites) the lanes are
-400.32 um wide. A band is 162 rows (612.4 um). The two bands take 324
-rows, centred in the core (y 173.9 to 1,398.6), with 46 rows below and 45
-above them.
+The map (``lane_columns``) has nine columns, west to east: the bank
+constants, then the eight register stages from the operands to the keep
+loop. ``lane_element_width`` splits each packed register, which synthesis
+writes as one flat vector, into its elements, so that bit n of every
+element shares a bit slice of ``rows_per_bit`` rows. A column takes its
+fullest bit's slots spread over those rows, and a slot is the widest lane
+flop (``sg13g2_sdfrbpq_2``) with two sites of padding (``slot_spacing``),
+18.24 um. The fullest bit is bit 0, with every control bit and bit 0 of
+every element: 16, 17, 11, 11, 15, 11, 11, 8 and 7 registers, which take
+3, 3, 2, 2, 3, 2, 2, 2 and 2 slots at 6 rows a bit, 21 in all
+(383.04 um). Each column has half of a 1.92 um gap on each side
+(``lane_column_gap`` in whole sites), so the lanes are 400.32 um wide. The
+widest value has 27 bits, so a band is 162 rows (612.4 um). The two bands
+take 324 rows, centred in the core (y 173.9 to 1,398.6), with 46 rows
+below and 45 above them.
 
 The lanes end at an east strip of 170 um (``east_strip``, 169.92 um in
-whole sites), so they span x 999.36 to 1,399.68. Fewer rows a bit make the
-band wider (4 rows need about 529 um), which leaves too little of the
-770 um east of the corridor for the gather and the east strip. The
+whole sites), so they span x 999.36 to 1,399.68. No run tried another
+``rows_per_bit``. At 7 the lanes would be one slot narrower, but the bands
+would grow to 190 rows and leave the gather 35 rows above and below them
+instead of 91. Fewer rows make the lanes wider, 509.76 um at 5 rows and
+546.24 um at 4, which leave the gather 90 and 54 um of the 770 um east of
+the corridor, and at 3 rows the lanes would reach the macro column. The
 bit-slice stage refuses fewer than 4 rows a bit, and lanes that reach into
 the macro column.
 
-The east strip (0.27 mm²) holds the candidate queue (617 flops), the
-decision (198 flops) and the result register beside their pins. Its flops
+The east strip (0.27 mm²) holds the candidate queue (617 flops) and the
+decision with its result register (198 flops) beside their pins. Its flops
 need about a third of it, and the placer fills the rest with gather logic.
 A strip of 90 um, with the lanes 80 um further east, made the lanes' own
 paths 0.6 ns slower (run place6c), so the strip stays at 170 um.
@@ -590,6 +627,16 @@ cell (``sg13g2_dlygate4sd3_1``, about 0.65 ns at the slow corner). Hold
 into the SRAMs must be met at both corners, and the fast corner binds (run
 record holdgap1).
 
+The layout's slow corner takes the kit's Liberty files at 1.08 V and
+125 C for the cells and SRAMs (``slow_libs``). At the fast corner the
+cells are at 1.32 V and -40 C and the SRAMs at 1.32 V and -55 C
+(``fast_libs``), because the kit's only fast SRAM files are at -55 C and
+its cells have none below -40 C. The 15 C is not corrected for. Sign-off
+and ``make hold-gap`` (``GAP_LIBS``) time the same corners with the flow
+platform's copies of the cell and road-table files, which differ from the
+kit's by up to 54 ps of fast-corner hold (run record holdgap1), and the
+kit's station SRAM files, which the platform lacks.
+
 The constraints count port budgets from the mean clock arrival at the
 registers. A BIST input at its minimum budget of 0 ns therefore arrives
 0.45 ns after the SRAM clock and needs about 0.6 ns of delay on its way.
@@ -612,11 +659,14 @@ Design repair keeps 15% of the slew and capacitance limits in hand
 (``repair_margin``), after the tree and on the global routes, so that the
 extracted wires stay within the limits that the estimate met (run route3).
 Antenna repair adds diodes (``sg13g2_antennanp``) with a ratio margin of
-20% (``antenna_margin``), as it has since run route1. The rows are filled
-with fill cells alone, because decap cells break the Metal1 spacing rule
-next to routed wires. Layout repair uses no ``sg13g2_lgcp_1``, a clock
-gate without a test input, no bus holder ``sg13g2_sighold`` and no
-``sg13g2_dfrbp_2`` (``dont_use``).
+20% (``antenna_margin``), kept from release 1.0 (run route1) without a
+recorded derivation. The rows are filled with fill cells alone, because
+decap cells break the Metal1 spacing rule next to routed wires. Layout
+repair uses no ``sg13g2_lgcp_1``, a clock gate without a test input, no
+bus holder ``sg13g2_sighold`` and no ``sg13g2_dfrbp_2`` (``dont_use``),
+the flow platform's list less the block's clock gate ``sg13g2_slgcp_1``,
+as in every release. No reason for ``sg13g2_dfrbp_2`` is recorded.
+Synthesis may use it, so the scan swap keeps its twin (``scan_twins``).
 
 Power grid
 ^^^^^^^^^^
@@ -648,14 +698,17 @@ largest p that meets the rail term::
    p_max = sqrt(dV_rail / (0.290 ohm x J))
 
 signoff7's workload run gives 40.81 mW in all. Taken as cell current over
-the 1.77 mm² of core outside the macros at 1.2 V, J is at most
-1.9e-8 A/um², and the rail term alone, given the whole 3% (36 mV), would
+the 1.766 mm² of core outside the macros at 1.2 V, J is at most
+1.93e-8 A/um², and the rail term alone, given the whole 3% (36 mV), would
 allow a pitch of about 2.5 mm. The drop therefore does not set the pitch.
-The TopMetal1 straps are 6 um wide at 100 um for each net
-(``topmetal_width``, ``topmetal_pitch``), which gives the chip landing
-points and crosses the Metal5 straps of all SRAMs. VDD and VSS alternate every
-50 um from 25 um east of the core's west edge, 15 straps of VDD and 16 of
-VSS.
+The TopMetal1 straps stand at 100 um for each net (``topmetal_pitch``),
+which gives the chip landing points and crosses the Metal5 straps of all
+SRAMs. VDD and VSS alternate every 50 um from 25 um east of the core's
+west edge, 15 straps of VDD and 16 of VSS. The widths of 6 um on
+TopMetal1 (``topmetal_width``) and 4 um on Metal5 at 40 um are kept from
+release 1.0 without a recorded derivation. In signoff7 the straps carry
+0.046 (TopMetal1) and 0.004 (Metal5) of their DC limits (integration
+notes, section Power).
 
 signoff7 gives a static drop of 0.956 mV (0.080%) on VDD and 0.535 mV on
 VSS. The DC current density limits are those of the technology LEF, with
@@ -735,12 +788,12 @@ Ahead of each SRAM's buffer the stage puts as many ``buf_4`` delay stages
 as its lead needs, at most 12 (``sram_max_stages``), and tunes the sizes of
 the first stage and of the SRAM's buffer on estimated wires. It aims at the
 register mean less the lead less 0.07 ns (``sram_lead_routing``), because
-routing took 0.06 to 0.07 ns of the tree's lead in run clock3. It keeps
-the earliest arrival at or after the aim, so that a lead is a bound, and
-stops unless that arrival is within 0.06 ns of the aim
-(``sram_lead_tolerance``). A stage moves the arrival by about 0.1 ns and
-the sizes trim it by less, which 0.04 ns did not allow (run clock5). The
-branch is kept from repair.
+routing took 0.06 to 0.07 ns of the tree's lead in run clock3. It keeps the
+earliest arrival at or after the aim, so that the lead on estimated wires
+is at most the setting plus 0.07 ns, and stops unless that arrival is
+within 0.06 ns of the aim (``sram_lead_tolerance``). A stage moves the
+arrival by about 0.1 ns and the sizes trim it by less, which 0.04 ns did
+not allow (run clock5). The branch is kept from repair.
 
 Leads
 """""
@@ -765,19 +818,27 @@ Road table  0.478 ns              +1.094 ns   1.02 ns          0.43 ns
 ==========  ====================  ==========  ===============  =====================
 
 Leads are against the mean clock arrival of the ``clk_core`` registers at
-the slow corner, 1.729 ns on signoff7's routed layout, where the SRAM
-clocks arrive at 1.256 to 1.321 ns (``make sram-clocks``, which prints
-each SRAM's lead and the slack of its BIST, write and read paths). In
-square1 the reads from S3 were the layout's worst path at +0.643 ns, and
-the larger lead of S2 and S3 gives them slack.
+the slow corner, 1.729 ns on signoff7's routed layout with the flow's
+extraction, where the SRAM clocks arrive at 1.256 to 1.321 ns (``make
+sram-clocks``, which prints each SRAM's lead and the slack of its BIST,
+write and read paths). In square1 the reads from S3 were the layout's
+worst path at +0.643 ns, and the larger lead of S2 and S3 gives them
+slack. The cap binds the tree's aim, not the routed lead. Routing took at
+most about 0.05 ns of the lead of S2 and S3, less than the 0.07 ns allowed
+for, so their routed leads stand 0.02 ns over the cap and 0.03 ns inside
+the window.
 
-signoff7 gives a clock skew of 0.284 ns at the slow corner, from the lockup
-latch ``scan_lockup_2`` (1.621 ns) to the capture flop of S0's read bit 6
-(1.858 ns), and a port skew of 0.151 ns, set by the same flop against the
-port registers' mean of 1.619 ns. The capture flops stand at the channels'
-mouths, at the edge of the register tree. Sign-off leaves the SRAM clock
-pins out of both skews. The clock slew is 97 ps at the typical corner, and
-the clock trees take 7.50 mW of the 40.81 mW of the workload run.
+signoff7 gives a clock skew of 0.284 ns and a port skew of 0.151 ns at the
+slow corner. The port skew is set by the capture flop of S0's read bit 6
+at 1.770 ns against the port registers' mean of 1.619 ns. A separate
+timing session with sign-off's parasitics names the same flop (1.858 ns)
+and the lockup latch ``scan_lockup_2`` (1.621 ns) as the ends of the clock
+skew (run record signoff7), but its arrivals are not sign-off's and span
+0.237 ns, so it names the ends without giving the skew. The capture flops
+stand at the channels' mouths, at the edge of the register tree. Sign-off
+leaves the SRAM clock pins out of both skews. The clock slew is 97 ps at
+the typical corner, and the clock trees take 7.50 mW of the 40.81 mW of
+the workload run.
 
 Scan chains
 ^^^^^^^^^^^
@@ -791,8 +852,9 @@ and no chain ends on the first stage of a synchronizer. A lockup latch
 (``sg13g2_dllrq_1``, ``lockup_master``) joins two flops where a chain
 passes from one clock branch to another, and a ``sg13g2_buf_2`` beside
 each scan output pin drives it (``scan_out_buffer``). Spare flops stay off
-the chains. signoff7's layout has chains of 861 or 862 flops and a
-``pclk`` chain of 88, 6,119 flops in all, with four lockup latches.
+the chains. signoff7's own checks give chains of 861 or 862 flops and a
+``pclk`` chain of 88, 6,119 flops in all (the README's table). Its lockup
+latches are not counted in any record (run spares1 had four).
 
 Before it stitches, the step moves any cell that global placement left on a
 macro or its halo to the macro's side. It then builds the constants and
@@ -851,7 +913,8 @@ clock and stays off the chains, and the outputs are open.
 
 An island fills two adjacent rows, 22.56 um wide, the widest cell first,
 each into the shorter row. Each cell keeps one free site on each side,
-because the legalizer checks the placement padding of fixed cells too. The
+because the legalizer checks the placement padding of fixed cells too
+(``place_pad``, kept from release 1.0 without a recorded derivation). The
 cell farthest from the island's centre (the mux) lies 10.29 um away, so
 island centres must reach each row point within 99.71 um.
 
@@ -867,7 +930,9 @@ by a row or two into rows that the map leaves empty. The stage then
 samples every row at its middle every 10 um (``spare_sample_step``), adds
 an island where no centre reaches a sample, drops islands whose samples all
 have another island in reach, the most moved first, and stops if a sample
-is left unreached.
+is left unreached. The step is kept from release 1.2 without a recorded
+derivation. A row point lies at most 5 um from a sample, within the 10 um
+between the islands' reach of 100 um and the limit.
 
 signoff7 holds 164 islands, 1,312 spare cells and 22,020 um² (134.27 um²
 an island), counted apart from the logic. On the bit-slice stage's
@@ -885,7 +950,7 @@ hold requirement by the gap between the two. Run holdgap3 measured that gap
 on square1, the first routed release 3.0 layout, as the largest difference
 at the fast corner between the stage's hold slack and sign-off's, over the
 endpoints within 0.3 ns of a repair. Each margin is the largest gap of its
-classes rounded to 10 ps.
+classes rounded to the nearest 10 ps.
 
 =====================================  ==============  ====================
 Class (ns)                             After the tree  On the global routes
@@ -933,13 +998,17 @@ routed hold stage therefore gives the setup slack beyond 0.55 ns back as
 smaller cells before it repairs hold (``repair_timing -recover_power`` with
 a setup margin of 0.55 ns in ``flow/hold.tcl``). It does so on the
 extracted wires, where a resized cell keeps its wires and the slack given
-back is the slack lost. The flow's extraction reads about 0.2 ns under
-sign-off (+0.514 against +0.722 ns in square3), so 0.55 ns keeps the 0.45 ns
-goal with about 0.3 ns to spare. Recovery on the global routes' wire
-estimate made weak gates drive long wires and lost 0.32 ns more than it
-gave (run square4). On the routed layout 865 cells became smaller, and the
-cell area came to 763,514 um² with sign-off setup at +0.641 ns and power at
-40.81 mW (run square6, whose layout signoff7 signs off).
+back is the slack lost. On square3's worst path the flow's extraction
+read 0.21 ns under sign-off (+0.514 against +0.722 ns), so a path kept at
+0.55 ns was expected near +0.76 ns at sign-off, about 0.3 ns over the
+goal. Recovery on the global routes' wire estimate made weak gates drive
+long wires and lost 0.32 ns more than it gave (run square4). On the routed
+layout 865 cells became smaller, and the cell area came to 763,514 um²
+with sign-off setup at +0.641 ns and power at 40.81 mW (run square6, whose
+layout signoff7 signs off). That is 0.19 ns over the goal, not 0.3 ns, so
+the path that sets it has a smaller gap than square3's worst path or was
+moved by the hold repair and routing after the recovery. The records do
+not name it.
 
 Lane synthesis
 ^^^^^^^^^^^^^^
@@ -953,12 +1022,13 @@ RTL and 1,899 on release 1.3's (``make lane-cone``). A later engineering
 change on a routed layout can therefore leave lane registers undecided in
 sign-off's proof, and you should plan that change's proof for it.
 
-Run lanes1 kept ``tof_fit_lane`` as a module through synthesis, which gave
-the same 6,772 cells a lane on the RTL of releases 1.1, 1.2 and 1.3. But
-the lane, built on its own wire estimate, missed the clock by 1.53 ns in
-the whole block, and the worst lane endpoint fell from +0.77 to +0.41 ns at
-placement. The setup goal of +0.45 ns leaves no room for that, so the
-lanes stay flat.
+Run lanes1 kept ``tof_fit_lane`` as one module built once for both
+lanes, unlike the unit-size synthesis, and it gave the same 6,772 cells a
+lane on the RTL of releases 1.1, 1.2 and 1.3. The lane met the clock on
+its own wire estimate, but synthesis's estimate of the whole block then
+missed it by 1.53 ns. After placement the worst lane endpoint had
++0.41 ns against +0.77 ns with flat lanes. The setup goal of +0.45 ns
+leaves no room for that, so the lanes stay flat.
 
 Placement density
 ^^^^^^^^^^^^^^^^^
@@ -1025,8 +1095,7 @@ Total                                                      765,602
 The goals in sign-off's configuration follow from it. The cell area is at
 most 765,602 um², setup at least +0.45 ns at the slow corner, and power at
 most 41.0 mW on the workload run. Fast-corner hold is reported by path
-class. Full layouts of one RTL have varied by about 10k um², so the cell
-area goal has little margin.
+class.
 
 signoff7 holds 733,077 um² of logic against 735,418 estimated, 8,417 um² of
 hold delay cells (725 cells) against 9,104, and 22,020 um² of spares (164
@@ -1035,7 +1104,9 @@ longer branch, BIST nets and capture nets, but not the 914 um² of further
 repair buffers that the new floorplan needed, nor the seven islands that
 the wider channel C added. Before the recovery of setup slack the total was
 766,771 um², over the goal (run square3), and the recovery brought it under
-(section Area recovery).
+(section Area recovery). That leaves 2,088 um² under the goal, while
+square1 to square6 spread from 763,514 to 767,676 um², so a change of
+settings can cross it.
 
 References
 ----------
