@@ -853,8 +853,8 @@ and no chain ends on the first stage of a synchronizer. A lockup latch
 passes from one clock branch to another, and a ``sg13g2_buf_2`` beside
 each scan output pin drives it (``scan_out_buffer``). Spare flops stay off
 the chains. signoff7's own checks give chains of 861 or 862 flops and a
-``pclk`` chain of 88, 6,119 flops in all (the README's table). Its lockup
-latches are not counted in any record (run spares1 had four).
+``pclk`` chain of 88, 6,119 flops in all (the README's table), and its
+routed DEF holds four lockup latches (``scan_lockup_0`` to ``scan_lockup_3``).
 
 Before it stitches, the step moves any cell that global placement left on a
 macro or its halo to the macro's side. It then builds the constants and
