@@ -40,8 +40,9 @@ global_route -start_incremental
 # On extracted wires a resized cell keeps its wires, so the slack that is
 # given back is the slack that is lost. Recovery on the global routes' wire
 # estimate lost 0.32 ns more than it gave (square4). The flow's extraction
-# reads about 0.2 ns under sign-off (square3: +0.514 against +0.722 ns), so
-# a margin of 0.55 ns keeps the 0.45 ns goal with about 0.3 ns to spare.
+# read 0.21 ns under sign-off on square3's worst path (+0.514 against
+# +0.722 ns), so a margin of 0.55 ns was expected to keep the 0.45 ns goal
+# with about 0.3 ns to spare. square6 kept it with 0.19 ns.
 set recover_setup_margin 0.55
 repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
