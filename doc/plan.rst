@@ -1038,35 +1038,37 @@ Global placement fills each bin up to its target density
 lie above the density that the cells would have if they were spread evenly
 over the rows free to them, which ``make place-density`` computes from a
 layout database (by default ``6_bitslice.odb``, or ``DENSITY_DB=...``).
-Each cell gets one site of padding on each side (``place_pad``).
+Each cell gets one site of padding on each side (``place_pad``, kept from
+release 1.0). The rows under the macros and their halos are cut. The rows
+free to the placer are the rest less the fixed cells (the 2,080 fit-lane
+registers, the 192 capture flops and the spare islands) and, once global
+placement has made them, less the soft blockages over the channels'
+closed ends.
 
-The figures below come from run place5 on the floorplan of releases 1.0 to
-2.0, whose core (2,461,662 um²) and macros are of nearly the same area as
-release 3.0's. Its rows cover 1,721,307 um², and the 2,080 fit-lane
-registers fixed before global placement take 132,114 um² of them, which
-leaves 1,589,193 um² of free rows.
+Run spread1 measured release 3.0 on the databases of signoff7's build. The
+rows cover 1,717,449 um², the fixed cells take 166,326 um² and the soft
+blockages 125,371 um².
 
-=====================================================  ==========  =======  ============
-Cells spread evenly over the free rows                 Area (um²)  Density  With padding
-=====================================================  ==========  =======  ============
-After the scan swap                                    549,809     0.346    0.427
-With the placer's timing-driven repair (+44,168 um²)                        0.441
-Routed layout (run place5a)                            611,444     0.385    0.483
-=====================================================  ==========  =======  ============
+=============================  ============  =========  ==========  =======  ============
+Database                       Free rows     Movable    Area (um²)  Density  With padding
+=============================  ============  =========  ==========  =======  ============
+After the bit-slice stage      1,551,123     35,291     537,616     0.347    0.429
+After global placement         1,425,752     38,329     559,485     0.392    0.490
+Routed layout (``13_hold``)    1,425,752     42,808     597,188     0.419    0.528
+=============================  ============  =========  ==========  =======  ============
 
-The placer reports 0.441 as its minimum feasible density. A target of
-0.50, the routed figure rounded up, added 10% of routed wire and 0.40 mW
-against 0.62, and the worst setup slack at sign-off fell from +0.568 to
-+0.458 ns with the congestion unchanged (run place5). The target stays at
-0.62.
+The target of 0.62 lies above every figure. On the routed layout the 100 um
+bins have a median cell density of 0.461 and a highest of 0.732, and 21.1%
+of the free rows lie in bins under 0.20.
 
-The release 3.0 floorplan was not measured with ``make place-density``.
-Its routed cells without the spares take about the same area as place5a's
-(741,494 against 743,558 um²), and its spare islands keep about 22k um² of
-rows, 1.4% of the free rows above. That puts the routed figure with padding
-at about 0.49, under the target. You should run ``make
-place-density`` again when the cell area changes by more than a few
-percent, and keep the target above the routed figure with padding.
+The target was set on the floorplan of releases 1.0 to 2.0, where a
+target of 0.50, just above that floorplan's routed figure with padding,
+added 10% of routed wire and 0.40 mW against 0.62, and the worst setup
+slack at sign-off fell from +0.568 to +0.458 ns with the congestion
+unchanged (run place5). That trial was not repeated on release 3.0. You
+should run ``make place-density`` again when the cell area changes by more
+than a few percent, and keep the target above the routed figure with
+padding.
 
 Estimate and goals
 ^^^^^^^^^^^^^^^^^^
