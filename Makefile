@@ -362,14 +362,31 @@ include flow/views.mk
 include flow/view_checks.mk
 
 # Continuous integration
+# The function checks read no layout, so they run beside the flow on the
+# cores that the flow's threads leave free, and never on fewer than those.
+CI_FUNCTION_THREADS ?= $(shell cores=$$(nproc); free=$$((cores - $(THREADS))); echo $$((free > $(THREADS) ? free : $(THREADS))))
+
+.PHONY: ci-function ci-flow
 ci: check-tools
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-	$(MAKE) synth
-	$(MAKE) $(PLACED_DEF) $(PLACED_NETLIST)
-	$(MAKE) equiv EQ_NETLIST=$(PLACED_NETLIST)
-	$(MAKE) early
-	$(MAKE) layout-checks layout-check-cases floorplan-cases pin-table-cases
-	$(MAKE) own-sims
+	@echo "ci: function checks on $(CI_FUNCTION_THREADS) threads beside the flow on $(THREADS)"
+	$(MAKE) -j 2 --output-sync=line ci-function ci-flow
+
+# Prefix the function checks' lines, which interleave with the flow's
+ci-function:
+	@start=$$(date +%s); \
+	signoff run $(CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants \
+		--out build/signoff/ci_function 2>&1 | sed -u 's/^/function: /'; \
+	echo "ci: function checks passed in $$(( $$(date +%s) - start )) s"
+
+ci-flow:
+	@date +%s > build/ci_flow.start
+	$(MAKE) -j 1 synth
+	$(MAKE) -j 1 $(PLACED_DEF) $(PLACED_NETLIST)
+	$(MAKE) -j 1 equiv EQ_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) -j 1 early
+	$(MAKE) -j 1 layout-checks layout-check-cases floorplan-cases pin-table-cases
+	$(MAKE) -j 1 own-sims
+	@echo "ci: flow passed in $$(( $$(date +%s) - $$(cat build/ci_flow.start) )) s"
 
 clean:
 	rm -rf build/syn build/pnr build/equiv build/signoff build/views build/views.work build/view_checks build/units
