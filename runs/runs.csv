@@ -92,7 +92,7 @@ square2,sq2,final and sign-off slack clocks power (margins from holdgap3; power 
 square3,sq3,final and sign-off slack clocks power (shared SRAM branch; power 40.88 mW; cell area 1169 um2 over its goal),0.722,0.00,0.094,5,0,766771,59.2
 square4,sq4,final and sign-off slack clocks power (power recovery on the global routes at 0.75 ns; setup under its goal),0.394,0.00,0.091,5,0,764946,59.1
 square5,sq5,13_hold (recovery at 0.90 ns on the global routes; nothing recovered; stopped),,,,5,,,59.2
-square6,sq6,final and sign-off slack clocks power (power recovery on the routed layout at 0.55 ns),0.641,0.00,0.094,5,0,763514,59.1
+square6,sq6,final and sign-off slack clocks power (power recovery on the routed layout at 0.55 ns),0.641,0.00,0.094,5,0,763514,59.3
 signoff7,s7,signoff (SIGNOFF PASS; record written),0.641,0.00,0.094,5,0,763514,59.3
 release6,rel6,signoff (release bars: SIGNOFF PASS) and views,0.641,0.00,0.094,5,0,763514,59.3
 spread1,sd1,place-density on signoff7's bit-slice global and routed databases (even spread with padding 0.429 0.490 0.528 against 0.62),,,,,,,
