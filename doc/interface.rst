@@ -497,7 +497,7 @@ Shared resources
    * - A scrub visit and window reads on port B
      - Never in one cycle. A visit starts only while no window read is under way, and no candidate is accepted while a visit holds port B
    * - An APB write to a road word while a queued candidate uses that road
-     - The candidate uses the words as read when it enters its operand bank, which may mix old and new station words. Change a road only while no candidate uses it
+     - The candidate uses the words as the gather read them ahead of its operand bank fill (on an idle block 3 to 6 cycles after acceptance, otherwise when the candidate ahead starts its fill), which may mix old and new station words. A write that reaches a word after its read is not seen by that candidate. Change a road only while no candidate uses it
    * - A counter increment and a clearing write in one cycle
      - The counter holds only the events of the write's own cycle
    * - A threshold write while candidates are in flight
