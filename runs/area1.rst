@@ -98,3 +98,9 @@ remaining area is held by the BIST input delay cells and the placement's
 repair buffers, and each change above moved the placement enough to lose
 more than it saved. Only the slack, power and placement checks were run on
 these layouts.
+
+Correction: the statement above that most delay cells sit on the BIST
+inputs into the station memories was not traced at the time. Tracing
+each delay cell to the pins it delays, for release 1.1's merge4 layout,
+later put 401 of the 936 on the BIST ports, 164 of them on the station
+memories' (release history, section SRAM clock lead and BIST delay cells).
