@@ -41,8 +41,8 @@ layout settings, and leave every setting and script as `e2b7c76` has them. Relea
 `signoff6` and `release5`, signed off), release 1.3 is commit `1a719fe`
 (not signed off: sign-off's equivalence proof left 125 lane registers
 undecided), and release 1.1 is commit `ac07c33` (open on its cell area
-goal). Releases 1.0 (`5b9efa6`) and 1.2 (`3266600`) are described in their
-run records.
+goal). Releases 1.0 (`5b9efa6`) and 1.2 (`3266600`) are described in the
+release history (`doc/releases.rst`).
 
 | Target | Specification or goal | Release 1.1 (signoff3) | Release 2.0 (signoff6) | Release 3.0 (signoff7) |
 |---|---|---|---|---|
@@ -91,10 +91,20 @@ the spare cells' reach, ties and open outputs, the clock leaves, current
 density, and the reset four-state and scan shift simulations). Each own
 check is seen to fail on a bad input kept in `tests/cases/`.
 `signoff/pending` is empty. `make release-1.0` to `make release-2.0` each
-rebuilt its release equal to the released layout. CI passed on a clean
-clone of `3140df4` in 1,549 s, over its 20-minute aim, with the record
-run sharing the machine; its bench, coverage and mutant runs took 1,306 s
-of it.
+rebuilt its release equal to the released layout.
+
+CI (`.ci/run` with `HOME` unset, on a clean clone, with nothing else
+running on the machine's 15 cores) passed within its 20-minute aim:
+
+| Commit | CI | Function checks (bench, coverage, mutants) | Flow |
+|---|---|---|---|
+| `d51d6cb`, function checks before the flow on 4 threads | 1,947 s | 1,634 s | 312 s after them |
+| `e68c5df`, function checks beside the flow on 11 threads | 614 s | 614 s (bench 469, coverage 528, mutants 612 s) | 323 s beside them |
+
+On four threads the sign-off command built the coverage, mutant and bench
+models of the testbench one after another, 7 to 9 minutes each. On the
+eleven threads that the flow's four leave free it builds them side by
+side. No check, mutant, coverage point or case was dropped.
 
 Open, or not checked:
 
@@ -130,7 +140,7 @@ tools, their versions and the step each runs are listed in
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: sign-off of the RTL, bench, coverage and mutants, synthesis, layout through scan stitching and detailed placement, equivalence of the placed netlist, early sign-off, the layout checks with their bad inputs, and the reset and scan shift simulations |
+| `make ci` | The test command, run by `.ci/run`: sign-off of the RTL, bench, coverage and mutants, beside synthesis, layout through scan stitching and detailed placement, equivalence of the placed netlist, early sign-off, the layout checks with their bad inputs, and the reset and scan shift simulations |
 | `make synth` | Netlist in `build/syn/` |
 | `make place` | Placed design in `build/pnr/` with the floorplan, scan and bit-slice checks |
 | `make finish` | Release 3.0: the full flow to a routed layout, `build/pnr/final.def`, `final.gds` and `final.v` |
@@ -165,7 +175,8 @@ writes again from the macro placement and compares.
 | Document | Contents |
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | Ports, word formats, fit arithmetic, registers, resets and BIST: what you verify against |
-| [doc/plan.rst](doc/plan.rst) | Data flow, schedule, clocks, floorplan and the derivation of the main sizes and margins |
+| [doc/plan.rst](doc/plan.rst) | Release 3.0 as built: data flow, schedule, clocks, sizes, memories, and the layout with the derivation of every size and margin that its settings use |
+| [doc/releases.rst](doc/releases.rst) | Release history: what each release from 1.0 to 3.0 changed and why, its commit, runs, figures, open items and rebuild |
 | [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, their fixes and the runs that cover them |
 | [doc/integration.rst](doc/integration.rst) | Hand-off views, pins, supplies, budgets and the rules for the neighbouring blocks |
 | [runs/](runs/) | The table of layout runs and a record of each run that decided something |
