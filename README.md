@@ -122,6 +122,20 @@ Open, or not checked:
   active fill. Scan capture is not timed as a mode of its own, no test
   patterns are generated, and signal electromigration and dynamic drop
   were not analysed.
+- Some settings are kept from earlier releases without a recorded
+  derivation, and the plan says so for each: the router's 30% reserve,
+  the antenna ratio margin, the placement padding, the strap widths, the
+  four pin distances of the pin plan and the spares' sample step.
+- The fast corner reads the cells at -40 C and the SRAMs at -55 C, the
+  only fast files of each in the kit, and the difference is not corrected
+  for.
+- The placement density target of 0.62 lies above release 3.0's routed
+  even spread with padding (0.528, run spread1), but the comparison with a
+  lower target was run only on the earlier floorplan (place5).
+- The recovery of setup slack on the routed layout was expected to keep
+  about 0.3 ns over the setup goal and kept 0.19 ns. The records do not
+  name the path that sets sign-off's +0.641 ns (plan, section Area
+  recovery).
 
 Liberty files by step: synthesis and the layout read the kit's cell
 Liberty files, which differ from the flow platform's copies by up to 54 ps
