@@ -239,8 +239,9 @@ density: $(FINAL_GDS)
 # Released layouts, rebuilt from their commits
 # Release 2.0's routed DEF is the start of the frozen check. Each release is
 # built from an archive of its commit with a build cache of its own, never
-# from the working tree. Thread counts 2, 3 and 4 give the same DEF, and the
-# count is pinned all the same so that the reference never rests on THREADS.
+# from the working tree. Thread counts 2, 3 and 4 gave release 3.0 the same
+# routed DEF (run threads1), and the count is pinned all the same so that
+# the reference never rests on THREADS.
 RELEASE_THREADS := 4
 
 # Keep the settings given to this make out of the release builds

@@ -96,3 +96,4 @@ square6,sq6,final and sign-off slack clocks power (power recovery on the routed 
 signoff7,s7,signoff (SIGNOFF PASS; record written),0.641,0.00,0.094,5,0,763514,59.3
 release6,rel6,signoff (release bars: SIGNOFF PASS) and views,0.641,0.00,0.094,5,0,763514,59.3
 spread1,sd1,place-density on signoff7's bit-slice global and routed databases (even spread with padding 0.429 0.490 0.528 against 0.62),,,,,,,
+threads1,th1,finish at THREADS=2 and 3 beside signoff8 at 4 (routed DEF and GDS equal to signoff7's at every count),,,,,,,
