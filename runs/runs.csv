@@ -97,3 +97,4 @@ signoff7,s7,signoff (SIGNOFF PASS; record written),0.641,0.00,0.094,5,0,763514,5
 release6,rel6,signoff (release bars: SIGNOFF PASS) and views,0.641,0.00,0.094,5,0,763514,59.3
 spread1,sd1,place-density on signoff7's bit-slice global and routed databases (even spread with padding 0.429 0.490 0.528 against 0.62),,,,,,,
 threads1,th1,finish at THREADS=2 and 3 beside signoff8 at 4 (routed DEF and GDS equal to signoff7's at every count),,,,,,,
+signoff8,s8,signoff again on 3e286c1 (SIGNOFF PASS; record rewritten unchanged; DEF and GDS equal to signoff7's),0.641,0.00,0.094,5,0,763514,59.3

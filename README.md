@@ -35,9 +35,15 @@ section Hand-off views).
 
 ## Targets and results
 
-Release 3.0's figures come from signoff7 (commit `e2b7c76`). Later
-commits change documents, run records, check cases and one comment of the
-layout settings, and leave every setting and script as `e2b7c76` has them. Release 2.0 is commit `5003b69` (runs
+Release 3.0's figures come from signoff7 (commit `e2b7c76`). The whole
+sign-off run signoff8 (`make signoff` with `--record` on a clean checkout
+of `3e286c1`, record [runs/signoff8.rst](runs/signoff8.rst)) gave them
+again with `SIGNOFF PASS`, the same routed DEF and GDS, and the record
+file unchanged. Between `e2b7c76` and `3e286c1` the layout settings, the
+routed hold stage and sign-off's configuration changed in comments alone.
+Later commits change documents, run records, the CI recipe and a comment
+of the release recipes. Run threads1 laid release 3.0 out at two and three
+threads beside signoff8 at four, with the same routed DEF at every count. Release 2.0 is commit `5003b69` (runs
 `signoff6` and `release5`, signed off), release 1.3 is commit `1a719fe`
 (not signed off: sign-off's equivalence proof left 125 lane registers
 undecided), and release 1.1 is commit `ac07c33` (open on its cell area
@@ -122,6 +128,11 @@ Open, or not checked:
   active fill. Scan capture is not timed as a mode of its own, no test
   patterns are generated, and signal electromigration and dynamic drop
   were not analysed.
+- Sign-off's rtl check, which compares the synthesized netlist with the
+  RTL, decides 1,282 of its 20,147 compare points (lane chi-square
+  registers among them) on 20,000 random cycles rather than by proof, in
+  signoff7 and signoff8 alike. Its equivalence check of the routed netlist
+  passes.
 - Some settings are kept from earlier releases without a recorded
   derivation, and the plan says so for each: the router's 30% reserve,
   the antenna ratio margin, the placement padding, the strap widths, the
