@@ -88,7 +88,7 @@ release history (`doc/releases.rst`).
 
 ## Status
 
-Closed: every sign-off check of release 3.0 in signoff7, its goals (setup
+Closed: every sign-off check of release 3.0 in signoff7 and signoff8, its goals (setup
 +0.641 ns against +0.45, power 40.81 mW against 41.0, cell area 763,514
 um² against 765,602), and the project's own checks of the targets that the
 sign-off command does not measure (floorplan, slot and scan targets, the
