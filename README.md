@@ -106,6 +106,7 @@ running on the machine's 15 cores) passed within its 20-minute aim:
 |---|---|---|---|
 | `d51d6cb`, function checks before the flow on 4 threads | 1,947 s | 1,634 s | 312 s after them |
 | `e68c5df`, function checks beside the flow on 11 threads | 614 s | 614 s (bench 469, coverage 528, mutants 612 s) | 323 s beside them |
+| `faf3330`, the same recipe | 589 s | 589 s | 305 s beside them |
 
 On four threads the sign-off command built the coverage, mutant and bench
 models of the testbench one after another, 7 to 9 minutes each. On the
