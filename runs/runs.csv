@@ -98,3 +98,6 @@ release6,rel6,signoff (release bars: SIGNOFF PASS) and views,0.641,0.00,0.094,5,
 spread1,sd1,place-density on signoff7's bit-slice global and routed databases (even spread with padding 0.429 0.490 0.528 against 0.62),,,,,,,
 threads1,th1,finish at THREADS=2 and 3 beside signoff8 at 4 (routed DEF and GDS equal to signoff7's at every count),,,,,,,
 signoff8,s8,signoff again on 3e286c1 (SIGNOFF PASS; record rewritten unchanged; DEF and GDS equal to signoff7's),0.641,0.00,0.094,5,0,763514,59.3
+ci1a,ci1a,CI on d51d6cb idle (function checks then flow; 1947 s),,,,,,,
+ci1b,ci1b,CI on e68c5df idle (function checks beside the flow; 614 s),,,,,,,
+ci1c,ci1c,CI on faf3330 idle (589 s),,,,,,,

@@ -30,7 +30,7 @@ comment, DATE and VERSION lines ``07601271965aaabe...``) and the GDS
 (SHA-256 ``26d0e5d277d8...``) are signoff7's, and the recorded figures
 wrote ``runs/signoff.csv`` again unchanged, byte for byte. The figures of
 the README and the plan, which name signoff7, are therefore also this
-run's.
+run's, and so is the layout picture ``signoff7.png``.
 
 Two notes of sign-off stand as they stood in signoff7. The rtl check,
 which compares the synthesized netlist with the RTL, decides 1,282 of its

@@ -100,7 +100,8 @@ check is seen to fail on a bad input kept in `tests/cases/`.
 rebuilt its release equal to the released layout.
 
 CI (`.ci/run` with `HOME` unset, on a clean clone, with nothing else
-running on the machine's 15 cores) passed within its 20-minute aim:
+running on the machine's 15 cores, run record [runs/ci1.rst](runs/ci1.rst))
+passed within its 20-minute aim:
 
 | Commit | CI | Function checks (bench, coverage, mutants) | Flow |
 |---|---|---|---|
