@@ -78,6 +78,8 @@ module tof_gather #(
     logic [1:0] read_group_q;
     logic [3:0] read_tag_q;
     logic [5:0] read_road_q;
+    logic [6:0] read_wait_q;
+    logic [6:0] offer_wait_q;
     logic [2:0] visit_q;
 
     logic       accept;
@@ -88,6 +90,8 @@ module tof_gather #(
     logic [6:0] slot_group;
     logic       slot_exists;
     logic       ready_next;
+    logic [7:0] read_need;
+    logic [7:0] read_min_age;
 
     logic [2:0] count;
 
@@ -120,10 +124,24 @@ module tof_gather #(
         end
     end
 
+    // Count the cycles since the candidate at the port was first offered
+    // The count leaves reset full, so a candidate held across a core reset
+    // gets no hit.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offer_wait_q <= 7'd127;
+        end else if (!cand_valid || accept) begin
+            offer_wait_q <= '0;
+        end else if (offer_wait_q != 7'd127) begin
+            offer_wait_q <= offer_wait_q + 7'd1;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (accept) begin
             read_tag_q <= cand_data[3:0];
             read_road_q <= cand_data[9:4];
+            read_wait_q <= offer_wait_q;
         end
     end
 
@@ -133,6 +151,11 @@ module tof_gather #(
     assign slot_exists = (read_road_q != 6'd0) || (read_group_q != 2'd0);
     assign read_en = read_active_q && slot_exists;
     assign read_addr = {slot_tag[1:0], slot_group};
+
+    // Take only words written up to nine cycles after the first offer
+    // Read j is at a + 2 + j, so such a word is at least wait + j - 7 old.
+    assign read_need = {1'b0, read_wait_q} + 8'(read_offset_q) * 8'd3 + 8'(read_group_q);
+    assign read_min_age = (read_need > 8'd7) ? read_need - 8'd7 : 8'd0;
 
     // Grant a scrub visit when port B is free for its read and its rewrite three cycles later
     assign scrub_grant = (|scrub_due) && !read_active_q && !cand_ready_q && (visit_q == 3'd0) && !clearing;
@@ -167,6 +190,7 @@ module tof_gather #(
     logic [8:0] pin_addr_q;
     logic [3:0] pin_tag_q;
     logic [1:0] pin_offset_q;
+    logic [7:0] pin_min_age_q;
 
     logic       out_active_q;
     logic       out_read_q;
@@ -174,6 +198,7 @@ module tof_gather #(
     logic       out_last_q;
     logic [3:0] out_tag_q;
     logic [1:0] out_offset_q;
+    logic [7:0] out_min_age_q;
 
     logic       data_active_q;
     logic       data_read_q;
@@ -181,6 +206,7 @@ module tof_gather #(
     logic       data_last_q;
     logic [3:0] data_tag_q;
     logic [1:0] data_offset_q;
+    logic [7:0] data_min_age_q;
 
     logic       check_active_q;
     logic       check_first_q;
@@ -226,10 +252,13 @@ module tof_gather #(
         pin_addr_q <= read_addr;
         pin_tag_q <= slot_tag;
         pin_offset_q <= read_offset_q;
+        pin_min_age_q <= read_min_age;
         out_tag_q <= pin_tag_q;
         out_offset_q <= pin_offset_q;
+        out_min_age_q <= pin_min_age_q;
         data_tag_q <= out_tag_q;
         data_offset_q <= out_offset_q;
+        data_min_age_q <= out_min_age_q;
     end
 
     logic [3:0][1:0]       list_count;
@@ -250,6 +279,7 @@ module tof_gather #(
             .data_read    (data_read_q),
             .data_tag     (data_tag_q),
             .data_offset  (data_offset_q),
+            .data_min_age (data_min_age_q),
             .check_active (check_active_q),
             .check_first  (check_first_q),
             .list_count   (list_count[station]),

@@ -20,6 +20,7 @@ module tof_gather_station (
     input  logic             data_read,
     input  logic [3:0]       data_tag,
     input  logic [1:0]       data_offset,
+    input  logic [7:0]       data_min_age,
 
     // selection
     input  logic             check_active,
@@ -70,6 +71,7 @@ module tof_gather_station (
     logic [9:0]  word_fine;
     logic [13:0] age;
     logic        young;
+    logic        written_in_time;
     logic        hit;
 
     assign word_valid = data_forward_q ? data_valid_q : st_rdata[31];
@@ -79,7 +81,10 @@ module tof_gather_station (
     // Take the age at the read cycle, two cycles before the data
     assign age = cycle_count - 14'd2 - st_rdata[30:17];
     assign young = data_forward_q || (age <= {8'd0, age_limit});
-    assign hit = data_read && word_valid && (word_tag == data_tag) && young;
+
+    // Reject words of later crossings with the same tag
+    assign written_in_time = data_forward_q ? (data_min_age == 8'd0) : (age >= {6'd0, data_min_age});
+    assign hit = data_read && word_valid && (word_tag == data_tag) && young && written_in_time;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
