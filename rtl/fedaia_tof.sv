@@ -67,6 +67,7 @@ module fedaia_tof #(
 
     logic              rst_n;
     logic              prst_n;
+    logic              link_rst_n;
     logic [13:0]       cycle_count;
 
     logic              bist_select;
@@ -115,6 +116,7 @@ module fedaia_tof #(
     logic              t0_outside;
 
     logic              apb_req;
+    logic              apb_link;
     logic              apb_write;
     logic [11:0]       apb_addr;
     logic [31:0]       apb_wdata;
@@ -143,6 +145,14 @@ module fedaia_tof #(
         .rst_in_n  (presetn),
         .test_mode (test_mode),
         .rst_n     (prst_n)
+    );
+
+    // The APB slave also takes the core reset, to withdraw its request
+    tof_reset_sync u_link_reset_sync (
+        .clk       (pclk),
+        .rst_in_n  (rst_core_n),
+        .test_mode (test_mode),
+        .rst_n     (link_rst_n)
     );
 
     // Write stamp and BIST guard
@@ -270,6 +280,7 @@ module fedaia_tof #(
     tof_apb_slave u_apb_slave (
         .pclk       (pclk),
         .prst_n     (prst_n),
+        .core_rst_n (link_rst_n),
         .psel       (apb_psel),
         .pwrite     (apb_pwrite),
         .paddr      (apb_paddr),
@@ -278,6 +289,7 @@ module fedaia_tof #(
         .pready     (apb_pready),
         .pslverr    (apb_pslverr),
         .core_req   (apb_req),
+        .core_link  (apb_link),
         .core_write (apb_write),
         .core_addr  (apb_addr),
         .core_wdata (apb_wdata),
@@ -291,6 +303,7 @@ module fedaia_tof #(
         .clk          (clk_core),
         .rst_n        (rst_n),
         .apb_rst_n    (prst_n),
+        .apb_link     (apb_link),
         .apb_req      (apb_req),
         .apb_write    (apb_write),
         .apb_addr     (apb_addr),

@@ -3,6 +3,7 @@
 module tof_apb_slave (
     input  logic        pclk,
     input  logic        prst_n,
+    input  logic        core_rst_n,
 
     // APB3
     input  logic        psel,
@@ -15,6 +16,7 @@ module tof_apb_slave (
 
     // handshake with the core
     output logic        core_req,
+    output logic        core_link,
     output logic        core_write,
     output logic [11:0] core_addr,
     output logic [31:0] core_wdata,
@@ -33,6 +35,8 @@ module tof_apb_slave (
 
     state_t      state_q;
     logic        req_q;
+    logic        req_rst_n;
+    logic        link_q;
     logic        pready_q;
     logic        pslverr_q;
     logic [31:0] prdata_q;
@@ -76,11 +80,38 @@ module tof_apb_slave (
         end
     end
 
+    // Withdraw the request at once when either domain is reset
+    // Only the core reads the request and the link flag, so clearing them
+    // between pclk edges upsets no flop of this domain.
+    assign req_rst_n = prst_n && core_rst_n;
+
+    always_ff @(posedge pclk or negedge req_rst_n) begin
+        if (!req_rst_n) begin
+            req_q <= 1'b0;
+        end else if (state_q == IDLE && psel && ready_seen && !ack_seen) begin
+            req_q <= 1'b1;
+        end else if (state_q == WAIT_FREE && ready_seen && !ack_seen) begin
+            req_q <= 1'b1;
+        end else if (state_q == WAIT_ACK && (ack_seen || !ready_seen)) begin
+            req_q <= 1'b0;
+        end
+    end
+
+    // Tell the core that its ready status has been seen low since its reset
+    // The core raises ready only then, so a request raised on the copy of
+    // ready from before the reset is never taken.
+    always_ff @(posedge pclk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            link_q <= 1'b0;
+        end else if (!ready_seen) begin
+            link_q <= 1'b1;
+        end
+    end
+
     // Run the transfer
     always_ff @(posedge pclk or negedge prst_n) begin
         if (!prst_n) begin
             state_q   <= IDLE;
-            req_q     <= 1'b0;
             pready_q  <= 1'b0;
             pslverr_q <= 1'b0;
             prdata_q  <= '0;
@@ -96,7 +127,6 @@ module tof_apb_slave (
                         end else if (ack_seen) begin
                             state_q <= WAIT_FREE;
                         end else begin
-                            req_q   <= 1'b1;
                             state_q <= WAIT_ACK;
                         end
                     end
@@ -109,20 +139,17 @@ module tof_apb_slave (
                         prdata_q  <= '0;
                         state_q   <= RESPOND;
                     end else if (!ack_seen) begin
-                        req_q   <= 1'b1;
                         state_q <= WAIT_ACK;
                     end
                 end
 
                 WAIT_ACK: begin
                     if (ack_seen) begin
-                        req_q     <= 1'b0;
                         pready_q  <= 1'b1;
                         pslverr_q <= core_err;
                         prdata_q  <= core_rdata;
                         state_q   <= RESPOND;
                     end else if (!ready_seen) begin
-                        req_q     <= 1'b0;
                         pready_q  <= 1'b1;
                         pslverr_q <= 1'b1;
                         prdata_q  <= '0;
@@ -143,6 +170,7 @@ module tof_apb_slave (
     assign pready     = pready_q;
     assign pslverr    = pslverr_q;
     assign core_req   = req_q;
+    assign core_link  = link_q;
     assign core_write = write_hold_q;
     assign core_addr  = addr_hold_q;
     assign core_wdata = wdata_hold_q;

@@ -6,6 +6,7 @@ module tof_regs (
 
     // handshake with the APB slave
     input  logic        apb_rst_n,
+    input  logic        apb_link,
     input  logic        apb_req,
     input  logic        apb_write,
     input  logic [11:0] apb_addr,
@@ -67,6 +68,7 @@ module tof_regs (
     state_t      state_q;
     logic        req_seen;
     logic        apb_alive;
+    logic        link_seen;
     logic        ready_q;
     logic        ack_q;
     logic        owned_q;
@@ -115,11 +117,22 @@ module tof_regs (
         .q     (apb_alive)
     );
 
+    tof_sync #(
+        .RESET_VALUE (1'b0)
+    ) u_link_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (apb_link),
+        .q     (link_seen)
+    );
+
     // Handshake flops
     // An APB reset clears them only through its synchronized copy, so a
     // command already taken runs to its end without an acknowledge. Ready
     // stays low until the request is seen low, which also keeps a stale
-    // request from being taken a second time.
+    // request from being taken a second time. After a core reset it also
+    // waits for the slave's link flag, which the slave sets only once it has
+    // seen ready low, so no request raised on a stale copy of ready is taken.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ready_q <= 1'b0;
@@ -128,7 +141,7 @@ module tof_regs (
             ready_q <= 1'b0;
             ack_q   <= 1'b0;
         end else if (!req_seen) begin
-            ready_q <= 1'b1;
+            ready_q <= ready_q || link_seen;
             ack_q   <= 1'b0;
         end else if (finish && owned_q) begin
             ack_q <= 1'b1;

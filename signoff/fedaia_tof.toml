@@ -85,10 +85,17 @@ modes = ["func"]
 reason = "the APB reset asserts at once and is released through the two-flop reset synchronizer of pclk"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_slave.req_q", "u_apb_reset_sync.sync_q"]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_link_reset_sync.meta_q", "u_link_reset_sync.sync_q"]
 modes = ["func"]
-reason = "the APB request level and the pclk reset state enter clk_core through the two-flop synchronizers u_regs.u_req_sync and u_regs.u_preset_sync"
+reason = "the core reset also asserts at once in the APB slave, to withdraw its request, and is released there through the two-flop reset synchronizer of pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.req_q", "u_apb_slave.link_q", "u_apb_reset_sync.sync_q"]
+modes = ["func"]
+reason = "the APB request level, the slave's link flag and the pclk reset state enter clk_core through the two-flop synchronizers u_regs.u_req_sync, u_regs.u_link_sync and u_regs.u_preset_sync"
 
 [[crossing]]
 scheme = "synchroniser"
