@@ -27,12 +27,19 @@ module tof_bist_guard (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_seen_q  <= 1'b0;
-            bist_pins_q  <= 1'b0;
             bist_after_q <= 1'b0;
         end else begin
             bist_seen_q  <= bist_en;
-            bist_pins_q  <= bist_seen_q;
             bist_after_q <= bist_pins_q;
+        end
+    end
+
+    // Clear the flops on macro pins at a clock edge
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            bist_pins_q <= 1'b0;
+        end else begin
+            bist_pins_q <= bist_seen_q;
         end
     end
 
@@ -41,16 +48,22 @@ module tof_bist_guard (
     // cycle ahead from bist_en and the first two stages.
     assign func_mem_en_next = !(bist_en || bist_seen_q || bist_pins_q);
 
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            func_mem_en_q <= 1'b1;
+            bist_mem_en_q <= 1'b0;
+        end else begin
+            func_mem_en_q <= func_mem_en_next;
+            bist_mem_en_q <= bist_en && bist_seen_q && bist_pins_q;
+        end
+    end
+
     // clear_start_q leaves reset set, which starts the clear in the first
     // cycle after reset.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            func_mem_en_q <= 1'b1;
-            bist_mem_en_q <= 1'b0;
             clear_start_q <= 1'b1;
         end else begin
-            func_mem_en_q <= func_mem_en_next;
-            bist_mem_en_q <= bist_en && bist_seen_q && bist_pins_q;
             clear_start_q <= func_mem_en_next && !func_mem_en_q;
         end
     end

@@ -348,10 +348,23 @@ module tof_gather #(
     assign target_road = road_next_q ? next_road : head_road;
     assign fetch_start = target_valid && !road_valid_q && !rt_req_q && !return1_valid_q && !return2_valid_q;
 
-    always_ff @(posedge gather_clk or negedge rst_n) begin
+    // Drive the road table pins from flops that the reset clears at a clock edge
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             rt_req_q <= 1'b0;
             rt_addr_q <= '0;
+        end else if (fetch_start) begin
+            rt_req_q <= 1'b1;
+            rt_addr_q <= {target_road, 2'd0};
+        end else if (rt_req_q && rt_addr_q[1:0] != 2'd3) begin
+            rt_addr_q <= rt_addr_q + 8'd1;
+        end else begin
+            rt_req_q <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge gather_clk or negedge rst_n) begin
+        if (!rst_n) begin
             return1_valid_q <= 1'b0;
             return1_station_q <= '0;
             return2_valid_q <= 1'b0;
@@ -359,15 +372,6 @@ module tof_gather #(
             road_valid_q <= 1'b0;
             road_next_q <= 1'b0;
         end else begin
-            if (fetch_start) begin
-                rt_req_q <= 1'b1;
-                rt_addr_q <= {target_road, 2'd0};
-            end else if (rt_req_q && rt_addr_q[1:0] != 2'd3) begin
-                rt_addr_q <= rt_addr_q + 8'd1;
-            end else begin
-                rt_req_q <= 1'b0;
-            end
-
             return1_valid_q <= rt_req_q;
             return1_station_q <= rt_addr_q[1:0];
             return2_valid_q <= return1_valid_q;

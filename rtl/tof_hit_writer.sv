@@ -20,12 +20,19 @@ module tof_hit_writer (
     logic [23:0] word_q;
 
     // Register the link word
+    // valid_q drives the write enable, so the reset clears it at a clock edge.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid_q <= 1'b0;
+        end else begin
+            valid_q <= hit_valid && !hit_drop;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid_q   <= 1'b0;
             dropped_q <= 1'b0;
         end else begin
-            valid_q   <= hit_valid && !hit_drop;
             dropped_q <= hit_valid && hit_drop;
         end
     end

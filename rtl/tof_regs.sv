@@ -199,8 +199,7 @@ module tof_regs (
     // Sequence the access
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state_q    <= IDLE;
-            road_req_q <= 1'b0;
+            state_q <= IDLE;
         end else begin
             case (state_q)
                 IDLE: begin
@@ -211,8 +210,7 @@ module tof_regs (
 
                 EXECUTE: begin
                     if (is_road) begin
-                        road_req_q <= 1'b1;
-                        state_q    <= ROAD_WAIT;
+                        state_q <= ROAD_WAIT;
                     end else begin
                         state_q <= IDLE;
                     end
@@ -220,8 +218,7 @@ module tof_regs (
 
                 ROAD_WAIT: begin
                     if (road_grant) begin
-                        road_req_q <= 1'b0;
-                        state_q    <= cmd_write_q ? IDLE : ROAD_READ;
+                        state_q <= cmd_write_q ? IDLE : ROAD_READ;
                     end
                 end
 
@@ -233,6 +230,17 @@ module tof_regs (
                     state_q <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // Request the road table from a flop that the reset clears at a clock edge
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            road_req_q <= 1'b0;
+        end else if (state_q == EXECUTE && is_road) begin
+            road_req_q <= 1'b1;
+        end else if (state_q == ROAD_WAIT && road_grant) begin
+            road_req_q <= 1'b0;
         end
     end
 

@@ -65,6 +65,11 @@ module tof_road_mem (
         .A_BIST_BM   (bist_bm)
     );
 
+    // Check that the pins move only at a rising clock edge
+    always @(men or wen or ren or addr) begin
+        assert ($time == 0 || (clk && !$sampled(clk))) else $error("road table pins moved between clock edges");
+    end
+
     // Capture read data at the DOUT pins
     always_ff @(posedge clk) begin
         rdata_q <= dout;

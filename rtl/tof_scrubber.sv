@@ -125,8 +125,8 @@ module tof_scrubber (
         end
     end
 
-    // Drive port B
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Drive port B from flops that the reset clears at a clock edge
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             men_q <= 1'b0;
             wen_q <= 1'b0;

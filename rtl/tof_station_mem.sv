@@ -33,10 +33,15 @@ module tof_station_mem (
 
     logic [31:0] b_dout;
     logic [31:0] rdata_q;
+    logic        a_men;
+    logic        b_men_pin;
+
+    assign a_men = a_wen && func_mem_en;
+    assign b_men_pin = b_men && func_mem_en;
 
     RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (a_wen && func_mem_en),
+        .A_MEN       (a_men),
         .A_WEN       (a_wen),
         .A_REN       (1'b0),
         .A_ADDR      (a_addr),
@@ -53,7 +58,7 @@ module tof_station_mem (
         .A_BIST_DIN  (bist_din),
         .A_BIST_BM   (bist_bm),
         .B_CLK       (clk),
-        .B_MEN       (b_men && func_mem_en),
+        .B_MEN       (b_men_pin),
         .B_WEN       (b_wen),
         .B_REN       (b_ren),
         .B_ADDR      (b_addr),
@@ -70,6 +75,11 @@ module tof_station_mem (
         .B_BIST_DIN  (bist_din),
         .B_BIST_BM   (bist_bm)
     );
+
+    // Check that the pins move only at a rising clock edge
+    always @(a_men or a_wen or a_addr or b_men_pin or b_wen or b_ren or b_addr) begin
+        assert ($time == 0 || (clk && !$sampled(clk))) else $error("station memory pins moved between clock edges");
+    end
 
     // Capture read data at the DOUT pins
     always_ff @(posedge clk) begin
