@@ -33,7 +33,7 @@ Every port except ``pclk``, ``presetn`` and the ``apb_*`` ports belongs to
    * - ``pclk``
      - in
      - 1
-     - APB clock, 50 MHz, asynchronous to ``clk_core``
+     - APB clock, 50 MHz, asynchronous to ``clk_core``. It may stop while no transfer is under way, and the core is not affected
    * - ``presetn``
      - in
      - 1
@@ -49,7 +49,7 @@ Every port except ``pclk``, ``presetn`` and the ``apb_*`` ports belongs to
    * - ``cand_ready``
      - out
      - 1
-     - A candidate is accepted in a cycle with ``cand_valid`` and ``cand_ready`` both high
+     - A candidate is accepted in a cycle with ``cand_valid`` and ``cand_ready`` both high. ``cand_ready`` is registered and does not depend on the same cycle's ``cand_valid`` or ``cand_data``
    * - ``res_valid``, ``res_data``
      - out
      - 1, 32
@@ -110,7 +110,8 @@ A hit in cycle *t* is written to its station memory in cycle *t* + 1 at
 address ``{tag[1:0], group}``. The stored word holds ``fine`` in bits 9:0,
 ``strip`` in 12:10, ``tag`` in 16:13, a 14-bit write stamp in 30:17 and a
 valid bit in 31. The stamp is the value of a free-running 14-bit cycle
-counter in the write cycle. The counter is cleared by the core reset.
+counter in the write cycle. The counter is cleared by the core reset and
+is 0 in cycle 3 of the `Release timing`_ table.
 
 A later hit in the same group and crossing overwrites the earlier one.
 Two hits on one link in the same group and crossing keep the second.
@@ -170,10 +171,9 @@ read, and no page of the window is reused (by crossing *c* + 4 from cycle
 
 A candidate accepted later still never sees a hit of another crossing, but
 it loses the hits of any group in which crossing *c* + 4 (for offset 0),
-*c* + 5 or *c* + 6 has written before the read. A candidate waits for
-acceptance while the reads of the one before it are under way, so with
-several candidates in one crossing only the first is sure to see all its
-hits.
+*c* + 5 or *c* + 6 has written before the read. A candidate is accepted
+nine cycles after the one before it at the earliest, so with several
+candidates in one crossing only the first is sure to see all its hits.
 
 ``AGE_LIMIT`` rejects a word that was left 16 crossings (48 cycles) earlier
 with the same tag in a quiet group. Such a word is at least 48 cycles old
@@ -185,10 +185,10 @@ be below 48. With a larger value a word of crossing *c* - 16 can be fitted
 as a hit of crossing *c*.
 
 ``cand_ready`` is low while the core is in reset, while the station
-memories are being cleared, while ``bist_en`` or BIST is active, while the
-reads of the previous candidate are under way, while a scrub visit holds
-port B or is due (see `Scrubbing`_), and while the candidate queue is full.
-Otherwise it is high.
+memories are being cleared, while ``bist_en`` or BIST is active, from the
+cycle after an acceptance in cycle *a* to cycle *a* + 8, while a scrub
+visit holds port B or is due (see `Scrubbing`_), and while the candidate
+queue is full. Otherwise it is high.
 
 Road table
 ----------
@@ -230,7 +230,7 @@ address ``{road, station}``.
    * - 63:61
      - 
      - 
-     - Not used
+     - Not used, read back as written
 
 For a weighted straight-line fit y = t + b x with weights w_n, the host
 writes i_n = w_n / sum(w) and s_n = 64 w_n u_n / sum(w u^2), where u_n is
@@ -411,7 +411,7 @@ The counters wrap at 2^32 and are cleared by a write of any value.
      - ``STATUS``
      - RO
      - 
-     - 0 clearing, 1 BIST active, 4:2 queued candidates
+     - 0 clearing, 1 BIST active, 4:2 candidates accepted and not yet moved into an operand bank, 0 to 4
    * - 0x008
      - ``CHI2_MAX``
      - RW
@@ -466,11 +466,17 @@ The counters wrap at 2^32 and are cleared by a write of any value.
 WC means that a write of any value clears the counter. An address whose
 two low bits are not 0 is not listed. Each write
 to ``ROAD`` changes only its half of the word. A write to an RW register
-takes only the bits that the table gives, and the other bits read as 0.
+takes only the bits that the table gives. In every register except
+``ROAD``, the bits that the table does not give read as 0.
 Signed fields are not sign-extended on read, so ``T0_MIN`` reads
 0x00000200 after reset, and a write of 0xFFFFFFFF to ``T0_MAX`` reads back
 0x000103FF. Note that a negative upper edge written sign-extended to 32
 bits also sets ``OUTSIDE``, so write the edge as its 10-bit field.
+
+A read returns the value of one cycle after the slave has taken the
+transfer and before ``apb_pready`` rises for it. ``HIT_DROPS`` and
+``CANDIDATES`` hold the events up to two cycles before that cycle, and
+``ACCEPTED`` the results up to the cycle before it.
 
 Shared resources
 ----------------
@@ -490,7 +496,7 @@ Shared resources
      - The later one is kept. There is one link a station, so no two arrive in one cycle
    * - APB and the gather on the road table in one cycle
      - The gather goes first and the APB access waits for a free cycle
-   * - A candidate offered while reads are under way or the queue is full
+   * - A candidate offered in the eight cycles after an acceptance or while the queue is full
      - It waits with ``cand_valid`` high, since ``cand_ready`` is low
    * - Equal chi-squares
      - The lower combination index wins
@@ -511,12 +517,15 @@ Scrubbing
 Each station has a scrubber that visits every address at least once in
 8,192 cycles. A visit reads the word on port B and, when it is valid and
 older than ``AGE_LIMIT``, writes it back as empty on port B three cycles
-later. A visit falls due every 15 cycles, at the same address in all four
-stations. It waits for window reads under way to end, and ``cand_ready`` is
-low from the cycle in which it falls due until it has been granted, so a
-sweep of 512 addresses takes at most 512 x 15 + 11 cycles. A hit whose stamp wraps can therefore never read as
-young. Because a word older than ``AGE_LIMIT`` may already have been
-rewritten as empty, raising the limit does not bring such words back.
+later. Cleared and scrubbed words read as 0. A visit falls due every 15
+cycles, at the same address in all four stations. It waits for window reads
+under way to end, and ``cand_ready`` is low from the cycle in which it
+falls due until it has been granted, so a sweep of 512 addresses takes at
+most 512 x 15 + 11 cycles. A hit whose stamp wraps can therefore never read
+as young. Because a word older than ``AGE_LIMIT`` may already have been
+rewritten as empty, raising the limit does not bring such words back. On an
+idle block each visit holds ``cand_ready`` low for three cycles, in cycles
+532 to 534 of the `Release timing`_ table and every 15 cycles after that.
 
 Resets
 ------
@@ -529,12 +538,12 @@ Resets
      - ``pclk`` side
    * - ``rst_core_n`` low
      - Every core register, counter and the cycle counter return to reset values. ``cand_ready`` and ``res_valid`` are low, hits are dropped. A candidate in flight is lost. The road table keeps its contents
-     - Every APB transfer completes at once with ``apb_pslverr`` high. A transfer waiting for the core completes so too
+     - Every APB transfer completes at once with ``apb_pslverr`` high. A transfer waiting for the core completes so too. A write answered with ``apb_pslverr`` because the reset caught it may or may not have been performed, so write it again. This matters for road words, which survive the reset
    * - ``rst_core_n`` released
      - The scrubber clears all 512 words of each station memory (512 cycles), dropping and counting hits, with ``cand_ready`` low
      - Transfers complete normally once the core's ready status has crossed into ``pclk``
    * - ``presetn`` low
-     - A request not yet seen by the core is never performed. One already seen is performed exactly once. The core goes on fitting
+     - A request not yet seen by the core is never performed. One already seen is performed exactly once. A road access that the core took and that waits for BIST is performed when BIST ends, and every transfer after the pulse, register accesses included, waits until then. The core goes on fitting
      - ``apb_pready`` is low and the slave is idle
    * - ``presetn`` released
      - The core takes requests again once it has seen the release. Fitting is not affected
@@ -597,6 +606,9 @@ once with ``apb_pslverr``. The transfer taken at E3 always does, and the
 first transfer that can complete normally is taken at E5 or E6, depending
 on the phase of the two clocks.
 
+When the two resets overlap, the core raises its ready status at the later
+of the two ``clk_core`` edges given above.
+
 Test mode
 ^^^^^^^^^
 
@@ -625,7 +637,12 @@ which ``bist_en`` rises counts as accepted before BIST. For a BIST read whose ad
 appears on ``bist_st_dout`` (station N in bits 32N+31 to 32N) and road
 table data on ``bist_rt_dout`` in cycle *t* + 2. A bit-mask bit of 1
 lets its data bit be written. After ``bist_en`` falls, the scrubber clears
-the station memories. The road table contents are undefined after BIST and
+the station memories as after a core reset, with cycle *n* of the
+`Release timing`_ table, from cycle 3 on, at cycle *f* + *n*, where *f* is
+the first cycle in which ``bist_en`` is low. Hits are written from
+*f* + 516, and ``cand_ready`` is high from *f* + 517. ``bist_en`` may rise
+during the clear that follows a core reset, and the memories are then
+cleared after BIST. The road table contents are undefined after BIST and
 must be written again. An APB write to the road table that waited for
 BIST is performed when BIST ends. A candidate accepted before BIST still
 gives a result, but its content is undefined. Within two cycles of the
