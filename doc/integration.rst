@@ -521,8 +521,10 @@ Resets
 
 ``rst_core_n`` and ``presetn`` are active low. You can assert them
 asynchronously, and the block releases each through a synchronizer in its
-own domain, so the chip needs no synchronizer of its own. Each reset acts
-on its own domain only, and the chip may use either alone. What each reset
+own domain, so the chip needs no synchronizer of its own. ``rst_core_n``
+also passes through a synchronizer on ``pclk``, where it clears the APB
+slave's request to the core. Apart from that request, each reset acts on
+its own domain only, and the chip may use either alone. What each reset
 does alone, and how APB behaves while the core is in reset, is given in the
 specification (section Resets). After a core reset the block clears its
 station memories and holds ``cand_ready`` low meanwhile. The road table
@@ -533,11 +535,12 @@ Coincidence logic
 
 The candidate interface is a valid and ready handshake. The coincidence
 logic must hold ``cand_valid`` and ``cand_data`` while ``cand_ready`` is
-low. It must also deliver each candidate early enough that the block
-accepts it within the window of cycles given in the specification
-(section Candidate timing). A candidate accepted later loses hits, as that
-section describes. The coincidence logic sits across the die, so the
-candidate ports carry the same budget in both directions.
+low. It must also first offer each candidate, and have it accepted, within
+the cycles of its crossing given in the specification (section Candidate
+timing). A candidate accepted later loses hits, and one first offered later
+can be fitted with hits of a later crossing, as that section describes. The
+coincidence logic sits across the die, so the candidate ports carry the
+same budget in both directions.
 
 BIST controller
 ---------------

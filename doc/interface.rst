@@ -150,10 +150,20 @@ A word read in cycle *t* is a hit of offset *k* when all of these hold:
 
 * its valid bit is 1,
 * its tag equals (c + k) mod 16,
-* its age, (counter in cycle *t* - stamp) mod 2^14, is at most ``AGE_LIMIT``.
+* its age, (counter in cycle *t* - stamp) mod 2^14, is at most ``AGE_LIMIT``,
+* it was written in cycle *o* + 9 or earlier, so its age is at least
+  *t* - *o* - 9.
+
+Here *o* is the cycle in which the candidate was first offered, the first
+cycle with ``cand_valid`` high after a cycle with ``cand_valid`` low or
+with an acceptance. The block counts *a* - *o* up to 127. A candidate that
+waited 71 cycles or more gets no hit, since ``AGE_LIMIT`` is at most 63,
+and neither does one whose ``cand_valid`` has been high since before the
+core reset ended.
 
 When a hit is written to the address being read in the same cycle, the
-read returns the new word, whose age is 0.
+read returns the new word, whose age is 0, so it is a hit only when
+*t* <= *o* + 9.
 
 The window time of a hit is 256 k + fine (0 to 1535). Each station keeps up
 to three hits, ordered by window time, and by read index *j* between equal
@@ -164,19 +174,25 @@ Candidate timing
 
 Let cycle 0 be the first link cycle of crossing *c*, so that its hits are
 at the ports in cycles 0 to 2, those of *c* + 1 in 3 to 5 and those of
-*c* + 2 in 6 to 8. The coincidence logic must have its candidate accepted
-in a cycle from 1 to 8. Then every hit of the window is written before its
-read, and no page of the window is reused (by crossing *c* + 4 from cycle
-13 on) before its read, so the candidate sees every hit of its window.
+*c* + 2 in 6 to 8. The coincidence logic must first offer its candidate in
+a cycle from 0 to 39 and have it accepted in a cycle from 1 to 8. Then
+every hit of the window is written before its read, and no page of the
+window is reused (by crossing *c* + 4 from cycle 13 on) before its read,
+so the candidate sees every hit of its window.
 
-A candidate accepted later still never sees a hit of another crossing, but
-it loses the hits of any group in which crossing *c* + 4 (for offset 0),
+A candidate first offered in a cycle from 0 to 39 never sees a hit of
+another crossing, however long the block holds it at the port, because the
+hits of its own crossings are written in cycles 1 to 9 and the earliest
+word of crossing *c* + 16 in cycle 49. One first offered later can take
+words of crossing *c* + 16 as hits. A candidate accepted after cycle 8
+loses the hits of any group in which crossing *c* + 4 (for offset 0),
 *c* + 5 or *c* + 6 has written before the read. A candidate is accepted
 nine cycles after the one before it at the earliest, so with several
 candidates in one crossing only the first is sure to see all its hits.
 
-``AGE_LIMIT`` rejects a word that was left 16 crossings (48 cycles) earlier
-with the same tag in a quiet group. Such a word is at least 48 cycles old
+``AGE_LIMIT`` rejects the words of older crossings, and the write-cycle
+condition those of later crossings (*c* + 16 on). A word that crossing
+*c* - 16 left with the same tag in a quiet group is at least 48 cycles old
 at the earliest read (offset 0 read in cycle 3, written in cycle -45 at the
 latest), and a hit of the window read on time is at most 11 cycles old
 (written in cycle 1, read by cycle 12). The reset value 40 lies between,
@@ -537,8 +553,8 @@ Resets
      - ``clk_core`` side
      - ``pclk`` side
    * - ``rst_core_n`` low
-     - Every core register, counter and the cycle counter return to reset values. ``cand_ready`` and ``res_valid`` are low, hits are dropped. A candidate in flight is lost. The road table keeps its contents
-     - Every APB transfer completes at once with ``apb_pslverr`` high. A transfer waiting for the core completes so too. A write answered with ``apb_pslverr`` because the reset caught it may or may not have been performed, so write it again. This matters for road words, which survive the reset
+     - Every core register, counter and the cycle counter return to reset values. ``cand_ready`` and ``res_valid`` are low, hits are dropped. A candidate in flight is lost. The SRAM enable, write and address pins change only at ``clk_core`` edges. An access that the core issued in the cycle in which ``rst_core_n`` falls completes at the next edge, so a road word write in flight is performed whole or not at all, and the road table keeps its contents
+     - Every APB transfer completes at once with ``apb_pslverr`` high. A transfer waiting for the core completes so too. A transfer answered with ``apb_pslverr`` is never performed, except one that the core took before ``rst_core_n`` fell, which may or may not have been performed, so write it again. This matters for road words alone, since the core reset returns every register to its reset value. Every transfer gets its own response
    * - ``rst_core_n`` released
      - The scrubber clears all 512 words of each station memory (512 cycles), dropping and counting hits, with ``cand_ready`` low
      - Transfers complete normally once the core's ready status has crossed into ``pclk``
@@ -586,12 +602,20 @@ the following at the ``clk_core`` ports.
    * - 517
      - ``cand_ready`` is high for the first time, so a candidate can be accepted in this cycle
 
-With ``presetn`` high, the core raises its ready status for APB at
-``clk_core`` edge 5. The slave samples that status through a two-flop
-synchronizer on ``pclk``. A transfer taken at a ``pclk`` edge completes
-normally when the ``pclk`` edge two before it comes after ``clk_core``
-edge 5. Earlier transfers complete at once with ``apb_pslverr``, so
-``apb_pready`` is high at the next edge.
+The slave also passes the release of ``rst_core_n`` through a two-flop
+synchronizer on ``pclk``. Number the ``pclk`` edges P1, P2 and so on from
+the first one at which ``rst_core_n`` is high. At P3 the slave tells the
+core that it has seen the core's ready status low, and the core takes that
+through a two-flop synchronizer. With ``presetn`` high, the core therefore
+raises its ready status for APB at the third ``clk_core`` edge after P3, or
+at ``clk_core`` edge 5 if that is later. The slave samples that status
+through a two-flop synchronizer on ``pclk``, so its copy follows two
+``pclk`` edges late. A transfer taken at a ``pclk`` edge completes normally
+when the ``pclk`` edge two before it comes after that ``clk_core`` edge.
+Earlier transfers complete at once with ``apb_pslverr``, so ``apb_pready``
+is high at the next edge. If ``pclk`` is stopped when ``rst_core_n`` rises,
+the ready status rises only after three ``pclk`` edges, so the first
+transfer after ``pclk`` restarts may complete with ``apb_pslverr``.
 
 After ``presetn`` rises, number the ``pclk`` edges E1, E2 and so on in the
 same way. The slave leaves reset at E2 and takes a transfer first at E3,

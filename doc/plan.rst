@@ -36,8 +36,14 @@ A candidate is accepted when ``cand_valid`` and ``cand_ready`` are both
 high. The gather reads its window at once, nine reads per station with the
 four stations in parallel, oldest crossing first. It checks each word's
 valid bit, tag and age, and keeps the three earliest hits of each station.
-The candidate and its raw hits then wait in a four-entry queue, so the
-reads never wait for the fit lanes.
+The gather counts each candidate's wait, the cycles from its first offer to
+its acceptance, saturating at 127, and carries it with the reads. Read *j*
+takes a word only when its age is at least the wait plus *j* - 7, which is
+the specification's condition that the word was written no later than nine
+cycles after the first offer (section Candidate and window). A candidate
+held at the port therefore never takes a word that a later crossing with
+the same tag wrote. The candidate and its raw hits then wait in a
+four-entry queue, so the reads never wait for the fit lanes.
 
 The gather reads a queued candidate's four road words, one a cycle, once
 its road word registers are free (cycles 3 to 6 on an idle block, or when
@@ -251,14 +257,25 @@ Clock         Use
 ============  ======================================================================================================
 
 Each reset is asserted asynchronously and released through a reset
-synchronizer in its own domain. The APB slave reaches the registers through
-a request and acknowledge handshake with two-flop synchronizers. Its
-address and data holding flops in ``pclk`` have no reset, so an APB reset
-cannot change them while the core samples them. The core side of the
+synchronizer in its own domain, and ``rst_core_n`` also through a second
+one in ``pclk`` for the APB slave. The APB slave reaches the registers
+through a request and acknowledge handshake with two-flop synchronizers.
+Its address and data holding flops in ``pclk`` have no reset, so an APB
+reset cannot change them while the core samples them. The core side of the
 handshake is cleared synchronously from ``presetn`` after it has been
 synchronized into ``clk_core``, so an APB reset in the middle of a write
-cannot corrupt a live threshold or road word. The outcome of each reset
-alone is tabulated in the specification (section Resets).
+cannot corrupt a live threshold or road word.
+
+The slave's synchronizer of ``rst_core_n`` clears the request and a link
+flag as soon as the core reset is asserted. The slave sets the link flag
+at the first ``pclk`` edge after that synchronizer's release at which its
+copy of the core's ready status is low. The core raises its ready status
+only when it sees the link flag high through a two-flop synchronizer, the
+request low and its copy of ``presetn`` high. The core therefore takes no
+request that the slave raised before the core reset, and the ready status
+rises at the edges given in the specification (section Release timing).
+The outcome of each reset alone is tabulated in the specification (section
+Resets).
 
 Every path between the two domains has a maximum-delay bound no longer
 than the specification's 8.0 ns, which stands in the sign-off limits
@@ -323,12 +340,17 @@ All signal pins of these macros lie on one edge, the bottom edge in R0. The
 macros block Metal1 to Metal4, so only Metal5 and the top metals pass over
 them. ``A_DLY`` and ``B_DLY`` are tied to 1. Port A of the station memories
 never reads, and the road table's port is shared by the gather and APB with
-the gather first. Each read data pin that is used drives one capture flop
-and nothing else, 192 in all. The kit's GDS of the macros holds empty
-bit-kit cells (``RM_IHPSG13_2P_BITKIT_16x2_TAP`` and seven more in the
-two-port macro, four in the single-port one). The GDS merge refuses any
-cell without layout except these (``gds_allow_empty``), and DRC and LVS
-pass with them (signoff7).
+the gather first. The flops that drive the enable, write and address pins
+of the macros run on the free-running clock and are cleared synchronously
+by the core's synchronized reset, at the first ``clk_core`` edge after it
+asserts. A core reset therefore changes these pins only at a clock edge,
+and a road word write is performed whole or not at all. Each read data pin
+that is used drives one capture flop and nothing else, 192 in all. The
+kit's GDS of the macros holds empty bit-kit cells
+(``RM_IHPSG13_2P_BITKIT_16x2_TAP`` and seven more in the two-port macro,
+four in the single-port one). The GDS merge refuses any cell without layout
+except these (``gds_allow_empty``), and DRC and LVS pass with them
+(signoff7).
 
 The chip's BIST controller drives all five macros through the ``bist_st_*``
 and ``bist_rt_*`` buses at speed in the ``clk_core`` domain. The block
