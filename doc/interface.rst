@@ -427,7 +427,7 @@ The counters wrap at 2^32 and are cleared by a write of any value.
      - ``STATUS``
      - RO
      - 
-     - 0 clearing, 1 BIST active, 4:2 candidates accepted and not yet moved into an operand bank, 0 to 4
+     - 0 clearing, 1 BIST active, 4:2 candidates accepted and not yet moved into an operand bank, 0 to 4. A candidate counts from the second cycle after its acceptance
    * - 0x008
      - ``CHI2_MAX``
      - RW
@@ -636,14 +636,16 @@ of the two ``clk_core`` edges given above.
 Test mode
 ^^^^^^^^^
 
-``test_mode`` is ORed into the output of both reset synchronizers. While it
-is high, neither clock domain is reset, whatever ``rst_core_n`` and
-``presetn`` do. Fitting, counters, registers and APB transfers go on as if
-both inputs were high. The reset inputs still clear the flops of the
+``test_mode`` is ORed into the output of all three reset synchronizers
+(``rst_core_n`` on ``clk_core`` and on ``pclk``, ``presetn`` on ``pclk``).
+While it is high, neither clock domain is reset, whatever ``rst_core_n``
+and ``presetn`` do. Fitting, counters, registers and APB transfers go on as
+if both inputs were high. The reset inputs still clear the flops of the
 synchronizers themselves, which lie on the scan chains. Lower
-``test_mode`` only after each reset input has been high for at least two
-edges of its clock, so that neither domain is reset as it falls. In
-functional operation ``test_mode`` is held at 0.
+``test_mode`` only after ``rst_core_n`` has been high for at least two
+edges of each clock and ``presetn`` for two edges of ``pclk``, so that
+neither domain is reset as it falls. In functional operation
+``test_mode`` is held at 0.
 
 BIST
 ----
