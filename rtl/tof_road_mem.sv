@@ -40,7 +40,9 @@ module tof_road_mem (
     assign apb_grant = apb_req && !rt_req && func_mem_en;
 
     assign men      = func_mem_en && (rt_req || apb_req);
-    assign wen      = !rt_req && apb_write;
+    // Write only for a pending APB write, so that a gather read can never
+    // turn into a write, even where the reset meets a clock edge
+    assign wen      = apb_req && !rt_req && apb_write;
     assign ren      = rt_req || !apb_write;
     assign addr     = rt_req ? rt_addr : apb_addr;
     assign bit_mask = apb_upper ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
