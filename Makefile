@@ -286,6 +286,7 @@ $(eval $(call release_build,1.1,ac07c33,a5d225d677ace29053ffd287286a7940,finish,
 $(eval $(call release_build,1.2,3266600,96c895eb65f8592bb84c5a423994e4eb,synth eco,build/eco/final.def))
 $(eval $(call release_build,1.3,1a719fe,09891815e092acb39d2848a20f473df1,synth eco,build/eco/final.def))
 $(eval $(call release_build,2.0,5003b69,206c224168357dda22444f1d560635ac,finish,build/pnr/final.def))
+$(eval $(call release_build,3.0,e2b7c76,07601271965aaabe416d2f331154f39b,finish,build/pnr/final.def))
 
 # Pin table of release 3.0, which the pin stage places
 # The table follows from the placed macros and is committed, so that a change

@@ -156,7 +156,8 @@ A word read in cycle *t* is a hit of offset *k* when all of these hold:
 
 Here *o* is the cycle in which the candidate was first offered, the first
 cycle with ``cand_valid`` high after a cycle with ``cand_valid`` low or
-with an acceptance. The block counts *a* - *o* up to 127. A candidate that
+with an acceptance. ``cand_data`` must stay unchanged from *o* to the
+acceptance. The block counts *a* - *o* up to 127. A candidate that
 waited 71 cycles or more gets no hit, since ``AGE_LIMIT`` is at most 63,
 and neither does one whose ``cand_valid`` has been high since before the
 core reset ended.
@@ -175,12 +176,12 @@ Candidate timing
 Let cycle 0 be the first link cycle of crossing *c*, so that its hits are
 at the ports in cycles 0 to 2, those of *c* + 1 in 3 to 5 and those of
 *c* + 2 in 6 to 8. The coincidence logic must first offer its candidate in
-a cycle from 0 to 39 and have it accepted in a cycle from 1 to 8. Then
+a cycle from 1 to 39 and have it accepted in a cycle from 1 to 8. Then
 every hit of the window is written before its read, and no page of the
 window is reused (by crossing *c* + 4 from cycle 13 on) before its read,
 so the candidate sees every hit of its window.
 
-A candidate first offered in a cycle from 0 to 39 never sees a hit of
+A candidate first offered in a cycle from 1 to 39 never sees a hit of
 another crossing, however long the block holds it at the port, because the
 hits of its own crossings are written in cycles 1 to 9 and the earliest
 word of crossing *c* + 16 in cycle 49. One first offered later can take
@@ -553,13 +554,13 @@ Resets
      - ``clk_core`` side
      - ``pclk`` side
    * - ``rst_core_n`` low
-     - Every core register, counter and the cycle counter return to reset values. ``cand_ready`` and ``res_valid`` are low, hits are dropped. A candidate in flight is lost. The SRAM enable, write and address pins change only at ``clk_core`` edges. An access that the core issued in the cycle in which ``rst_core_n`` falls completes at the next edge, so a road word write in flight is performed whole or not at all, and the road table keeps its contents
-     - Every APB transfer completes at once with ``apb_pslverr`` high. A transfer waiting for the core completes so too. A transfer answered with ``apb_pslverr`` is never performed, except one that the core took before ``rst_core_n`` fell, which may or may not have been performed, so write it again. This matters for road words alone, since the core reset returns every register to its reset value. Every transfer gets its own response
+     - Every core register, counter and the cycle counter return to reset values. ``cand_ready`` and ``res_valid`` are low, hits are dropped. A candidate in flight is lost. The SRAM enable, write and address pins change only at ``clk_core`` edges. An access that the core issued in the cycle in which ``rst_core_n`` falls completes at the next edge. The road table's data and bit-mask pins come from command flops that no reset clears, and it is written only for a pending APB write, so a road word write in flight is performed whole or not at all, and the road table keeps its contents. Its contents are undefined after power-up until the host writes them
+     - Every APB transfer completes at once with ``apb_pslverr`` high. A transfer waiting for the core completes so too, by the fourth ``pclk`` edge after ``rst_core_n`` falls, since the slave sees the reset through its copy of the core's ready status. A transfer answered with ``apb_pslverr`` is never performed, except one that the core took before the reset reached it, which may or may not have been performed, so write it again. This matters for road words alone, since the core reset returns every register to its reset value. Every transfer gets its own response
    * - ``rst_core_n`` released
      - The scrubber clears all 512 words of each station memory (512 cycles), dropping and counting hits, with ``cand_ready`` low
      - Transfers complete normally once the core's ready status has crossed into ``pclk``
    * - ``presetn`` low
-     - A request not yet seen by the core is never performed. One already seen is performed exactly once. A road access that the core took and that waits for BIST is performed when BIST ends, and every transfer after the pulse, register accesses included, waits until then. The core goes on fitting
+     - A request not yet seen by the core is never performed. One already seen is performed exactly once. A road access that the core took and that waits for BIST is performed when BIST ends, and every transfer after the pulse that reaches the core, register accesses included, waits until then. The core goes on fitting
      - ``apb_pready`` is low and the slave is idle
    * - ``presetn`` released
      - The core takes requests again once it has seen the release. Fitting is not affected
@@ -613,9 +614,10 @@ through a two-flop synchronizer on ``pclk``, so its copy follows two
 ``pclk`` edges late. A transfer taken at a ``pclk`` edge completes normally
 when the ``pclk`` edge two before it comes after that ``clk_core`` edge.
 Earlier transfers complete at once with ``apb_pslverr``, so ``apb_pready``
-is high at the next edge. If ``pclk`` is stopped when ``rst_core_n`` rises,
-the ready status rises only after three ``pclk`` edges, so the first
-transfer after ``pclk`` restarts may complete with ``apb_pslverr``.
+is high at the next edge. Only ``rst_core_n`` takes that message
+back, so after ``presetn`` alone the timing below applies. If ``pclk`` is stopped when ``rst_core_n`` rises, P1 to P3 are the
+first edges after it runs again, so the first transfers after the restart
+complete with ``apb_pslverr`` as this paragraph gives.
 
 After ``presetn`` rises, number the ``pclk`` edges E1, E2 and so on in the
 same way. The slave leaves reset at E2 and takes a transfer first at E3,
@@ -668,8 +670,11 @@ the station memories as after a core reset, with cycle *n* of the
 the first cycle in which ``bist_en`` is low. Hits are written from
 *f* + 516, and ``cand_ready`` is high from *f* + 517. ``bist_en`` may rise
 during the clear that follows a core reset, and the memories are then
-cleared after BIST. The road table contents are undefined after BIST and
-must be written again. An APB write to the road table that waited for
+cleared after BIST. Keep ``rst_core_n`` high while ``bist_en`` is high. A
+core reset ends ``BIST_EN`` at the next edge, without the idle cycles that
+the macros need around a ``BIST_EN`` change, so a BIST run that a core
+reset interrupts must be repeated. The road table contents are undefined
+after BIST and must be written again. An APB write to the road table that waited for
 BIST is performed when BIST ends. A candidate accepted before BIST still
 gives a result, but its content is undefined. Within two cycles of the
 start or the end of a drop period, a hit may be either written or dropped

@@ -267,9 +267,10 @@ synchronized into ``clk_core``, so an APB reset in the middle of a write
 cannot corrupt a live threshold or road word.
 
 The slave's synchronizer of ``rst_core_n`` clears the request and a link
-flag as soon as the core reset is asserted. The slave sets the link flag
-at the first ``pclk`` edge after that synchronizer's release at which its
-copy of the core's ready status is low. The core raises its ready status
+flag as soon as the core reset is asserted. ``presetn`` clears the
+request but not the link flag. The slave sets the link flag at the first
+``pclk`` edge after that synchronizer's release at which its copy of the
+core's ready status is low. The core raises its ready status
 only when it sees the link flag high through a two-flop synchronizer, the
 request low and its copy of ``presetn`` high. The core therefore takes no
 request that the slave raised before the core reset, and the ready status
@@ -344,7 +345,15 @@ the gather first. The flops that drive the enable, write and address pins
 of the macros run on the free-running clock and are cleared synchronously
 by the core's synchronized reset, at the first ``clk_core`` edge after it
 asserts. A core reset therefore changes these pins only at a clock edge,
-and a road word write is performed whole or not at all. Each read data pin
+and a road word write is performed whole or not at all. The road table's
+write enable also needs the register unit's road request, and its data and
+bit mask come from command flops without reset, so a gather read never
+becomes a write. A reset that falls within a flop's setup and hold window
+can still leave the flop to resolve late, as at any synchronizer's first
+stage. At the road table that can drop a pending APB write, and only
+where a gather read holds the port beside a pending APB write can it write
+that word at an address in transition. The station memories are cleared
+after every reset. Each read data pin
 that is used drives one capture flop and nothing else, 192 in all. The
 kit's GDS of the macros holds empty bit-kit cells
 (``RM_IHPSG13_2P_BITKIT_16x2_TAP`` and seven more in the two-port macro,
