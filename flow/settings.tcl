@@ -179,7 +179,7 @@ dict set sram_clock_lead {gen_station[0].u_station_mem.u_macro} 0.45
 dict set sram_clock_lead {gen_station[1].u_station_mem.u_macro} 0.45
 # S2: BIST +0.775 ns at 0.364 ns in square1, reads +0.704 ns. The branch
 # alone reaches S2 0.06 ns after the 0.45 ns aim on release 3.1's placement
-# (1.343 ns for 1.283 ns in layout1), so S2 and S3 aim at 0.40 ns, which
+# (1.343 ns for 1.283 ns in run mend1), so S2 and S3 aim at 0.40 ns, which
 # still leaves their reads about 0.6 ns
 dict set sram_clock_lead {gen_station[2].u_station_mem.u_macro} 0.40
 # S3: BIST +0.773 ns at 0.364 ns in square1, reads +0.643 ns, the layout's
