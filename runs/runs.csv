@@ -101,3 +101,6 @@ signoff8,s8,signoff again on 3e286c1 (SIGNOFF PASS; record rewritten unchanged; 
 ci1a,ci1a,CI on d51d6cb idle (function checks then flow; 1947 s),,,,,,,
 ci1b,ci1b,CI on e68c5df idle (function checks beside the flow; 614 s),,,,,,,
 ci1c,ci1c,CI on faf3330 idle (589 s),,,,,,,
+mend1,m1,10_cts (stopped: the SRAM branch alone reached S2 0.06 ns after its aim),,,,,,,
+mend2,m2,final (superseded before any check by the road table write enable change),,,,,,,
+mend3,m3,final and sign-off slack electrical clocks size placement power on the routed DEF,0.628,0.00,0.101,,,771996,59.6
