@@ -18,7 +18,11 @@ from the review of the release 3.0 plan, which moves the block into a
 square slot, rows P6 and P7 cover the SRAM pin load and the hold margins
 that release 2.0 left, and rows P8 to P14 come from a second review of the
 release 3.0 floorplan by one reader, who was given only the specification
-and the plan, before the first layout run.
+and the plan, before the first layout run. Rows M1 to M3 are the three
+design faults of release 3.0 that release 3.1 mends, each found with an
+input that the specification allows, and rows M4 to M10 come from a review
+of the mends, given only the requirements, the plan and the
+specification.
 
 A fault is rated high when it gives a wrong result or loses hits in normal
 operation, medium when it needs a reset, a mode change or a budget
@@ -342,4 +346,64 @@ passed in the sign-off run that the README names.
      - low
      - The figures are corrected in the plan
      - The floorplan and power grid logs
+     - passes
+   * - M1
+     - Eight 81-combination candidates fill the queue, and a road 10 candidate of crossing c, first offered in cycle 25, is accepted in cycle 59. Its window reads find words of crossings c + 16 to c + 18, which carry the tags of c to c + 2 and are far younger than ``AGE_LIMIT``, and it comes out fitted and accepted
+     - high
+     - The gather counts each candidate's wait from its first offer to its acceptance, up to 127, and a word is a hit only if it was written by nine cycles after the first offer. The coincidence logic must first offer a candidate in cycles 1 to 39 of its crossing
+     - ``+test=directed`` (road 10 candidates first offered in cycles 25 and 39, and offers accepted in cycles 1 to 8)
+     - passes
+   * - M2
+     - A core reset of 4.7 ns ends before the slave's copy of the ready status falls. The slave raises a request for a write to ``CHI2_MAX`` on its stale copy, the core raises ready at edge 5 and performs it, and the slave then answers the write with ``apb_pslverr``. With reads, the acknowledge of a refused read answers the next read
+     - medium
+     - A reset synchronizer of ``rst_core_n`` on ``pclk`` clears the request and a link flag at once. The slave sets the link flag once it has seen ready low, and the core raises ready only with the link flag seen high
+     - ``+test=core_reset`` (400 short pulses against a read and a write)
+     - passes
+   * - M3
+     - A core reset whose asynchronous clear of ``rt_req_q``, ``rt_addr_q`` and ``road_req_q`` reaches the road table within an ``A_CLK`` setup or hold window turns a road read into a half-word write at an address in transition
+     - medium
+     - Every flop on an SRAM enable, write or address pin is cleared by the synchronized core reset at a clock edge, on the free-running clock. Each wrapper asserts that these pins change only at a rising clock edge
+     - ``+test=core_reset`` (twelve resets between clock edges with road reads, window reads, hit writes and a road write under way)
+     - passes
+   * - M4
+     - A candidate offered and accepted in cycle 0 reads offset 0 in cycle 2, before the last hit of crossing c is written, and with ``AGE_LIMIT`` at 47 a word of crossing c - 16 is then 47 cycles old
+     - low
+     - The first offer must come in cycles 1 to 39
+     - The specification, section Candidate timing
+     - passes
+   * - M5
+     - A coincidence logic that changes ``cand_data`` while ``cand_valid`` stays high gives the new candidate the old first-offer cycle, and its own hits are rejected
+     - low
+     - The specification requires ``cand_data`` to stay unchanged from the first offer to the acceptance
+     - The specification, section Candidate and window
+     - passes
+   * - M6
+     - The slave's pclk response logic would sample signals that the core reset changes between pclk edges
+     - low
+     - None needed: the response logic reads only the two-flop copy of the ready status, and the asynchronously cleared request and link flag go to the core alone. The specification gives the edge by which a caught transfer is answered
+     - ``+test=core_reset``
+     - passes
+   * - M7
+     - A reset within a flop's setup and hold window can leave a road table pin flop to resolve late, and a read beside a write enable could write at an address in transition
+     - medium
+     - The road table writes only for a pending APB write, and its data and bit mask come from command flops without reset. Where a gather read holds the port beside a pending APB write, a late-resolving flop can still write that word at a wrong address, as the plan says
+     - The plan, section Memories and BIST
+     - open, listed in the README
+   * - M8
+     - A core reset during BIST ends ``BIST_EN`` at the next edge, without the idle cycles that the macros need around a ``BIST_EN`` change
+     - medium
+     - The specification asks for ``rst_core_n`` to stay high while ``bist_en`` is high, and a BIST run that a core reset interrupts is repeated
+     - The specification, section BIST
+     - open, listed in the README
+   * - M9
+     - The stopped-``pclk`` sentence of Release timing said that the first transfer after a restart may be refused, where the rule of the paragraph refuses several
+     - low
+     - The sentence refers to the rule of the paragraph
+     - The specification, section Release timing
+     - passes
+   * - M10
+     - The documents did not say whether ``presetn`` clears the link flag, whether the road table's data pins move at a core reset, or which transfers wait for a road access held by BIST across a ``presetn`` pulse
+     - low
+     - The specification and the plan say so
+     - The specification, sections Resets and Release timing
      - passes
