@@ -159,8 +159,8 @@ cycle with ``cand_valid`` high after a cycle with ``cand_valid`` low or
 with an acceptance. ``cand_data`` must stay unchanged from *o* to the
 acceptance. The block counts *a* - *o* up to 127. A candidate that
 waited 71 cycles or more gets no hit, since ``AGE_LIMIT`` is at most 63,
-and neither does one whose ``cand_valid`` has been high since before the
-core reset ended.
+and neither does one whose ``cand_valid`` has been high since cycle 3 of
+the `Release timing`_ table or earlier.
 
 When a hit is written to the address being read in the same cycle, the
 read returns the new word, whose age is 0, so it is a hit only when
@@ -555,7 +555,7 @@ Resets
      - ``pclk`` side
    * - ``rst_core_n`` low
      - Every core register, counter and the cycle counter return to reset values. ``cand_ready`` and ``res_valid`` are low, hits are dropped. A candidate in flight is lost. The SRAM enable, write and address pins change only at ``clk_core`` edges. An access that the core issued in the cycle in which ``rst_core_n`` falls completes at the next edge. The road table's data and bit-mask pins come from command flops that no reset clears, and it is written only for a pending APB write, so a road word write in flight is performed whole or not at all, and the road table keeps its contents. Its contents are undefined after power-up until the host writes them
-     - Every APB transfer completes at once with ``apb_pslverr`` high. A transfer waiting for the core completes so too, by the fourth ``pclk`` edge after ``rst_core_n`` falls, since the slave sees the reset through its copy of the core's ready status. A transfer answered with ``apb_pslverr`` is never performed, except one that the core took before the reset reached it, which may or may not have been performed, so write it again. This matters for road words alone, since the core reset returns every register to its reset value. Every transfer gets its own response
+     - Every APB transfer completes at once with ``apb_pslverr`` high. A transfer waiting for the core completes so too, by the fourth ``pclk`` edge after ``rst_core_n`` falls, since the slave sees the reset through its copy of the core's ready status, unless the core's acknowledge of it has already reached the slave, in which case it completes normally. A transfer answered with ``apb_pslverr`` is never performed, except one that the core took before the reset reached it, which may or may not have been performed, so write it again. This matters for road words alone, since the core reset returns every register to its reset value. Every transfer gets its own response
    * - ``rst_core_n`` released
      - The scrubber clears all 512 words of each station memory (512 cycles), dropping and counting hits, with ``cand_ready`` low
      - Transfers complete normally once the core's ready status has crossed into ``pclk``
