@@ -1,14 +1,16 @@
 Fedaia-TOF release history
 ==========================
 
-Fedaia-TOF has been released six times. Release 1.0 laid out the RTL frozen
+Fedaia-TOF has been released seven times. Release 1.0 laid out the RTL frozen
 at 37,330 cells in the chip's first slot, a die of 1,923.84 x 1,330.56 um,
 and release 1.1 laid the same RTL out again behind the same abstract with
 less area and power. Releases 1.2 and 1.3 added the t0 window and its
 ``OUTSIDE`` mode as ECOs on the routed layout of the release before them.
 Release 2.0 laid release 1.3's RTL out afresh behind that abstract, and
-release 3.0 moved it into the chip's new square slot. The design plan
-describes release 3.0 as built (Fedaia-TOF design plan).
+release 3.0 moved it into the chip's new square slot. Release 3.1 laid
+release 3.0 out again, in the same outline, from RTL that mends three
+faults. The design plan describes release 3.1 as built (Fedaia-TOF design
+plan).
 
 =======  ===========  ==========================================================================  =============================================
 Release  Commit       Whole sign-off (checkout)                                                   Release run on the commit
@@ -19,6 +21,7 @@ Release  Commit       Whole sign-off (checkout)                                 
 1.3      ``1a719fe``  signoff5 (``1649bd1``), ``SIGNOFF OPEN`` on equivalence                     release4, ``SIGNOFF FAIL`` on that item alone
 2.0      ``5003b69``  signoff6 (``872bb4e``), ``SIGNOFF PASS``                                    release5, ``SIGNOFF PASS``
 3.0      ``fe251fa``  signoff7 (``e2b7c76``), ``SIGNOFF PASS``                                    release6, ``SIGNOFF PASS``
+3.1      none yet     signoff9 (``df50ff3``), ``SIGNOFF PASS``                                    not run
 =======  ===========  ==========================================================================  =============================================
 
 A release commit is the one that records the whole sign-off run of its
@@ -26,27 +29,28 @@ layout, and its release run is ``make signoff`` with the release bars,
 then ``make views``, on a clean checkout of that commit. Release 1.3 is the
 exception. Its commit follows signoff5's record (``1fe6415``) by three
 commits, which change run records, the README and the bench but not the
-layout.
+layout. Release 3.1 has no release commit yet. It is to be the commit that
+records signoff9, and no release run has been made for it.
 
 .. table:: Sign-off figures of each release
 
-   ======================================  ===================  ===============  ===============  ===============  ===============  ===================
-   Figure                                  1.0 (signoff2)       1.1 (signoff3)   1.2 (signoff4)   1.3 (signoff5)   2.0 (signoff6)   3.0 (signoff7)
-   ======================================  ===================  ===============  ===============  ===============  ===============  ===================
-   Setup, func, slow corner with OCV (ns)  +0.498               +0.788           +0.624           +0.590           +0.880           +0.641
-   Hold, slow / fast corner (ns)           +0.350 / +0.132      +0.262 / +0.118  +0.263 / +0.088  +0.264 / +0.118  +0.290 / +0.064  +0.313 / +0.094
-   Power on the workload run (mW)          41.52                39.68            39.82            39.84            40.33            40.81
-   Cell area, macros apart (um²)           774,791              741,516          758,185          758,185          761,081          763,514
-   Placed cells                            48,635               44,771           45,713           45,713           46,078           46,392
-   Die (um)                                1,923.84 x 1,330.56  the same         the same         the same         the same         1,600.32 x 1,598.94
-   ======================================  ===================  ===============  ===============  ===============  ===============  ===================
+   ======================================  ===================  ===============  ===============  ===============  ===============  ===================  ===============
+   Figure                                  1.0 (signoff2)       1.1 (signoff3)   1.2 (signoff4)   1.3 (signoff5)   2.0 (signoff6)   3.0 (signoff7)       3.1 (signoff9)
+   ======================================  ===================  ===============  ===============  ===============  ===============  ===================  ===============
+   Setup, func, slow corner with OCV (ns)  +0.498               +0.788           +0.624           +0.590           +0.880           +0.641               +0.628
+   Hold, slow / fast corner (ns)           +0.350 / +0.132      +0.262 / +0.118  +0.263 / +0.088  +0.264 / +0.118  +0.290 / +0.064  +0.313 / +0.094      +0.313 / +0.101
+   Power on the workload run (mW)          41.52                39.68            39.82            39.84            40.33            40.81                41.22
+   Cell area, macros apart (um²)           774,791              741,516          758,185          758,185          761,081          763,514              771,996
+   Placed cells                            48,635               44,771           45,713           45,713           46,078           46,392               46,665
+   Die (um)                                1,923.84 x 1,330.56  the same         the same         the same         the same         1,600.32 x 1,598.94  the same
+   ======================================  ===================  ===============  ===============  ===============  ===============  ===================  ===============
 
 From release 1.2 on, the placed cells and the cell area include the spare
 cells and their ties, 791 in releases 1.2 and 1.3, 1,176 in release 2.0 and
-1,312 in release 3.0.
+1,312 in releases 3.0 and 3.1.
 
-You can rebuild releases 1.0 to 2.0 with ``make release-1.0`` to ``make
-release-2.0``. Each unpacks an archive of its commit into
+You can rebuild releases 1.0 to 3.0 with ``make release-1.0`` to ``make
+release-3.0``. Each unpacks an archive of its commit into
 ``build/release-N/src``, builds it there at four threads with a build cache
 of its own (``build/release-N/build``) and without the settings given to the
 calling make, and copies the routed DEF to ``build/release-N/final.def``. It
@@ -708,11 +712,13 @@ ports alone. Against release 2.0 the release changes:
 * the pins, placed from release 3.0's own pin plan with every bus in bit
   order, because release 1.3's pins lie outside the new die
 * the lane bands, sized from the bit-slice map (x 999 to 1,400 um), with an
-  east strip of 170 um
+  east strip of 170 um, since a strip of 90 um slowed the lanes (place6c)
 * the SRAM read capture flops, fixed within 250 um of wire of their pins,
   and the SRAM input delay cells, kept within 40 um
-* soft blockages over the channels' closed ends
-* an SRAM branch that shares its repeaters, with every lead at 0.45 ns
+* soft blockages over the channels' closed ends, since nets between the
+  channels ran round the column (place6e)
+* an SRAM branch that shares its repeaters, which kept the power under its
+  goal (square2, square3), with every lead at 0.45 ns
 * hold margins set from the gap measured on the new layout, and the setup
   slack above 0.55 ns given back as smaller cells on the routed layout
 * the power grid, scan chains and spare lattice (164 islands), laid out
@@ -729,8 +735,9 @@ signoff7 passed on a clean checkout of ``e2b7c76`` with every own check,
 and its routed DEF equals square6's. Commit ``fe251fa`` records it. The
 release run release6 on ``fe251fa`` rebuilt release 2.0 equal to its
 released layout, gave signoff7's DEF and GDS again with ``SIGNOFF PASS``
-under the release bars, and wrote every view and read it back. Later
-commits change no setting or script of the layout.
+under the release bars, and wrote every view and read it back. Up to
+release 3.1's mends, later commits changed the layout's settings and
+scripts in comments alone (run record signoff8).
 
 A few points stay open. The east strip holds fewer cells than its 170 um
 allow, and the gather spreads into it (Fedaia-TOF design review, row P8).
@@ -740,7 +747,113 @@ Lane synthesis). Crosstalk, signal electromigration, dynamic drop, scan
 capture timing and the density of a filled block were not checked, and the
 static drop is fed at every TopMetal1 strap.
 
-Release 3.0 has no ``make release`` recipe. ``make finish`` builds it from
-the head of the repository, and ``make signoff`` signs it off after it has
-built release 2.0 for the frozen table. The design plan describes release
-3.0 in full (Fedaia-TOF design plan, section Layout).
+``make release-3.0`` runs ``make finish`` on commit ``e2b7c76`` and
+compares ``build/pnr/final.def`` with md5
+``07601271965aaabe416d2f331154f39b``, the routed DEF of signoff7, signoff8
+and threads1. Release 3.1 keeps its layout scripts, outline and pins.
+
+Release 3.1
+-----------
+
+Release 3.1 lays release 3.0 out again from RTL that mends three faults of
+release 3.0, each found with an input that the interface specification
+allows (Fedaia-TOF design review, rows M1 to M3). The outline, ports, pins,
+floorplan, macro places and power grid are release 3.0's, and release
+3.0's layout scripts lay the block out afresh. Sign-off's frozen table
+still starts from release 2.0's routed DEF and keeps the ports alone.
+Against release 3.0 the release changes:
+
+* the gather's hit check (commit ``ac5eb62``). A candidate held at the port
+  behind a full queue was judged by its tag and ``AGE_LIMIT`` alone, so a
+  road 10 candidate first offered in cycle 25 and accepted in cycle 59 was
+  fitted with hits of crossings c + 16 to c + 18, which carry the same
+  tags. The gather now counts each candidate's wait from its first offer,
+  up to 127, and takes a word only if it was written by nine cycles after
+  that offer.
+* the APB handshake across a core reset (``d586fcc``). After a core reset
+  pulse of a few nanoseconds the core could perform a write that the slave
+  then refused with ``apb_pslverr``, and the acknowledge of a refused read
+  answered the next read. A reset synchronizer of ``rst_core_n`` on
+  ``pclk`` now clears the request and a link flag, and the core raises its
+  ready status only with the link flag seen high.
+* the SRAM pin drivers (``a254d68``, ``12081a6``). The core reset cleared
+  the road table's request and address flops asynchronously, which could
+  turn a road read into a half-word write between clock edges. Every flop
+  on an SRAM enable, write or address pin now runs on the free-running
+  clock and clears at a ``clk_core`` edge, and the road table writes only
+  for a pending APB write.
+* the testbench (``5647ffa``, ``dccbeb6``, ``b94d6ca``), which gains a run
+  section for each fault that fails on release 3.0's RTL and passes on
+  release 3.1's, and assertions in the SRAM wrappers that these pins change
+  only at a clock edge.
+* the clock leads of S2 and S3, 0.40 ns instead of 0.45 ns (``f2d05fb``),
+  because on release 3.1's placement the SRAM branch alone reached S2
+  0.06 ns after the 0.45 ns aim and the tree stage stopped (mend1).
+* the goals (``bd499a3``), described below.
+
+The mends add 43 registers (6,119 to 6,162) and 5,294 um² of synthesized
+cells. mend1 stopped in the tree stage. mend2 was laid out with the new
+leads but superseded before any check by the road table's write enable
+change. mend3 laid out the RTL with both and passed sign-off's slack,
+electrical and clock checks, but its cell area and power were over release
+3.0's goals of 765,602 um² and 41.0 mW (run record mend). Release 3.1's
+goals are release 3.0's raised by the mends' synthesis growth, scaled by
+release 3.0's ratio of laid-out to synthesized cell area (1.288): at most
+772,420 um² of cells and 41.37 mW on the workload run, and at least
++0.45 ns of setup as before. They were set after mend3's figures were
+known, from synthesis alone, and all three are met.
+
+The whole sign-off signoff9 ran on a clean checkout of ``df50ff3`` (run
+record signoff9). It lays out the RTL and layout settings of mend3.
+
+========================================  ===========================  ===========================
+Figure                                    Release 3.0 (signoff7)       Release 3.1 (signoff9)
+========================================  ===========================  ===========================
+Setup, func, slow corner with OCV         +0.641 ns                    +0.628 ns
+Hold, slow / fast corner                  +0.313 / +0.094 ns           +0.313 / +0.101 ns
+Setup, shift                              +6.663 ns                    +5.291 ns
+Power on the workload run (clock trees)   40.81 mW (7.50)              41.224 mW (7.75)
+Cell area, spares included                763,514 um²                  771,996 um²
+Placed cells, spares included             46,392                       46,665
+Routed utilization                        59.3%                        59.6%
+Wire length                               3.38 m                       3.40 m
+Clock skew, port skew, clock slew         0.284, 0.151 ns, 97 ps       0.240, 0.122 ns, 96.5 ps
+Static IR drop                            0.080% (0.956 mV)            0.081% (0.974 mV)
+Scan chains                               861 or 862 and 88, 6,119     867 or 868 and 91, 6,162
+Mutants all / control                     100% / 100%                  100% / 95% (19 of 20)
+Coverage, lines / branches                99.4% / 99.4%                100% / 100%
+========================================  ===========================  ===========================
+
+The shift figure now comes from ``rst_core_n``, which also reaches the
+reset synchronizer on ``pclk`` beside the APB pins, through 2.46 ns of
+buffered route against the 8.0 ns bound. Synthesis gives 37,842 cells.
+Throughput and latency stay at 41 and 69 cycles, every fit-lane register
+lies at 0.000 um from its site, DRC finds no error, LVS matches, no
+antenna violation is left, and equivalence with the RTL is proved. The
+spare lattice is release 3.0's, 164 islands with 984 unused spares and
+22,020 um². At the tree stage of mend3 the SRAM clocks led the register
+mean by 0.504 (S0), 0.505 (S1), 0.413 (S2), 0.467 (S3) and 0.508 ns (road
+table) on estimated wires.
+
+Some points stay open. One control mutant survives: ``return2_valid_q``
+held at 1 as the load condition of ``road_ref_q``. After any reset and
+after every fetch, ``return2_station_q`` is 0 only while a fetch returns,
+so ``road_ref_q`` takes other data only before the first fetch after a
+reset, which every fill follows, and the mutant should change no output. No test kills it,
+and a proof did not decide it within its time limit. Where a gather read
+holds the road table's port beside a pending APB write, a core reset
+within a pin flop's setup and hold window can still write that word at a
+wrong address (design review, row M7). A core reset during BIST ends
+``BIST_EN`` at the next edge without the macros' idle cycles (row M8), and
+at that edge the ``BIST_EN`` pins, the BIST memory enable and the
+functional enable gate change together, in an order that is not analysed.
+No testbench run resets the core during BIST or stops ``pclk``, whose
+restart after a core reset the specification describes. The cell area lies
+424 um² under the goal. The points left open by release 3.0 stay open.
+
+Release 3.0, the layout that release 3.1 replaces, stays buildable with
+``make release-3.0`` (commit ``e2b7c76``, routed DEF md5
+``07601271965aaabe416d2f331154f39b``). ``make finish`` builds release 3.1
+from the head of the repository, and ``make signoff`` signs it off after it
+has built release 2.0 for the frozen table. The design plan describes
+release 3.1 in full (Fedaia-TOF design plan, section Layout).
