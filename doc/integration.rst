@@ -34,6 +34,14 @@ the constraints are new as well. What the chip must take again:
   hand-off constraints, for chip timing;
 * the GDS, for the chip's DRC, LVS and fill.
 
+Release 3.1 lays the block out again from RTL that mends three faults of
+release 3.0, with release 3.0's outline, ports, pin places, supply straps
+and obstructions. Against release 3.0 the chip takes the GDS, the netlist,
+the timing models, the parasitics and the abstract's antenna figures
+again. The view figures below that name release 3.0 come from release
+3.0's views (release6). No release run has written release 3.1's views
+yet, so they were not measured again.
+
 ``make views`` writes the views below into ``build/views/`` from the routed
 block (``build/pnr/final.def``, ``final.gds`` and ``final.v``), and then
 runs the read-back checks of the next section. ``MANIFEST.tsv`` lists every
@@ -339,9 +347,10 @@ chip's budget, because the drop in the chip's grid and the drop in the
 block add. The chip's grid, from the pads to the block's pins, must keep
 its own drop within the chip budget minus the block's 3%. The block's
 analysis feeds every TopMetal1 strap along its whole length, as if the
-chip's TopMetal2 grid reached it everywhere, and measures 0.956 mV on VDD
-and 0.535 mV on VSS (0.080%) at the workload's 40.8 mW (sign-off run
-signoff7, release 3.0; release 2.0 had 0.847 and 0.937 mV). In the square
+chip's TopMetal2 grid reached it everywhere, and measures at most
+0.974 mV (0.081%) at the workload's 41.2 mW (sign-off run signoff9,
+release 3.1; release 3.0 had 0.956 mV on VDD and 0.535 mV on VSS, and
+release 2.0 0.847 and 0.937 mV). In the square
 outline the straps start 25 um from the core's west edge (die x 40.36 um)
 and alternate every 50 um, 15 of VDD and 16 of VSS, where release 2.0 had
 19 and 19 at other x positions. A chip grid that lands on the straps at a coarse
@@ -352,7 +361,8 @@ The grid meets the DC current density limits of the technology LEF, read
 per um of width for the metals and per cut for the vias. The worst ratio of
 current to limit on each layer is given below, from
 ``scripts/check_current_density.py`` on the drop analysis of signoff7
-(release 3.0), the larger of VDD and VSS. Release 2.0 read 0.291 on
+(release 3.0), the larger of VDD and VSS. They were not measured again for
+release 3.1. Release 2.0 read 0.291 on
 Metal1, and releases 1.1 to 1.3 read 0.412, where a ``buf_16`` clock leaf
 stood at the west end of a rail fed from one side. Each TopMetal1 strap
 delivers at most 4.1 mA, well within its limit wherever you feed it, and
@@ -453,15 +463,16 @@ relation between their phases.
 Scan
 ----
 
-Every flop of the block is a scan flop, 6,119 in all, on eight chains.
-Chains 0 to 6 are on ``clk_core`` and hold 861 or 862 flops each. Chain 7
-is on ``pclk`` and holds 88. The spare flops are on no chain (section
+Every flop of the block is a scan flop, 6,162 in all, on eight chains
+(signoff9). Chains 0 to 6 are on ``clk_core`` and hold 867 or 868 flops
+each. Chain 7 is on ``pclk`` and holds 91. The spare flops are on no chain (section
 Spare cells). Chain *n* runs from
 ``scan_in[n]`` to ``scan_out[n]``, and each scan output is driven by a
 buffer beside its pin.
-Four lockup latches (``sg13g2_dllrq_1``, transparent while the clock is
-low) sit on the ``clk_core`` chains where a chain passes from one clock
-branch to another, so a chain shifts one bit per flop and none per latch.
+Lockup latches (``sg13g2_dllrq_1``, transparent while the clock is low)
+sit on the ``clk_core`` chains where a chain passes from one clock branch
+to another, so a chain shifts one bit per flop and none per latch. Release
+3.0 has four, and release 3.1's were not counted.
 No chain begins or ends on the first stage of a synchronizer.
 
 .. list-table::

@@ -10,12 +10,13 @@ from it whether the candidate is a slow particle. The block is one flat
 level, ``fedaia_tof``, in IHP SG13G2 at 120.24 MHz, with five SRAM macros
 and a fit datapath placed in bit slices.
 
-This plan describes release 3.0, the layout that the chip takes, which is
-release 1.3's RTL laid out in the chip's square slot. The block was planned at
-about 32,000 placed cells. Synthesis gives 37,568 cells with the five
-macros (run lanes1), which the figures recorded by the sign-off run
-signoff7 (``runs/signoff.csv``) count as 37,563 standard cells. signoff7
-gives 46,392 placed cells, 1,312 of them spare cells. Earlier releases are
+This plan describes release 3.1, the layout that the chip takes. Release
+3.0's scripts lay it out in the chip's square slot from RTL that mends
+three faults of release 3.0 (Fedaia-TOF design review, rows M1 to M3). The block was planned at about 32,000 placed cells. Synthesis of
+release 1.3's RTL gave 37,568 cells with the five macros (run lanes1), and
+the figures recorded by the sign-off run signoff9 (``runs/signoff.csv``)
+count 37,842 standard cells for release 3.1's. signoff9 gives 46,665
+placed cells, 1,312 of them spare cells. Earlier releases are
 described in the release history (Fedaia-TOF release history).
 
 What you see at the ports and in the registers is fixed in the interface
@@ -186,7 +187,7 @@ t0 lies in the window. The window and its mode add 21 registers and about
 240 cells to the flat synthesis (37,330 cells for release 1.1's RTL, 37,568
 for release 1.3's in run lanes1). They were first added to routed layouts
 as engineering changes (release history, sections Release 1.2 and Release
-1.3). Release 3.0 synthesizes and lays them out with the rest of the RTL.
+1.3). Release 3.1 synthesizes and lays them out with the rest of the RTL.
 
 Schedule and latency
 --------------------
@@ -216,7 +217,7 @@ Cycles      Step
 
 The testbench's workload run measures 69 cycles of latency and, between
 the results of back-to-back 81-combination candidates, a mean interval of
-41 cycles rounded up (signoff7's recorded figures). That is three cycles
+41 cycles rounded up (signoff9's recorded figures). That is three cycles
 under the latency limit of the specification (section Throughput and
 latency) and on its throughput limit. Any stage added later comes out of
 those three cycles.
@@ -319,13 +320,14 @@ three raw hits per station for four candidates, and the hit-select muxes
 pick each lane's operands every cycle. The lanes came out smaller than
 estimated. Nothing was added or removed to move the count.
 
-Layout adds cells to the 37,563 standard cells of synthesis. signoff7 gives
-46,392 placed cells: 1,312 spare cells (section Spare lattice), 725 hold
-delay cells (section Timing budget) and 6,792 more. The last figure is net
-of the synthesis cells that repair removes or merges. It holds the repair
+Layout adds cells to the 37,842 standard cells of synthesis. signoff9 gives
+46,665 placed cells: 1,312 spare cells (section Spare lattice) and 7,511
+more. The last figure is net of the synthesis cells that repair removes or
+merges. It holds the hold delay cells (section Timing budget), the repair
 buffers, the clock trees with the SRAM branch, the port buffers, the
 constant ties, the scan enable tree, the lockup latches and the antenna
-diodes.
+diodes. Release 3.0 (signoff7) had 46,392 placed cells from 37,563, 725 of
+them hold delay cells. Release 3.1's hold delay cells were not counted.
 
 Memories and BIST
 -----------------
@@ -359,7 +361,7 @@ kit's GDS of the macros holds empty bit-kit cells
 (``RM_IHPSG13_2P_BITKIT_16x2_TAP`` and seven more in the two-port macro,
 four in the single-port one). The GDS merge refuses any cell without layout
 except these (``gds_allow_empty``), and DRC and LVS pass with them
-(signoff7).
+(signoff9).
 
 The chip's BIST controller drives all five macros through the ``bist_st_*``
 and ``bist_rt_*`` buses at speed in the ``clk_core`` domain. The block
@@ -373,7 +375,9 @@ Layout
 Coordinates are in um from the south-west corner of the core, with east and
 north positive. The names in parentheses are settings of the layout
 (``flow/settings.tcl``) unless the text names another script. Figures of
-the layout as built come from signoff7, the sign-off run of release 3.0.
+the layout as built come from signoff9, the sign-off run of release 3.1,
+except where a figure is named as release 3.0's (signoff7), which release
+3.1 did not measure again.
 
 ==============  ============================================  ===================================================================
 Region          Place                                         Contents
@@ -426,8 +430,8 @@ limits), an aspect over 1.6 (``aspect_limit``) and a macro column taller
 than the core. ``make floorplan-cases`` shows it refusing dies one site and
 40 sites too wide, and one row and five rows too high. The floorplan check
 holds the placed and routed layout to the same bounds and to a utilization
-of 54% to 61%, which leaves room for repair and the clock tree. signoff7's
-routed layout is at 59.3%.
+of 54% to 61%, which leaves room for repair and the clock tree. signoff9's
+routed layout is at 59.6%.
 
 Macros and channels
 ^^^^^^^^^^^^^^^^^^^
@@ -436,9 +440,9 @@ Macros and channels
    :header-rows: 1
 
    * - Floorplan after the bit-slice stage, the same in every run from place6d to signoff7
-     - Routed block (signoff7)
+     - Routed block (signoff9)
    * - .. image:: ../runs/floorplan3.png
-     - .. image:: ../runs/signoff7.png
+     - .. image:: ../runs/signoff9.png
 
 The floorplan shows the capture flops towards the channels' east ends, the
 bit-slice register sites and the spare islands. The routed block leaves the
@@ -552,7 +556,7 @@ bit-slice map, the same map for both lanes shifted by the band pitch, and
 counts all registers of each lane against the map. The control bits
 (valid, first, last, bank and index of each stage) have columns like the
 data. After legalization and routing repair each register must lie within
-2 um of its site (``scripts/bitslice_report.py``). signoff7's own checks
+2 um of its site (``scripts/bitslice_report.py``). signoff9's own checks
 give 2,080 of 2,080 registers placed by the script, all at 0.000 um.
 
 The map (``lane_columns``) has nine columns, west to east: the bank
@@ -676,12 +680,12 @@ adds delay cells ahead of the fan-out to the four station memories. The
 lead takes setup slack from these paths, which must still hold the delay
 cells, so section Clock tree sets the lead from their setup slack.
 
-signoff7 holds 725 hold delay cells (8,417 um²), which
+Release 3.0 (signoff7) holds 725 hold delay cells (8,417 um²), which
 ``scripts/cell_origins.py`` sorts by tracing each one to the pins it delays
 and back to the port or register that launches its data: 93 on the station
 BIST ports, 274 from flops into the station SRAMs, 78 on the road table
 BIST ports, 121 from flops into the road table, 128 from other ports into
-flops and 31 elsewhere.
+flops and 31 elsewhere. Release 3.1's hold delay cells were not counted.
 
 Repair margins and cells
 """"""""""""""""""""""""
@@ -728,25 +732,27 @@ largest p that meets the rail term::
 
    p_max = sqrt(dV_rail / (0.290 ohm x J))
 
-signoff7's workload run gives 40.81 mW in all. Taken as cell current over
+signoff9's workload run gives 41.224 mW in all. Taken as cell current over
 the 1.766 mm² of core outside the macros at 1.2 V, J is at most
-1.93e-8 A/um², and the rail term alone, given the whole 3% (36 mV), would
+1.95e-8 A/um², and the rail term alone, given the whole 3% (36 mV), would
 allow a pitch of about 2.5 mm. The drop therefore does not set the pitch.
 The TopMetal1 straps stand at 100 um for each net (``topmetal_pitch``),
 which gives the chip landing points and crosses the Metal5 straps of all
 SRAMs. VDD and VSS alternate every 50 um from 25 um east of the core's
 west edge, 15 straps of VDD and 16 of VSS. The widths of 6 um on
 TopMetal1 (``topmetal_width``) and 4 um on Metal5 at 40 um are kept from
-release 1.0 without a recorded derivation. In signoff7 the straps carry
-0.046 (TopMetal1) and 0.004 (Metal5) of their DC limits (integration
-notes, section Power).
+release 1.0 without a recorded derivation. In release 3.0 (signoff7) the
+straps carry 0.046 (TopMetal1) and 0.004 (Metal5) of their DC limits
+(integration notes, section Power).
 
-signoff7 gives a static drop of 0.956 mV (0.080%) on VDD and 0.535 mV on
-VSS. The DC current density limits are those of the technology LEF, with
+signoff9 gives a static drop of at most 0.974 mV (0.081%), where release
+3.0 (signoff7) gave 0.956 mV on VDD and 0.535 mV on VSS. The DC current
+density limits are those of the technology LEF, with
 the cut layers' values taken per cut, as the kit's process specification
 lists them. ``scripts/check_current_density.py`` checks each segment and
 via array after the sign-off drop analysis, and the worst ratio of current
-to limit is 0.337, on the cells' Metal1 supply pins (signoff7). The chip's
+to limit is 0.337, on the cells' Metal1 supply pins, in release 3.0
+(signoff7). The chip's
 share of the drop is in the integration notes (Fedaia-TOF integration
 notes, section Power).
 
@@ -836,40 +842,54 @@ the spread of routing, 0.45 ns. Under the cap, a lead is the SRAM's routed
 lead plus its worst BIST or write setup slack less 0.55 ns (the setup goal
 of 0.45 ns and 0.10 ns to spare). The writes keep over 2.5 ns, so the BIST
 paths decide. On the first release 3.0 layout (run square1) all five SRAMs
-reach the cap, and all leads are set to 0.45 ns (``sram_clock_lead``).
+reach the cap, and release 3.0 set all leads to 0.45 ns
+(``sram_clock_lead``).
 
-==========  ====================  ==========  ===============  =====================
-SRAM        Routed lead, square1  BIST setup  Lead from slack  Routed lead, signoff7
-==========  ====================  ==========  ===============  =====================
-S0          0.466 ns              +0.972 ns   0.89 ns          0.41 ns
-S1          0.482 ns              +0.969 ns   0.90 ns          0.41 ns
-S2          0.364 ns              +0.775 ns   0.59 ns          0.47 ns
-S3          0.364 ns              +0.773 ns   0.59 ns          0.47 ns
-Road table  0.478 ns              +1.094 ns   1.02 ns          0.43 ns
-==========  ====================  ==========  ===============  =====================
+On release 3.1's placement the SRAM branch alone, with no stage ahead of
+S2's own buffer, reached S2 at 1.343 ns, 0.06 ns after the aim of 1.283 ns
+for a lead of 0.45 ns, and the tree stage stopped (run mend1). S2 and S3
+share a branch end, and their reads had about 0.6 ns of slack at a lead of
+0.36 ns in square1, so S2 and S3 aim at 0.40 ns, which still leaves their
+reads about 0.6 ns. The other three SRAMs keep 0.45 ns.
+
+==========  ====================  ==========  ===============  =======  ==========================  =======================================
+SRAM        Routed lead, square1  BIST setup  Lead from slack  Setting  Lead at the tree, mend3     Routed lead, release 3.0 (signoff7)
+==========  ====================  ==========  ===============  =======  ==========================  =======================================
+S0          0.466 ns              +0.972 ns   0.89 ns          0.45 ns  0.504 ns                    0.41 ns
+S1          0.482 ns              +0.969 ns   0.90 ns          0.45 ns  0.505 ns                    0.41 ns
+S2          0.364 ns              +0.775 ns   0.59 ns          0.40 ns  0.413 ns                    0.47 ns
+S3          0.364 ns              +0.773 ns   0.59 ns          0.40 ns  0.467 ns                    0.47 ns
+Road table  0.478 ns              +1.094 ns   1.02 ns          0.45 ns  0.508 ns                    0.43 ns
+==========  ====================  ==========  ===============  =======  ==========================  =======================================
+
+The leads at the tree are estimates on the tree stage's wires in run
+mend3, which lays out the RTL and settings of release 3.1. Release 3.1's
+routed leads were not measured. ``make sram-clocks`` prints them for your
+own layout.
 
 Leads are against the mean clock arrival of the ``clk_core`` registers at
-the slow corner, 1.729 ns on signoff7's routed layout with the flow's
-extraction, where the SRAM clocks arrive at 1.256 to 1.321 ns (``make
-sram-clocks``, which prints each SRAM's lead and the slack of its BIST,
-write and read paths). In square1 the reads from S3 were the layout's
-worst path at +0.643 ns, and the larger lead of S2 and S3 gives them
-slack. The cap binds the tree's aim, not the routed lead. Routing took at
-most about 0.05 ns of the lead of S2 and S3, less than the 0.07 ns allowed
-for, so their routed leads stand 0.02 ns over the cap and 0.03 ns inside
-the window.
+the slow corner. That mean is 1.861 ns at mend3's tree stage, and 1.729 ns
+on release 3.0's routed layout (signoff7) with the flow's extraction, where
+the SRAM clocks arrive at 1.256 to 1.321 ns (``make sram-clocks``, which
+prints each SRAM's lead and the slack of its BIST, write and read paths).
+In square1 the reads from S3 were the layout's worst path at +0.643 ns,
+and a larger lead gives them slack. The cap binds the tree's aim, not the
+routed lead. In release 3.0 routing took at most about 0.05 ns of the lead
+of S2 and S3, less than the 0.07 ns allowed for, so their routed leads
+stood 0.02 ns over the cap and 0.03 ns inside the window.
 
-signoff7 gives a clock skew of 0.284 ns and a port skew of 0.151 ns at the
-slow corner. The port skew is set by the capture flop of S0's read bit 6
-at 1.770 ns against the port registers' mean of 1.619 ns. A separate
-timing session with sign-off's parasitics names the same flop (1.858 ns)
-and the lockup latch ``scan_lockup_2`` (1.621 ns) as the ends of the clock
-skew (run record signoff7), but its arrivals are not sign-off's and span
-0.237 ns, so it names the ends without giving the skew. The capture flops
-stand at the channels' mouths, at the edge of the register tree. Sign-off
-leaves the SRAM clock pins out of both skews. The clock slew is 97 ps at
-the typical corner, and the clock trees take 7.50 mW of the 40.81 mW of
-the workload run.
+signoff9 gives a clock skew of 0.240 ns and a port skew of 0.122 ns at the
+slow corner. In release 3.0 (signoff7, 0.284 and 0.151 ns) the port skew
+was set by the capture flop of S0's read bit 6 at 1.770 ns against the
+port registers' mean of 1.619 ns. A separate timing session with
+sign-off's parasitics named the same flop (1.858 ns) and the lockup latch
+``scan_lockup_2`` (1.621 ns) as the ends of the clock skew (run record
+signoff7), but its arrivals are not sign-off's and span 0.237 ns, so it
+names the ends without giving the skew. The ends of release 3.1's skews
+were not traced. The capture flops stand at the channels' mouths, at the
+edge of the register tree. Sign-off leaves the SRAM clock pins out of both
+skews. The clock slew is 96.5 ps at the typical corner, and the clock
+trees take 7.75 mW of the 41.224 mW of the workload run (signoff9).
 
 Scan chains
 ^^^^^^^^^^^
@@ -883,9 +903,10 @@ and no chain ends on the first stage of a synchronizer. A lockup latch
 (``sg13g2_dllrq_1``, ``lockup_master``) joins two flops where a chain
 passes from one clock branch to another, and a ``sg13g2_buf_2`` beside
 each scan output pin drives it (``scan_out_buffer``). Spare flops stay off
-the chains. signoff7's own checks give chains of 861 or 862 flops and a
-``pclk`` chain of 88, 6,119 flops in all (the README's table), and its
-routed DEF holds four lockup latches (``scan_lockup_0`` to ``scan_lockup_3``).
+the chains. signoff9's own checks give chains of 867 or 868 flops and a
+``pclk`` chain of 91, 6,162 flops in all (the README's table). Release
+3.0's routed DEF (signoff7) holds four lockup latches (``scan_lockup_0`` to
+``scan_lockup_3``). Release 3.1's were not counted.
 
 Before it stitches, the step moves any cell that global placement left on a
 macro or its halo to the macro's side. It then builds the constants and
@@ -901,7 +922,7 @@ taken in order along a Hilbert curve over the die, in runs of at most eight
 80 um from its first (``tie_reach``). Each tie cell sits at the centroid of
 its run (run ties1).
 
-``scan_en`` drives the SCE pins of the 6,119 flops and the four clock
+``scan_en`` drives the SCE pins of the 6,162 flops and the four clock
 gates. Case analysis holds it in both modes, so only the Liberty limits
 bound its tree: a fanout limit of 8 (``scan_enable_fanout``), a
 max_transition of 2.5074 ns (``liberty_max_transition``) and a
@@ -965,12 +986,14 @@ is left unreached. The step is kept from release 1.2 without a recorded
 derivation. A row point lies at most 5 um from a sample, within the 10 um
 between the islands' reach of 100 um and the limit.
 
-signoff7 holds 164 islands, 1,312 spare cells and 22,020 um² (134.27 um²
-an island), counted apart from the logic. On the bit-slice stage's
-placement each kind reaches each row point within 99.8 to 100.0 um
-(``make spares-floorplan``). The islands do not move afterwards, and
-``make spares-check`` passed on signoff7's routed layout, ties and open
-outputs included.
+signoff9 holds 164 islands, 1,312 spare cells and 22,020 um² (134.27 um²
+an island), counted apart from the logic, the lattice of release 3.0. On
+release 3.0's bit-slice stage placement each kind reaches each row point
+within 99.8 to 100.0 um (``make spares-floorplan``), which was not measured
+again for release 3.1. The islands do not move afterwards, and ``make
+spares-check`` passed on signoff7's routed layout, ties and open outputs
+included. On mend3's routed layout it counts 984 unused spares, six in
+each island.
 
 Hold repair margins
 ^^^^^^^^^^^^^^^^^^^
@@ -1016,10 +1039,12 @@ again, and the stage fails if the router leaves a violation. You should
 measure the gap again (``make hold-gap`` after ``make hold-gap-signoff``)
 whenever the clock tree or the SRAM clocks change.
 
-signoff7's worst hold at the fast corner, on sign-off's extraction, is
-+0.094 ns for scan shift, +0.108 ns for ports into flops, +0.121 ns for
-ports into the SRAMs, +0.140 ns between registers, +0.143 ns for flops into
-the SRAMs and +1.586 ns for SRAM outputs into flops.
+signoff9's worst hold at the fast corner, on sign-off's extraction, is
++0.101 ns. Release 3.1 was not measured by path class. In release 3.0
+(signoff7) it was +0.094 ns for scan shift, +0.108 ns for ports into
+flops, +0.121 ns for ports into the SRAMs, +0.140 ns between registers,
++0.143 ns for flops into the SRAMs and +1.586 ns for SRAM outputs into
+flops.
 
 Area recovery
 ^^^^^^^^^^^^^
@@ -1039,7 +1064,9 @@ with sign-off setup at +0.641 ns and power at 40.81 mW (run square6, whose
 layout signoff7 signs off). That is 0.19 ns over the goal, not 0.3 ns, so
 the path that sets it has a smaller gap than square3's worst path or was
 moved by the hold repair and routing after the recovery. The records do
-not name it.
+not name it. Release 3.1, laid out by the same stages, keeps +0.628 ns
+(signoff9), 0.18 ns over the goal, and the records do not name its path
+either.
 
 Lane synthesis
 ^^^^^^^^^^^^^^
@@ -1105,7 +1132,8 @@ Estimate and goals
 ^^^^^^^^^^^^^^^^^^
 
 The goals of release 3.0 were set from this estimate before the first
-release 3.0 layout run, and were not moved after it. The cell area starts
+release 3.0 layout run, and were not moved after it. Release 3.1's goals
+are derived from them at the end of this section. The cell area starts
 from release 2.0's routed layout (signoff6) without its hold delay cells
 and spares, adds what the new floorplan was expected to add, and then
 counts the hold delay cells and the spares apart.
@@ -1125,14 +1153,14 @@ Spare islands, 157 of 134.27 um²                           +21,080     The latt
 Total                                                      765,602
 =========================================================  ==========  =============================================================================
 
-The goals in sign-off's configuration follow from it. The cell area is at
-most 765,602 um², setup at least +0.45 ns at the slow corner, and power at
-most 41.0 mW on the workload run. Fast-corner hold is reported by path
-class.
+Release 3.0's goals followed from it. The cell area was at most
+765,602 um², setup at least +0.45 ns at the slow corner, and power at most
+41.0 mW on the workload run. Fast-corner hold was reported by path class.
 
-signoff7 holds 733,077 um² of logic against 735,418 estimated, 8,417 um² of
-hold delay cells (725 cells) against 9,104, and 22,020 um² of spares (164
-islands) against 21,080 (157), 763,514 um² in all. The estimate foresaw the
+Release 3.0 (signoff7) holds 733,077 um² of logic against 735,418
+estimated, 8,417 um² of hold delay cells (725 cells) against 9,104, and
+22,020 um² of spares (164 islands) against 21,080 (157), 763,514 um² in
+all. The estimate foresaw the
 longer branch, BIST nets and capture nets, but not the 914 um² of further
 repair buffers that the new floorplan needed, nor the seven islands that
 the wider channel C added. Before the recovery of setup slack the total was
@@ -1140,6 +1168,19 @@ the wider channel C added. Before the recovery of setup slack the total was
 (section Area recovery). That leaves 2,088 um² under the goal, while
 square1 to square6 spread from 763,514 to 767,676 um², so a change of
 settings can cross it.
+
+The mends of release 3.1 add 43 registers and 5,294 um² of synthesized
+cells (1,288,660 to 1,293,954 um² with the macros). Release 3.0's layout
+held 1.288 times its synthesized cell area, so the cell area goal rises by
+6,818 um² and the power goal by the same 0.89%. The goals in sign-off's
+configuration are therefore at most 772,420 um² of cells, at least
++0.45 ns of setup at the slow corner and at most 41.37 mW on the workload
+run. These goals were set
+after run mend3 had given 771,996 um² and 41.224 mW, over release 3.0's
+goals, and they come from synthesis alone, not from that run. signoff9
+holds 771,996 um² of cells, 22,020 um² of them spares, and takes
+41.224 mW. That leaves 424 um² under the cell area goal, less than the
+spread of square1 to square6.
 
 References
 ----------
