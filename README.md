@@ -100,7 +100,7 @@ and signoff8. `make release-1.0` to `make release-2.0` each rebuilt its
 release equal to the released layout.
 
 CI (`.ci/run` with `HOME` unset, on a clean clone, with nothing else
-running on the machine's 15 cores, run record [runs/ci1.rst](runs/ci1.rst))
+running on the machine's 15 cores except where the table says otherwise, run record [runs/ci1.rst](runs/ci1.rst))
 passed within its 20-minute aim:
 
 | Commit | CI | Function checks (bench, coverage, mutants) | Flow |
@@ -108,6 +108,7 @@ passed within its 20-minute aim:
 | `d51d6cb`, function checks before the flow on 4 threads | 1,947 s | 1,634 s | 312 s after them |
 | `e68c5df`, function checks beside the flow on 11 threads | 614 s | 614 s (bench 469, coverage 528, mutants 612 s) | 323 s beside them |
 | `faf3330`, the same recipe | 589 s | 589 s | 305 s beside them |
+| `df50ff3`, release 3.1, beside the sign-off run signoff9 (not idle) | 785 s | 784 s | 376 s beside them |
 
 On four threads the sign-off command built the coverage, mutant and bench
 models of the testbench one after another, 7 to 9 minutes each. On the
