@@ -104,3 +104,5 @@ ci1c,ci1c,CI on faf3330 idle (589 s),,,,,,,
 mend1,m1,10_cts (stopped: the SRAM branch alone reached S2 0.06 ns after its aim),,,,,,,
 mend2,m2,final (superseded before any check by the road table write enable change),,,,,,,
 mend3,m3,final and sign-off slack electrical clocks size placement power on the routed DEF,0.628,0.00,0.101,,,771996,59.6
+full1,f1,whole sign-off of mend3's DEF in the working checkout with release 3.0's bench (bench gatesim and record failed; every layout check passed),0.628,0.00,0.101,,0,771996,59.6
+signoff9,s9,signoff (SIGNOFF PASS; record written; DEF and GDS equal to mend3's),0.628,0.00,0.101,,0,771996,59.6

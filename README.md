@@ -46,7 +46,8 @@ the same routed DEF and GDS. Release 2.0 is commit `5003b69` (runs
 undecided), and release 1.1 is commit `ac07c33` (open on its cell area
 goal). Releases 1.0 (`5b9efa6`) and 1.2 (`3266600`) and the figures of
 release 1.1 are in the release history (`doc/releases.rst`). A cell that
-reads "not re-measured" has no release 3.1 figure.
+reads "not re-measured" has no release 3.1 figure. The own checks of
+signoff9 gave the current density, spare reach and reset figures.
 
 | Target | Specification or goal | Release 2.0 (signoff6) | Release 3.0 (signoff7) | Release 3.1 (signoff9) |
 |---|---|---|---|---|
@@ -63,13 +64,13 @@ reads "not re-measured" has no release 3.1 figure.
 | Fit-lane registers at their bit-slice sites | within 2 um | 2,080 of 2,080 | 2,080 of 2,080 at 0.000 um | 2,080 of 2,080 at 0.000 um |
 | Clock skew, port skew, clock slew at typical | sign-off's limits (slew 150 ps) | 0.231, 0.082 ns, 96 ps | 0.284, 0.151 ns, 97 ps | 0.240, 0.122 ns, 96.5 ps |
 | Static IR drop | 3% per rail | 0.078% | 0.080% (0.956 mV) | 0.081% (0.974 mV) |
-| DC current density, supply grid | technology LEF limits | worst ratio 0.291 | 0.337 | not re-measured |
+| DC current density, supply grid | technology LEF limits | worst ratio 0.291 | 0.337 | 0.249 |
 | DRC (with the kit's extra rules), LVS, antennas | clean | 0, match, 0 | 0, match, 0 | 0, match, 0 |
 | Equivalence with the RTL | proved | proved | proved | proved |
 | Mutants caught all / control, coverage lines / branches | 85% / 70%, 90% | 100 / 100%, 99.4 / 99.4% | 100 / 100%, 99.4 / 99.4% | 100 / 95% (30 of 30, 19 of 20), 100 / 100% |
-| Spare reach, every kind over every row | 110 um | 99.0 to 106.7 um | 99.8 to 100.0 um | release 3.0's 164 islands, reach not re-measured |
+| Spare reach, every kind over every row | 110 um | 99.0 to 106.7 um | 99.8 to 100.0 um | 99.8 to 100.0 um (release 3.0's 164 islands) |
 | Scan shift through every chain | every flop on a chain, spares apart | 6,119 | 6,119 (chains of 861 or 862 and 88) | 6,162 (chains of 867 or 868 and 91) |
-| Control outputs known after reset | no X | none unknown | none unknown | not re-measured |
+| Control outputs known after reset | no X | none unknown | none unknown | none unknown |
 
 ## What release 3.1 changed
 
@@ -132,10 +133,10 @@ Open, or not checked:
   patterns are generated, and signal electromigration and dynamic drop
   were not analysed.
 - Sign-off's rtl check, which compares the synthesized netlist with the
-  RTL, decided 1,282 of its 20,147 compare points (lane chi-square
+  RTL, decided 1,284 of its 20,276 compare points (lane chi-square
   registers among them) on 20,000 random cycles rather than by proof in
-  release 3.0 (signoff7 and signoff8). Its equivalence check of the routed
-  netlist passes.
+  release 3.1 (signoff9), and 1,282 of 20,147 in release 3.0 (signoff7 and
+  signoff8). Its equivalence check of the routed netlist passes.
 - Some settings are kept from earlier releases without a recorded
   derivation, and the plan says so for each: the router's 30% reserve,
   the antenna ratio margin, the placement padding, the strap widths, the
