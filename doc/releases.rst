@@ -21,7 +21,7 @@ Release  Commit       Whole sign-off (checkout)                                 
 1.3      ``1a719fe``  signoff5 (``1649bd1``), ``SIGNOFF OPEN`` on equivalence                     release4, ``SIGNOFF FAIL`` on that item alone
 2.0      ``5003b69``  signoff6 (``872bb4e``), ``SIGNOFF PASS``                                    release5, ``SIGNOFF PASS``
 3.0      ``fe251fa``  signoff7 (``e2b7c76``), ``SIGNOFF PASS``                                    release6, ``SIGNOFF PASS``
-3.1      none yet     signoff9 (``df50ff3``), ``SIGNOFF PASS``                                    not run
+3.1      ``9b1ecb8``  signoff9 (``df50ff3``), ``SIGNOFF PASS``                                    not run
 =======  ===========  ==========================================================================  =============================================
 
 A release commit is the one that records the whole sign-off run of its
@@ -29,8 +29,8 @@ layout, and its release run is ``make signoff`` with the release bars,
 then ``make views``, on a clean checkout of that commit. Release 1.3 is the
 exception. Its commit follows signoff5's record (``1fe6415``) by three
 commits, which change run records, the README and the bench but not the
-layout. Release 3.1 has no release commit yet. It is to be the commit that
-records signoff9, and no release run has been made for it.
+layout. Release 3.1's release run has not been made, so its hand-off
+views have not been written and read back.
 
 .. table:: Sign-off figures of each release
 

@@ -118,6 +118,10 @@ side. No check, mutant, coverage point or case was dropped.
 
 Open, or not checked:
 
+- Release 3.1's release run (`make signoff` with the release bars, then
+  `make views`) has not been made, so its hand-off views have not been
+  written and read back. The view figures of the integration notes are
+  release 3.0's.
 - Release 1.1's cell area goal and release 1.3's equivalence item stay
   with those releases.
 - The east strip holds fewer cells than its 170 um allow, and the gather
