@@ -110,6 +110,7 @@ passed within its 20-minute aim:
 | `e68c5df`, function checks beside the flow on 11 threads | 614 s | 614 s (bench 469, coverage 528, mutants 612 s) | 323 s beside them |
 | `faf3330`, the same recipe | 589 s | 589 s | 305 s beside them |
 | `df50ff3`, release 3.1, beside the sign-off run signoff9 (not idle) | 785 s | 784 s | 376 s beside them |
+| `0520f94`, release 3.1's documents and records | 706 s | 705 s | 284 s beside them |
 
 On four threads the sign-off command built the coverage, mutant and bench
 models of the testbench one after another, 7 to 9 minutes each. On the
