@@ -360,9 +360,9 @@ before you widen it.
 The grid meets the DC current density limits of the technology LEF, read
 per um of width for the metals and per cut for the vias. The worst ratio of
 current to limit on each layer is given below, from
-``scripts/check_current_density.py`` on the drop analysis of signoff7
-(release 3.0), the larger of VDD and VSS. They were not measured again for
-release 3.1. Release 2.0 read 0.291 on
+``scripts/check_current_density.py`` on the drop analysis of signoff9
+(release 3.1), the larger of VDD and VSS. Release 3.0 read 0.337 on
+Metal1, release 2.0 0.291 on
 Metal1, and releases 1.1 to 1.3 read 0.412, where a ``buf_16`` clock leaf
 stood at the west end of a rail fed from one side. Each TopMetal1 strap
 delivers at most 4.1 mA, well within its limit wherever you feed it, and
@@ -376,10 +376,10 @@ one TopVia2 cut (10 mA) can carry it.
      - Ratio
    * - Metal1
      - Cell supply pins and rails
-     - 0.337
+     - 0.249
    * - Via1 to Via4
      - Rail via stacks
-     - 0.012
+     - 0.010
    * - Metal2 to Metal4
      - Via stack pads, SRAM supply pins on Metal4
      - 0.061
@@ -388,10 +388,10 @@ one TopVia2 cut (10 mA) can carry it.
      - 0.004
    * - TopVia1
      - Rail via stacks
-     - 0.008
+     - 0.006
    * - TopMetal1
      - Strap, all the current that it delivers
-     - 0.046
+     - 0.047
 
 Fill and density
 ----------------
@@ -471,8 +471,8 @@ Spare cells). Chain *n* runs from
 buffer beside its pin.
 Lockup latches (``sg13g2_dllrq_1``, transparent while the clock is low)
 sit on the ``clk_core`` chains where a chain passes from one clock branch
-to another, so a chain shifts one bit per flop and none per latch. Release
-3.0 has four, and release 3.1's were not counted.
+to another, so a chain shifts one bit per flop and none per latch. There
+are four (``scan_lockup_0`` to ``scan_lockup_3``, signoff9).
 No chain begins or ends on the first stage of a synchronizer.
 
 .. list-table::

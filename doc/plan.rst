@@ -12,8 +12,9 @@ and a fit datapath placed in bit slices.
 
 This plan describes release 3.1, the layout that the chip takes. Release
 3.0's scripts lay it out in the chip's square slot from RTL that mends
-three faults of release 3.0 (Fedaia-TOF design review, rows M1 to M3). The block was planned at about 32,000 placed cells. Synthesis of
-release 1.3's RTL gave 37,568 cells with the five macros (run lanes1), and
+three faults of release 3.0 (Fedaia-TOF design review, rows M1 to M3).
+The block was planned at about 32,000 placed cells. Synthesis of release
+1.3's RTL gave 37,568 cells with the five macros (run lanes1), and
 the figures recorded by the sign-off run signoff9 (``runs/signoff.csv``)
 count 37,842 standard cells for release 3.1's. signoff9 gives 46,665
 placed cells, 1,312 of them spare cells. Earlier releases are
@@ -742,7 +743,8 @@ SRAMs. VDD and VSS alternate every 50 um from 25 um east of the core's
 west edge, 15 straps of VDD and 16 of VSS. The widths of 6 um on
 TopMetal1 (``topmetal_width``) and 4 um on Metal5 at 40 um are kept from
 release 1.0 without a recorded derivation. In release 3.0 (signoff7) the
-straps carry 0.046 (TopMetal1) and 0.004 (Metal5) of their DC limits
+straps carry 0.046 (TopMetal1) and 0.004 (Metal5) of their DC limits, and
+in release 3.1 (signoff9) 0.047 and 0.004
 (integration notes, section Power).
 
 signoff9 gives a static drop of at most 0.974 mV (0.081%), where release
@@ -751,8 +753,8 @@ density limits are those of the technology LEF, with
 the cut layers' values taken per cut, as the kit's process specification
 lists them. ``scripts/check_current_density.py`` checks each segment and
 via array after the sign-off drop analysis, and the worst ratio of current
-to limit is 0.337, on the cells' Metal1 supply pins, in release 3.0
-(signoff7). The chip's
+to limit is 0.249, on the cells' Metal1 supply pins (signoff9), where
+release 3.0 read 0.337 (signoff7). The chip's
 share of the drop is in the integration notes (Fedaia-TOF integration
 notes, section Power).
 
@@ -906,7 +908,7 @@ each scan output pin drives it (``scan_out_buffer``). Spare flops stay off
 the chains. signoff9's own checks give chains of 867 or 868 flops and a
 ``pclk`` chain of 91, 6,162 flops in all (the README's table). Release
 3.0's routed DEF (signoff7) holds four lockup latches (``scan_lockup_0`` to
-``scan_lockup_3``). Release 3.1's were not counted.
+``scan_lockup_3``), and so does release 3.1's (signoff9).
 
 Before it stitches, the step moves any cell that global placement left on a
 macro or its halo to the macro's side. It then builds the constants and
@@ -986,14 +988,12 @@ is left unreached. The step is kept from release 1.2 without a recorded
 derivation. A row point lies at most 5 um from a sample, within the 10 um
 between the islands' reach of 100 um and the limit.
 
-signoff9 holds 164 islands, 1,312 spare cells and 22,020 um² (134.27 um²
-an island), counted apart from the logic, the lattice of release 3.0. On
-release 3.0's bit-slice stage placement each kind reaches each row point
-within 99.8 to 100.0 um (``make spares-floorplan``), which was not measured
-again for release 3.1. The islands do not move afterwards, and ``make
-spares-check`` passed on signoff7's routed layout, ties and open outputs
-included. On mend3's routed layout it counts 984 unused spares, six in
-each island.
+Release 3.1 keeps release 3.0's lattice of 164 islands, 1,312 cells
+(984 spares, six in each island, and 328 ties) and 22,020 um²
+(134.27 um² an island), counted apart from the logic. The islands do not
+move after the bit-slice stage, and on signoff9's routed layout ``make
+spares-check`` finds each kind within 99.8 to 100.0 um of each row point,
+ties and open outputs included, as on signoff7's.
 
 Hold repair margins
 ^^^^^^^^^^^^^^^^^^^

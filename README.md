@@ -45,8 +45,7 @@ the same routed DEF and GDS. Release 2.0 is commit `5003b69` (runs
 (not signed off: sign-off's equivalence proof left 125 lane registers
 undecided), and release 1.1 is commit `ac07c33` (open on its cell area
 goal). Releases 1.0 (`5b9efa6`) and 1.2 (`3266600`) and the figures of
-release 1.1 are in the release history (`doc/releases.rst`). A cell that
-reads "not re-measured" has no release 3.1 figure. The own checks of
+release 1.1 are in the release history (`doc/releases.rst`). The own checks of
 signoff9 gave the current density, spare reach and reset figures.
 
 | Target | Specification or goal | Release 2.0 (signoff6) | Release 3.0 (signoff7) | Release 3.1 (signoff9) |
@@ -55,7 +54,7 @@ signoff9 gave the current density, spare reach and reset figures.
 | Hold, slow corner with OCV / fast corner | met | +0.290 / +0.064 ns | +0.313 / +0.094 ns | +0.313 / +0.101 ns |
 | Setup, shift (40 ns) | met | +6.728 ns | +6.663 ns | +5.291 ns |
 | Power on the workload run (goal) | release 3.1: at most 41.37 mW (earlier releases 41.0) | 40.3 mW | 40.81 mW (clock trees 7.50) | 41.224 mW (clock trees 7.75) |
-| Cell area (goal) | release 3.1: at most 772,420 um² (release 3.0: 765,602) | 761,081 um² | 763,514 um², 22,020 of it spares | 771,996 um², 22,020 of it spares |
+| Cell area (goal) | release 3.1: at most 772,420 um² (release 3.0: 765,602) | 761,081 um² | 763,514 um², 22,020 of it spares | 771,996 um², 22,020 of it spares (release 3.0's lattice) |
 | Die, aspect | slot at most 1,600.32 um wide, at most 2,559,785 um² | 1,923.84 x 1,330.56 um, 1.456 | 1,600.32 x 1,598.94 um, 1.001 | the same |
 | Utilization at the outline's fixing | 56% | 55.9% | 55.95% (415 rows) | release 3.0's outline, 59.6% routed |
 | Placed cells | | 46,078 | 46,392, 1,312 of them spares | 46,665, 1,312 of them spares |
