@@ -212,6 +212,33 @@ final-sims: $(FINAL_NETLIST)
 
 OWN_CHECKS += own-sims final-sims
 
+# Bench faults: the testbench's workload run under the simulator, once on
+# the RTL, where it must pass, and once for each one-line RTL fault kept in
+# tests/cases/ (CASE:FILE), where it must fail, with the line that the
+# case's "# expect:" comment names in its log.
+BENCH_FAULTS := bench_scrub_pace_after_clear:rtl/tof_scrubber.sv
+BENCH_FILES := tb/tof_model_pkg.sv tb/fedaia_tof_tb.sv
+BENCH_RUN := +test=workload
+
+.PHONY: bench-faults
+bench-faults:
+	$(call sim_list,$(RTL_SOURCES) $(BENCH_FILES),bench_rtl)
+	$(OWN_SIM) bench_rtl pass $(CHECK_DIR)/bench_rtl.f fedaia_tof_tb "BENCH PASS" $(BENCH_RUN)
+	@for entry in $(BENCH_FAULTS); do \
+		name=$${entry%%:*}; file=$${entry#*:}; dir=$(CHECK_DIR)/$$name; \
+		rm -rf $$dir; mkdir -p $$dir/rtl; cp $(RTL_SOURCES) $$dir/rtl/; \
+		sed -f tests/cases/$$name.sed $$file > $$dir/$$file; \
+		if cmp -s $$file $$dir/$$file; then echo "$$name: the case changes nothing in $$file" >&2; exit 1; fi; \
+		printf '%s\n' $(KIT_MODELS) $(addprefix $$dir/,$(RTL_SOURCES)) $(BENCH_FILES) > $$dir.f; \
+		$(OWN_SIM) $$name fail $$dir.f fedaia_tof_tb "BENCH PASS" $(BENCH_RUN); \
+		expect=$$(sed -n 's/^# expect: //p' tests/cases/$$name.sed); \
+		if [ -z "$$expect" ] || ! grep -qF "$$expect" $(CHECK_DIR)/$$name.log; then \
+			echo "$$name: no line with '$$expect' in $(CHECK_DIR)/$$name.log" >&2; exit 1; fi; \
+		echo "$$name: failed on the expected check"; \
+	done
+
+OWN_CHECKS += bench-faults
+
 # Full sign-off
 # OWN_CHECKS lists the project's own checks of targets that the sign-off
 # command does not measure. The layout and bench includes add to it.
@@ -387,7 +414,7 @@ ci-flow:
 	$(MAKE) -j 1 equiv EQ_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) -j 1 early
 	$(MAKE) -j 1 layout-checks layout-check-cases floorplan-cases pin-table-cases
-	$(MAKE) -j 1 own-sims
+	$(MAKE) -j 1 own-sims bench-faults
 	@echo "ci: flow passed in $$(( $$(date +%s) - $$(cat build/ci_flow.start) )) s"
 
 clean:
