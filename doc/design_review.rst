@@ -22,7 +22,8 @@ and the plan, before the first layout run. Rows M1 to M3 are the three
 design faults of release 3.0 that release 3.1 mends, each found with an
 input that the specification allows, and rows M4 to M10 come from a review
 of the mends, given only the requirements, the plan and the
-specification.
+specification. Row V1 is a gap in the testbench, shown by a one-line
+fault of the RTL that passed every bench run.
 
 A fault is rated high when it gives a wrong result or loses hits in normal
 operation, medium when it needs a reset, a mode change or a budget
@@ -407,3 +408,9 @@ passed in the sign-off run that the README names.
      - The specification and the plan say so
      - The specification, sections Resets and Release timing
      - passes
+   * - V1
+     - With the scrubber's visit pace starting from 15 instead of 0 after a clear, every scrub visit comes one cycle late, and every bench run passed, since the bench checked that visits came 15 cycles apart but not in which cycle
+     - low
+     - After each core reset release the bench follows ``cand_ready`` to cycle 550 while no candidate is offered and ``bist_en`` and ``test_mode`` stay low: low in cycles 532 to 534 and 547 to 549 (specification, section Scrubbing) and high in the others. A run that follows no release so fails. The fault is kept as a bench case
+     - All nine bench runs, each of which failed on the fault in cycle 532 when the bench of ``51e8f3f`` was built with it under the sign-off command's simulator options; ``make bench-faults``, in which the workload run passes on the RTL and fails on the fault
+     - passes (sign-off run signoff10, commit ``1a33132``)

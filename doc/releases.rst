@@ -851,6 +851,15 @@ No testbench run resets the core during BIST or stops ``pclk``, whose
 restart after a core reset the specification describes. The cell area lies
 424 um² under the goal. The points left open by release 3.0 stay open.
 
+After the release commit the testbench times the first two scrub visits
+after each core reset release on an idle block (``51e8f3f``), since a
+scrubber that started its visit pace one cycle late after a clear had
+passed every run, and ``make bench-faults`` keeps that fault as a case on
+which the bench must fail (``1a33132``; design review, row V1). The RTL
+did not change. The whole sign-off signoff10 on a clean checkout of
+``1a33132`` passed with this bench, every own check included, and gave
+signoff9's routed DEF, GDS and recorded figures (run record signoff10).
+
 Release 3.0, the layout that release 3.1 replaces, stays buildable with
 ``make release-3.0`` (commit ``e2b7c76``, routed DEF md5
 ``07601271965aaabe416d2f331154f39b``). ``make finish`` builds release 3.1

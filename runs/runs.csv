@@ -106,3 +106,4 @@ mend2,m2,final (superseded before any check by the road table write enable chang
 mend3,m3,final and sign-off slack electrical clocks size placement power on the routed DEF,0.628,0.00,0.101,,,771996,59.6
 full1,f1,whole sign-off of mend3's DEF in the working checkout with release 3.0's bench (bench gatesim and record failed; every layout check passed),0.628,0.00,0.101,,0,771996,59.6
 signoff9,s9,signoff (SIGNOFF PASS; record written; DEF and GDS equal to mend3's),0.628,0.00,0.101,,0,771996,59.6
+signoff10,s10,signoff (SIGNOFF PASS; record compared 17 of 17; bench with scrub visit timing; DEF and GDS equal to signoff9's),0.628,0.00,0.101,,0,771996,59.6

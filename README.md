@@ -28,7 +28,11 @@ floorplan, macro places and power grid, and is laid out afresh by release
 
 Release 3.1 is signed off in the whole sign-off run `signoff9` (`make
 signoff` with `--record` on a clean checkout of commit `df50ff3`, record
-[runs/signoff9.rst](runs/signoff9.rst)). Release 3.0 (commit `e2b7c76`,
+[runs/signoff9.rst](runs/signoff9.rst)). The whole sign-off run
+`signoff10` (`make signoff` on a clean checkout of commit `1a33132`, record
+[runs/signoff10.rst](runs/signoff10.rst)) passed again with the bench's
+scrub visit timing and its kept fault, and gave the same routed DEF and
+GDS and the same 17 recorded figures. Release 3.0 (commit `e2b7c76`,
 signed off in signoff7 and signoff8) stays buildable with `make
 release-3.0`, which fails unless the routed DEF has release 3.0's md5
 `07601271965aaabe416d2f331154f39b`.
@@ -85,16 +89,27 @@ signoff9 gave the current density, spare reach and reset figures.
 Release 3.0's changes against release 2.0 are in the release history
 (section Release 3.0).
 
+After release 3.1's commit the testbench changed and the RTL did not. The
+bench checked that scrub visits came 15 cycles apart but not in which
+cycle, so a scrubber that started its visit pace one cycle late after a
+clear passed every run. It now follows `cand_ready` after each core reset
+release on an idle block to cycle 550, with the scrub visits in cycles 532
+to 534 and 547 to 549 (`51e8f3f`), and `make bench-faults` keeps that
+fault as a case on which the workload run must fail (`1a33132`; design
+review, row V1).
+
 ## Status
 
-Closed: every sign-off check of release 3.1 in signoff9, its goals (setup
+Closed: every sign-off check of release 3.1 in signoff9 and again in
+signoff10 with the bench of commit `1a33132`, its goals (setup
 +0.628 ns against +0.45, power 41.224 mW against 41.37, cell area 771,996
 um² against 772,420), and the project's own checks of the targets that the
 sign-off command does not measure (floorplan, slot and scan targets, the
 floorplan stage's outline refusal, bit-slice placement, the pin table,
 the spare cells' reach, ties and open outputs, the clock leaves, current
-density, and the reset four-state and scan shift simulations). Each own
-check is seen to fail on a bad input kept in `tests/cases/`.
+density, the reset four-state and scan shift simulations, and the bench's
+kept RTL fault). Each own check is seen to fail on a bad input kept in
+`tests/cases/`.
 `signoff/pending` is empty. Release 3.0 passed the same checks in signoff7
 and signoff8. `make release-1.0` to `make release-2.0` each rebuilt its
 release equal to the released layout.
@@ -110,6 +125,7 @@ passed within its 20-minute aim:
 | `faf3330`, the same recipe | 589 s | 589 s | 305 s beside them |
 | `df50ff3`, release 3.1, beside the sign-off run signoff9 (not idle) | 785 s | 784 s | 376 s beside them |
 | `0520f94`, release 3.1's documents and records | 706 s | 705 s | 284 s beside them |
+| `1a33132`, the bench's scrub visit timing and kept fault, beside the sign-off run signoff10 (not idle) | 677 s | 677 s | 325 s beside them |
 
 On four threads the sign-off command built the coverage, mutant and bench
 models of the testbench one after another, 7 to 9 minutes each. On the
@@ -199,7 +215,8 @@ tools, their versions and the step each runs are listed in
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: sign-off of the RTL, bench, coverage and mutants, beside synthesis, layout through scan stitching and detailed placement, equivalence of the placed netlist, early sign-off, the layout checks with their bad inputs, and the reset and scan shift simulations |
+| `make ci` | The test command, run by `.ci/run`: sign-off of the RTL, bench, coverage and mutants, beside synthesis, layout through scan stitching and detailed placement, equivalence of the placed netlist, early sign-off, the layout checks with their bad inputs, the reset and scan shift simulations, and the bench on its kept RTL fault |
+| `make bench-faults` | The bench's workload run on the RTL, which must pass, and on each one-line RTL fault kept in `tests/cases/bench_*.sed`, which must fail with the line the case names |
 | `make synth` | Netlist in `build/syn/` |
 | `make place` | Placed design in `build/pnr/` with the floorplan, scan and bit-slice checks |
 | `make finish` | Release 3.1: the full flow to a routed layout, `build/pnr/final.def`, `final.gds` and `final.v` |
