@@ -107,3 +107,4 @@ mend3,m3,final and sign-off slack electrical clocks size placement power on the 
 full1,f1,whole sign-off of mend3's DEF in the working checkout with release 3.0's bench (bench gatesim and record failed; every layout check passed),0.628,0.00,0.101,,0,771996,59.6
 signoff9,s9,signoff (SIGNOFF PASS; record written; DEF and GDS equal to mend3's),0.628,0.00,0.101,,0,771996,59.6
 signoff10,s10,signoff (SIGNOFF PASS; record compared 17 of 17; bench with scrub visit timing; DEF and GDS equal to signoff9's),0.628,0.00,0.101,,0,771996,59.6
+bench2,b2,bench (scrub visit timing: nine runs pass on the RTL and all nine fail on the scrubber pace fault in cycle 532),,,,,,,
