@@ -412,5 +412,5 @@ passed in the sign-off run that the README names.
      - With the scrubber's visit pace starting from 15 instead of 0 after a clear, every scrub visit comes one cycle late, and every bench run passed, since the bench checked that visits came 15 cycles apart but not in which cycle
      - low
      - After each core reset release the bench follows ``cand_ready`` to cycle 550 while no candidate is offered and ``bist_en`` and ``test_mode`` stay low: low in cycles 532 to 534 and 547 to 549 (specification, section Scrubbing) and high in the others. A run that follows no release so fails. The fault is kept as a bench case
-     - All nine bench runs, each of which failed on the fault in cycle 532 when the bench of ``51e8f3f`` was built with it under the sign-off command's simulator options; ``make bench-faults``, in which the workload run passes on the RTL and fails on the fault
+     - All nine bench runs, each of which failed on the fault in cycle 532 when the bench of ``51e8f3f`` was built with it under the sign-off command's simulator options (run record bench2); ``make bench-faults``, in which the workload run passes on the RTL and fails on the fault
      - passes (sign-off run signoff10, commit ``1a33132``)
