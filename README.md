@@ -127,6 +127,7 @@ passed within its 20-minute aim:
 | `0520f94`, release 3.1's documents and records | 706 s | 705 s | 284 s beside them |
 | `1a33132`, the bench's scrub visit timing and kept fault, beside the sign-off run signoff10 (not idle) | 677 s | 677 s | 325 s beside them |
 | `affca09`, signoff10's record and the review row | 686 s | 685 s | 324 s beside them |
+| `ba083e6`, a bench comment and run record bench2 | 676 s | 675 s | 308 s beside them |
 
 On four threads the sign-off command built the coverage, mutant and bench
 models of the testbench one after another, 7 to 9 minutes each. On the
